@@ -94,9 +94,20 @@ carries the flops that must see every edge:
 - the reset synchronizer of the core domain,
 - the read half of the request FIFO (read pointers and write-pointer
   synchronizers) and the ``link_down`` synchronizer,
-- the scrub rate timer and the statistics interval timer,
-- the voter-event and MBIST start synchronizers,
-- the pending flags.
+- the low four bits of the scrub rate timer and of the statistics interval
+  prescaler,
+- the voter-event wake synchronizer and the MBIST start synchronizer,
+- the pending flags and the event hold count.
+
+Three more gates hang on the ungated branch. The upper bits of both timers
+run behind gates that open on the carry out of their low four bits, so they
+see one edge in sixteen. The 13 voter-event synchronizers run behind the event
+gate. Any voter event also flips one wake toggle, whose synchronizer on the
+ungated branch loads the event hold count with 7, and the event gate stays open
+while the count is not zero. The wake pulse comes two synchronizer stages after
+the event toggles, which are then stable, so the eight edges that follow carry
+each event through its own synchronizer. The count also starts at 7 after
+reset, so that each event synchronizer settles on its source level.
 
 A request waiting in the request FIFO and a change of ``link_down`` are levels
 that hold until the gated logic acts on them, so they enable the root gate
@@ -130,7 +141,7 @@ Response FIFO, 43 bits, 4 entries  core_clk  port_clk    Gray pointers, two-flop
 ``link_down``                      port_clk  core_clk    ``sync_bit``
 ``link_ack``, ``core_alive``       core_clk  port_clk    ``sync_bit``
 MBIST active                       core_clk  port_clk    ``sync_bit``
-Voter events, 13 bits              port_clk  core_clk    one ``toggle_sync`` per bit
+Voter events, 13 bits              port_clk  core_clk    ``toggle_sync`` per bit and one wake
 MBIST start                        tck       core_clk    ``toggle_sync``, inject settings static
 MBIST done and running             core_clk  tck         ``sync_bit``, result read after done
 DOMAIN_RESET bits                  tck       port_clk    ``sync_bit``

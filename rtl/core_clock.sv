@@ -21,6 +21,8 @@ module core_clock #(
   input  logic              interval_tick,
   output logic              interval_pending,
 
+  input  logic              event_wake,
+  output logic              event_clk,
   input  logic [EVENTS-1:0] vote_event,
   output logic [EVENTS-1:0] vote_pending,
 
@@ -70,6 +72,34 @@ module core_clock #(
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Event synchronizer gate
+  // --------------------------------------------------------------------------
+
+  // The per-event synchronizers run only while this gate is open. A wake
+  // pulse comes through its own synchronizer after the event toggle is
+  // already stable, and eight edges then carry every event toggle through.
+  // The gate also opens after reset so that each synchronizer settles on its
+  // source level.
+  logic [2:0] event_hold;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_hold <= 3'd7;
+    end else if (event_wake) begin
+      event_hold <= 3'd7;
+    end else if (event_hold != 3'd0) begin
+      event_hold <= event_hold - 3'd1;
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk         (core_clk),
+    .enable      (event_wake | (event_hold != 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
   );
 
 endmodule

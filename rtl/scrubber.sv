@@ -6,6 +6,7 @@ module scrubber (
   input  logic                clk,
   input  logic                free_clk,
   input  logic                rst_n,
+  input  logic                test_enable,
 
   input  logic                scrub_enable,
   input  logic [3:0]          scrub_rate,
@@ -53,8 +54,17 @@ module scrubber (
   // Step rate
   // --------------------------------------------------------------------------
 
+  // Only the low four bits of each timer run on the free clock. The upper
+  // bits sit behind a gate that opens on the carry, so at the slowest rate
+  // the timers cost about a quarter of their flops in clock power.
+  logic [3:0]  rate_low;
+  logic [14:0] rate_high;
   logic [18:0] rate_count;
   logic [18:0] rate_mask;
+  logic        rate_clear;
+  logic        rate_clk;
+
+  assign rate_count = {rate_high, rate_low};
 
   always_comb begin
     for (int i = 0; i < 19; i++) begin
@@ -64,15 +74,33 @@ module scrubber (
 
   // Compare on the masked bits so that a lower rate written mid-count still
   // ends the current period.
-  assign step_tick = scrub_enable & (&(rate_count | ~rate_mask));
+  assign step_tick  = scrub_enable & (&(rate_count | ~rate_mask));
+  assign rate_clear = ~scrub_enable | step_tick;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_count <= '0;
-    end else if (!scrub_enable || step_tick) begin
-      rate_count <= '0;
+      rate_low <= '0;
+    end else if (rate_clear) begin
+      rate_low <= '0;
     end else begin
-      rate_count <= rate_count + 19'd1;
+      rate_low <= rate_low + 4'd1;
+    end
+  end
+
+  clock_gate u_rate_gate (
+    .clk         (free_clk),
+    .enable      ((&rate_low) | (rate_clear & (|rate_high))),
+    .test_enable (test_enable),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_high <= '0;
+    end else if (rate_clear) begin
+      rate_high <= '0;
+    end else begin
+      rate_high <= rate_high + 15'd1;
     end
   end
 
@@ -80,19 +108,36 @@ module scrubber (
   // Statistics interval
   // --------------------------------------------------------------------------
 
-  logic [11:0] interval_prescale;
+  logic [3:0]  prescale_low;
+  logic [7:0]  prescale_high;
   logic [15:0] interval_count;
   logic        prescale_wrap;
+  logic        interval_clk;
 
-  assign prescale_wrap = &interval_prescale;
+  assign prescale_wrap = (&prescale_low) & (&prescale_high);
   assign interval_tick = prescale_wrap & (interval_count >= interval_length);
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      interval_prescale <= '0;
-      interval_count    <= '0;
+      prescale_low <= '0;
     end else begin
-      interval_prescale <= interval_prescale + 12'd1;
+      prescale_low <= prescale_low + 4'd1;
+    end
+  end
+
+  clock_gate u_interval_gate (
+    .clk         (free_clk),
+    .enable      (&prescale_low),
+    .test_enable (test_enable),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale_high  <= '0;
+      interval_count <= '0;
+    end else begin
+      prescale_high <= prescale_high + 8'd1;
       if (interval_tick) begin
         interval_count <= '0;
       end else if (prescale_wrap) begin

@@ -100,6 +100,8 @@ module vmc_core #(
   logic                  step_pending;
   logic                  interval_tick;
   logic                  interval_pending;
+  logic                  event_wake;
+  logic                  event_clk;
   logic [EVENTS-1:0]     vote_event;
   logic [EVENTS-1:0]     vote_pending;
   logic                  mbist_start_pulse;
@@ -120,6 +122,8 @@ module vmc_core #(
     .step_pending     (step_pending),
     .interval_tick    (interval_tick),
     .interval_pending (interval_pending),
+    .event_wake       (event_wake),
+    .event_clk        (event_clk),
     .vote_event       (vote_event),
     .vote_pending     (vote_pending),
     .mbist_start      (mbist_start_pulse),
@@ -210,13 +214,24 @@ module vmc_core #(
 
   assign port_event = {event_vote_fail, event_rejoin, event_failed, event_late, event_disagree};
 
-  // Sources reset by the pin only, so a port reset alone makes no edge
+  // Sources reset by the pin only, so a port reset alone makes no edge. The
+  // wake toggle flips with any event and runs on the free clock, and the
+  // per-event synchronizers behind it on the event gate.
+  toggle_sync u_event_wake_sync (
+    .source_clk        (port_clk),
+    .source_rst_n      (rst_n),
+    .pulse_in          (|port_event),
+    .destination_clk   (core_clk),
+    .destination_rst_n (core_rst_n),
+    .pulse_out         (event_wake)
+  );
+
   for (genvar i = 0; i < EVENTS; i++) begin : g_event
     toggle_sync u_sync (
       .source_clk        (port_clk),
       .source_rst_n      (rst_n),
       .pulse_in          (port_event[i]),
-      .destination_clk   (core_clk),
+      .destination_clk   (event_clk),
       .destination_rst_n (core_rst_n),
       .pulse_out         (vote_event[i])
     );
@@ -607,6 +622,7 @@ module vmc_core #(
     .clk                  (clk),
     .free_clk             (core_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .scrub_enable         (scrub_enable),
     .scrub_rate           (scrub_rate),
     .interval_length      (interval_length),

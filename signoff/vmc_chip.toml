@@ -117,11 +117,11 @@ reason = "lockup latches where a scan chain changes clock domain"
 # =============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.g_event[*].u_sync.toggle", "u_core.link_ack", "u_core.mbist_active", "u_core.u_mbist.done",
-          "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle", "u_core.u_port.u_link.link_down",
+from   = ["u_core.g_event[*].u_sync.toggle", "u_core.u_event_wake_sync.toggle", "u_core.link_ack",
+          "u_core.mbist_active", "u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle", "u_core.u_port.u_link.link_down",
           "u_core.u_req_fifo.read_gray", "u_core.u_req_fifo.write_gray", "u_core.u_rsp_fifo.read_gray",
           "u_core.u_rsp_fifo.write_gray", "u_core.u_tap.domain_reset"]
-reason = "Gray pointers, the link handshake, event toggles, MBIST start, running and done, and the reset bits, each through its own two-flop synchronizer"
+reason = "Gray pointers, the link handshake, event and wake toggles, MBIST start, running and done, and the reset bits, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
