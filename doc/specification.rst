@@ -853,59 +853,51 @@ at most 15% of full load.
 At idle the root gate opens only for a scrub step, about 7 edges per 524,288
 cycles, and for an interval end, so the gated core logic is still. What keeps
 toggling is the ungated core branch, the ungated port logic, the clock pins of
-the 62 port clock gates and the clock wire that feeds them. The ungated flops,
-counted in the netlist of the first synthesis, are listed below.
+the port clock gates and the clock tree that feeds them. The ungated flops of
+the netlist synthesized from commit 2991602 are listed below.
 
 ==============================================================  =====
 Ungated flops                                                   Count
 ==============================================================  =====
 Core reset synchronizer                                         2
-Request FIFO read pointers and write-pointer synchronizers      11
-``link_down`` synchronizer                                      2
-Scrub rate timer                                                19
-Statistics interval timer                                       28
-Voter-event and MBIST start synchronizers                       45
-Pending flags                                                   16
-Core total                                                      123
-Pin registers, request and response                             54
-Frame detection and byte counts                                 21
-Transmitter byte counters                                       9
-Link state machine, its synchronizers, port reset synchronizer  23
-FIFO pointers and synchronizers                                 22
-Sources of the voter-event synchronizers                        13
-Port total                                                      142
+Request FIFO read pointers and write-pointer synchronizers      12
+``link_down`` synchronizer and MBIST activity flop              3
+Low bits of the scrub rate timer and interval prescaler         8
+Event wake and MBIST start synchronizers                        12
+Pending flags and event hold count                              19
+Core total                                                      56
+Port total (pin registers, frame detection, link, pointers)     142
 ==============================================================  =====
 
-At full load a scrub step holds the root gate open for about 7 of its 16
-cycles and a write for 3 of its 24, 56% of cycles together.
+The timers' upper bits (39 flops) and the 13 event synchronizers (42 flops)
+hang on three small gates of the ungated branch, which open once in sixteen
+cycles and for eight cycles after an event. The layout keeps the ungated core
+branch short: the root gate and every cell on the free ``core_clk`` net are
+fixed in a 120 um wide block of rows directly above the ``core_clk`` pad
+before global placement (``flow/global_place.tcl``). The clock trees use
+``sg13g2_buf_16`` only at their roots, since its internal power alone is about
+17 uW at 120 MHz, twice that of a ``sg13g2_buf_8``.
 
-The estimate uses these figures from the kit's typical Liberty: 28 fJ per flop
-per cycle for its clock (a 2.9 fF clock pin, internal energy and leaf wire),
-22 fJ per clock gate, 0.45 fJ per um of clock wire with its buffers, and 15 fJ
-per data toggle with its fan-out. The energies per core cycle are listed below.
+The ratio is measured by ``scripts/idle_power`` on a netlist with its clock
+trees, with the activity of the ``+test=idle`` and ``+test=stream +seed=1``
+runs. The table below gives the main groups after the clock tree of the
+current flow (``runs/idle_power.rst``, run C2).
 
-==================================================================  =========  =========
-Group (energy per core cycle, port terms at one third of the rate)  Idle (pJ)  Full (pJ)
-==================================================================  =========  =========
-Core ungated branch, 123 flops, root gate, 1 mm of clock wire       3.9        3.9
-Core gated logic, 2,093 flops and 5 mm of wire, 56% open            0          34.1
-Core data toggles, codec and compare logic                          0          4.0
-Port ungated, 142 flops, 62 gate clock pins, 8 mm trunk             3.0        3.1
-Port gated groups (deserializers, entries, voter, FIFO storage)     0          2.2
-Leakage, typical corner                                             0.1        0.1
-Total                                                               7.0        47.4
-==================================================================  =========  =========
+==========================================  =========  =========
+Group                                       Idle (mW)  Full (mW)
+==========================================  =========  =========
+Core ungated branch, 56 cells               0.307      0.300
+Core ungated clock buffers, 31 cells        0.387      0.387
+Port ungated branch, 205 cells              0.285      0.331
+Port ungated clock buffers, 162 cells       0.846      0.846
+Gated logic and gated clock buffers         0.036      11.10
+Other cells                                 0.022      0.88
+Standard cells                              1.883      13.845
+==========================================  =========  =========
 
-The ratio estimate is 7.0 / 47.4 = 14.8%, under the 15% limit by a margin much
-smaller than the uncertainty of the estimate. Each flop added to the ungated
-core branch costs about 0.06 points and each ungated port flop about 0.02, so
-about 4 more core flops or 12 more port flops on the ungated branches would use
-up the margin. Logic that changes only on frame activity, such as buffer
-pointers and byte counters, belongs behind the frame-activity gates for this
-reason.
-
-The ratio is measured by ``scripts/idle_power`` on the final netlist, with the
-activity of the ``+test=idle`` and ``+test=stream +seed=1`` runs.
+The ratio is 13.6%, under the 15% limit. The port clock tree that runs while
+idle is now the largest term, because the port pin registers lie along three
+sides of the die.
 
 12 Test
 =======
@@ -1053,7 +1045,8 @@ Read latency    12 port cycles, target 10      9 (4.4)                        9,
 Hold-off        0 port cycles                  0 (4.3)                        0, ``holdoff_cycles``
                                                                               (``+test=stream +seed=1``)
 MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,148, ``mbist_core_cycles`` (``+test=mbist``)
-Idle power      15% of full load               14.8%, estimate (11)           not yet measured (``scripts/idle_power``)
+Idle power      15% of full load               56 core, 142 port flops (11)   13.6% after the clock tree, run C2
+                                                                              (``runs/idle_power.rst``)
 Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         not yet measured (sign-off ir, ``+test=mbist``
                                                                               activity)
 Scan            8 chains within 2%             778 or 779 flops each (12.1)   778 to 779 flops, 0.13%

@@ -65,8 +65,24 @@ proc report_clock_arrivals {clock ports} {
     }
 }
 
+# Sign-off holds register clock pins to 150 ps at the typical corner, which
+# reads about 0.9 times the slow corner on this tree.
+proc report_clock_pin_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property [get_pins [get_full_name $pin]] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clock pin slew: worst %.3f ns at the slow corner (%s)" $worst $worst_pin]
+}
+
 proc report_all_clock_arrivals {} {
     report_clock_arrivals port_clk {pa_* pb_* pc_*}
     report_clock_arrivals core_clk {}
     report_clock_arrivals tck      {tms tdi tdo}
+    report_clock_pin_slew
 }

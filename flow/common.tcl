@@ -176,3 +176,28 @@ proc check_macros {} {
         error "illegal macro placement"
     }
 }
+
+proc pad_of_port {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return [$iterm getInst]
+        }
+    }
+    error "port $port reaches no pad"
+}
+
+proc core_side_net {pad} {
+    foreach iterm [$pad getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "pad [$pad getName] drives no core net"
+}
+
+# Point in um on the first core row, above the pad's centre
+proc above_pad {pad {offset 0.0}} {
+    set box [$pad getBBox]
+    set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] + $offset}]
+    return [list $x [expr {[um [[[ord::get_db_block] getCoreArea] yMin]] + 1.0}]]
+}

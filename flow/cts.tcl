@@ -12,31 +12,6 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set site  [[lindex [$block getRows] 0] getSite]
 
-proc pad_of_port {port} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isPad]} {
-            return [$iterm getInst]
-        }
-    }
-    error "port $port reaches no pad"
-}
-
-proc core_side_net {pad} {
-    foreach iterm [$pad getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "pad [$pad getName] drives no core net"
-}
-
-# Point in um on the first core row, above the pad's centre
-proc above_pad {pad {offset 0.0}} {
-    set box [$pad getBBox]
-    set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] + $offset}]
-    return [list $x [expr {[um [[[ord::get_db_block] getCoreArea] yMin]] + 1.0}]]
-}
-
 # =============================================================================
 # Root gate beside the core_clk pad
 # =============================================================================
@@ -47,12 +22,13 @@ set core_net [core_side_net $core_pad]
 
 set root_gate {}
 foreach iterm [$core_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend root_gate [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *u_root_gate* [$inst getName]]} {
+        lappend root_gate $inst
     }
 }
 if {[llength $root_gate] != 1} {
-    error "[llength $root_gate] clock gates hang on [$core_net getName], one root gate expected"
+    error "[llength $root_gate] root gates hang on [$core_net getName], one expected"
 }
 set free_pins [get_pins -of_objects [get_nets [$core_net getName]] -filter "direction == input"]
 set free_pins [lsearch -all -inline -not -exact $free_pins [get_pins [$root_gate getName]/CLK]]
@@ -75,17 +51,133 @@ puts "free branch: [llength $free_registers] registers"
 
 # The kit's Liberty limits every net to a fanout of 8, clock nets included,
 # so clusters hold 8 sinks at most. Dummy loads are off because the tree
-# builder finds no layout for its inverter.
+# builder finds no layout for its inverter. A buf_16 burns 17 uW inside at
+# 120 MHz whatever its load, twice a buf_8, so only the roots get one. Macro
+# clock pins are clustered by bank pair, because one buffer for pins 800 um
+# apart left 207 ps of slew at an SRAM.
 repair_clock_inverters
 clock_tree_synthesis \
-    -buf_list                       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list                       {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf                       sg13g2_buf_16 \
+    -tree_buf                       sg13g2_buf_8 \
+    -sink_clustering_buffer         sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size           8 \
     -sink_clustering_max_diameter   60 \
+    -macro_clustering_size          4 \
+    -macro_clustering_max_diameter  100 \
     -distance_between_buffers       100 \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# =============================================================================
+# Fanout and long wires on the trees
+# =============================================================================
+
+# The tree builder lets the root of a small tree drive every cluster (16 in
+# the tck tree), past the kit's fanout limit of 8. Such loads are split in
+# groups of 8 along x, each behind a buffer at its centre.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        incr split
+        set buffer [odb::dbInst_create $block $buffer_master clock_split_$split]
+        set branch [odb::dbNet_create $block clock_split_net_$split]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            [lindex $load 2] disconnect
+            [lindex $load 2] connect $branch
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock fanout: $split buffers added"
+
+# Some leaf nets reach their registers over 350 um of wire, which leaves
+# 180 ps of slew at the typical corner against a limit of 150. The registers
+# of such a leaf are grouped by distance, and each group that lies far from
+# the driver gets a buffer at its centre.
+set leaf_reach  [dbu 120.0]
+set group_reach [dbu 60.0]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved_ends  0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength $loads] != [llength [$net getITerms]] - 1} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads [lsort -integer -index 1 $loads]
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] first_x first_y
+        set group {}
+        set rest {}
+        foreach load $loads {
+            if {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y) <= $group_reach} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set loads $rest
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
+            continue
+        }
+        incr moved_ends
+        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$moved_ends]
+        set branch [odb::dbNet_create $block clock_leaf_net_$moved_ends]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            [lindex $load 2] disconnect
+            [lindex $load 2] connect $branch
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock leaves: $moved_ends far register groups get a buffer beside them"
+global_connect
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
@@ -167,6 +259,10 @@ report_tns
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+
+# Hold delay cells are weak drivers, and some end on long wires into the
+# SRAM inputs, so slew and load are repaired after them.
+repair_design -slew_margin 20 -cap_margin 20
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

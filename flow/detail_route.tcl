@@ -16,9 +16,9 @@ if {![grt::have_routes]} {
 # Routing
 # =============================================================================
 
-# The guides hold the wires to Metal2 to Metal5. Metal1 is open to the
-# detailed router for short hops at the pins.
-set_routing_layers -signal Metal1-$max_routing_layer
+# Metal1 stays closed to the detailed router. The SRAM abstracts leave part
+# of their Metal1 unobstructed at the pin edge, and wires there touched it.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set route_options [list \
     -output_drc             $build_dir/5_2_route_drc.rpt \
     -output_maze            $build_dir/5_2_maze.log \

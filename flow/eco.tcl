@@ -41,66 +41,79 @@ puts "eco: $setup_misses setup and $hold_misses hold endpoints inside the margin
 # Repair and incremental route
 # =============================================================================
 
-if {$setup_misses || $hold_misses} {
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-    global_route -start_incremental
-    if {$setup_misses} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    if {$hold_misses} {
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-    }
+# Slew and load are repaired with the margins of the global route stage,
+# which cover the typical corner's tighter SRAM limits. The resizer reads no
+# extracted wires, and without estimates it inserts buffers blind to their
+# wire (a buf_1 on 750 um into an SRAM pin), so it gets placement estimates
+# here and the timing repair the extracted wires again. This comes first:
+# after a timing repair in the same window, repair_design builds its wires
+# from the stored global route and stops on a net that it finds incomplete
+# (RSZ-0074).
+# test_mode is held by the flow's case analysis, under which the resizer
+# leaves its net alone, and its pad drove 1.3 ns of slew (limit 1.2).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_wires $build_dir/5_2_route.spef
+if {$setup_misses} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_misses} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
 
-    # Only new and resized cells may move, so the routed rest stays as it is.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# Only new and resized cells may move, so the routed rest stays as it is.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
         }
     }
-    set_placement_padding -global -left $cell_padding -right $cell_padding
-    detailed_placement
-    set_placement_padding -global -left 0 -right 0
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
 
-    # Nets on a new, resized or moved cell lose their wires and are routed again.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $touched] nets to route again"
-
-    global_route -end_incremental
+if {[dict size $touched]} {
     global_connect
     check_supplies
     check_placement -verbose
 
-    set_routing_layers -signal Metal1-$max_routing_layer
     set route_options [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_options
     set round 0
@@ -132,7 +145,7 @@ save_stage 5_3_eco
 # Reports
 # =============================================================================
 
-if {$setup_misses || $hold_misses} {
+if {[dict size $touched]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/5_3_eco.spef
@@ -147,3 +160,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "eco: [violations max 0] setup and [violations min 0] hold endpoints fail"
+puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load and\
+      [sta::max_fanout_violation_count] fanout limits missed"

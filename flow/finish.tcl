@@ -10,43 +10,89 @@ open_stage 5_3_eco.odb
 # Filler cells
 # =============================================================================
 
-# Plain fill cells only: the kit's decap cells break M1.b beside some cells.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-
-# Fill cells stay in the gaps between logic cells, where they keep the wells
-# whole. Longer runs of them are taken out again, because a fill cell holds
-# far less Activ and GatPoly than the tiled fill that the GDS stage puts in
-# an empty stretch of two rows or more.
-set longest_run 10.0
-set block [ord::get_db_block]
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lassign [$inst getLocation] x y
-        lappend fillers [list $y $x $inst]
+# Sorted, merged spans {low high} of a row, less the cells in it
+proc free_spans {segments cells} {
+    set free {}
+    foreach segment [lsort -integer -index 0 $segments] {
+        lassign $segment low high
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell left right
+            if {$right <= $low || $left >= $high} {
+                continue
+            }
+            if {$left > $low} {
+                lappend free [list $low $left]
+            }
+            set low [expr {max($low, $right)}]
+        }
+        if {$high > $low} {
+            lappend free [list $low $high]
+        }
     }
+    return $free
 }
-set removed 0
-set run {}
-set run_end ""
-foreach filler [concat [lsort -integer -index 0 [lsort -integer -index 1 $fillers]] {{{} {} {}}}] {
-    lassign $filler y x inst
-    if {$inst ne "" && $run_end ne "" && $y == [lindex $run 0 0] && $x == $run_end} {
-        lappend run $filler
-    } else {
-        if {[llength $run] && [um [expr {$run_end - [lindex $run 0 1]}]] > $longest_run} {
-            foreach member $run {
-                odb::dbInst_destroy [lindex $member 2]
-                incr removed
+
+proc common_spans {first second} {
+    set common {}
+    foreach a $first {
+        foreach b $second {
+            set low  [expr {max([lindex $a 0], [lindex $b 0])}]
+            set high [expr {min([lindex $a 1], [lindex $b 1])}]
+            if {$high > $low} {
+                lappend common [list $low $high]
             }
         }
-        set run [list $filler]
     }
-    if {$inst ne ""} {
-        set run_end [expr {$x + [[$inst getMaster] getWidth]}]
+    return $common
+}
+
+# Fill cells go in the gaps between logic cells, where they keep the wells
+# whole. A stretch over 10 um that is empty in both rows of an NWell band
+# (an R0 row and the MX row on top of it) is left to the tiled fill of the
+# GDS stage instead, which holds far more Activ and GatPoly than fill cells.
+# Both rows of a band then end at one x, or the NWell steps there (NW.b).
+set longest_run [dbu 10.0]
+set block [ord::get_db_block]
+set segments {}
+set orients {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orients [$box yMin] [list [$row getOrient] [$box yMax]]
+}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
-puts "fill cells: [expr {[llength $fillers] - $removed}] placed, $removed taken out of runs over $longest_run um"
+proc row_cells {cells y} {
+    return [expr {[dict exists $cells $y] ? [dict get $cells $y] : {}}]
+}
+
+set kept_free {}
+dict for {y row} $orients {
+    lassign $row orient top
+    if {$orient ne "R0" || ![dict exists $orients $top] || [lindex [dict get $orients $top] 0] ne "MX"} {
+        continue
+    }
+    set lower [free_spans [dict get $segments $y] [row_cells $cells $y]]
+    set upper [free_spans [dict get $segments $top] [row_cells $cells $top]]
+    foreach span [common_spans $lower $upper] {
+        lassign $span low high
+        if {$high - $low > $longest_run} {
+            lappend kept_free [odb::dbBlockage_create $block $low $y $high [lindex [dict get $orients $top] 1]]
+        }
+    }
+}
+
+# Plain fill cells only: the kit's decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+foreach blockage $kept_free {
+    odb::dbBlockage_destroy $blockage
+}
+puts "fill cells: [llength $kept_free] stretches of two rows left to the tiled fill"
 
 global_connect
 check_supplies

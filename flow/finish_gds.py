@@ -23,19 +23,27 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
 
 # Shape size and pitch in um, and clearance to drawn shapes on the layer.
 # Sizes follow the kit's filler rules (MFil, TM1Fil, TM2Fil), and each
-# clearance adds 0.08 um or more to the rule's minimum space. Metal3 to
-# Metal5 get a sparser grid, since the pads alone bring them near the 60%
-# global maximum.
+# clearance adds 0.03 um or more to the rule's minimum space. Metal2 gets
+# squares of the widest fill, being the sparsest layer of the routing, and
+# Metal3 to Metal5 a sparser grid, since the pads alone bring them near the
+# 60% global maximum.
 METAL_FILL = {
     #  layer        width  height  x pitch  y pitch  clearance  over macros
-    "Metal1":    (  5.0,   2.0,    6.2,     3.2,     0.50,      False),
-    "Metal2":    (  2.0,   5.0,    3.2,     6.2,     0.50,      False),
-    "Metal3":    (  5.0,   2.0,    6.6,     3.6,     0.50,      False),
-    "Metal4":    (  2.0,   5.0,    3.6,     6.6,     0.50,      False),
-    "Metal5":    (  5.0,   2.0,    6.6,     3.6,     0.50,      True),
+    "Metal1":    (  5.0,   2.0,    6.2,     3.78,    0.45,      False),
+    "Metal2":    (  5.0,   5.0,    6.2,     6.2,     0.45,      False),
+    "Metal3":    (  5.0,   2.0,    6.6,     3.6,     0.45,      False),
+    "Metal4":    (  2.0,   5.0,    3.6,     6.6,     0.45,      False),
+    "Metal5":    (  5.0,   2.0,    6.6,     3.6,     0.45,      True),
     "TopMetal1": (  5.0,  10.0,    8.0,    13.0,     3.10,      True),
     "TopMetal2": ( 10.0,   5.0,   13.0,     8.0,     3.10,      True),
 }
+
+# Where routing leaves no room for those shapes, strips along the layer's
+# direction and then squares of the smallest fill width (MFil.a1, 1 um) go
+# in the gaps, 0.45 um apart (MFil.b wants 0.42) and 0.43 um from wires and
+# vias (MFil.c wants 0.42). The centre band needs them to reach 25% of
+# Metal2 and Metal3 in every 800 um window.
+STRIP, SQUARE, FILL_SPACE, WIRE_SPACE = (2.0, 1.0), (1.0, 1.0), 0.45, 0.43
 
 # Activ squares on the kit's own grid, whose odd columns move up by half a
 # pitch, each crossed by a GatPoly bar with 0.3 um end caps (GFil.j wants
@@ -170,6 +178,37 @@ def bricks(tile, area, box, pitch, shift=(0.0, 0.0), origin=(0.0, 0.0)):
     return shapes.inside(area)
 
 
+def packed(tile, area, box, space, offsets=4):
+    """Boxes packed into area within tile, kept half a space from the tile's
+    edge so that neighbouring tiles keep the space too. Each pass puts grid
+    points from another offset into the region of free box centres, and
+    takes what each placed box excludes out of it."""
+    width, height, gap = um(box[0]), um(box[1]), um(space)
+    room = area & db.Region(tile.enlarged(-gap // 2, -gap // 2))
+    centres = room.sized(-(width // 2), -(height // 2), 2)
+    pitch_x, pitch_y = width + gap, height + gap
+    shapes = db.Region()
+    for step in range(offsets * offsets):
+        if centres.is_empty():
+            break
+        points = db.Region()
+        x = tile.left + (step % offsets) * pitch_x // offsets
+        while x < tile.right:
+            y = tile.bottom + (step // offsets) * pitch_y // offsets
+            while y < tile.top:
+                points.insert(db.Box(x, y, x + 1, y + 1))
+                y += pitch_y
+            x += pitch_x
+        placed = db.Region()
+        for point in points.inside(centres).each():
+            corner = point.bbox().p1
+            placed.insert(db.Box(corner.x - width // 2, corner.y - height // 2,
+                                 corner.x - width // 2 + width, corner.y - height // 2 + height))
+        shapes += placed
+        centres -= placed.sized(width - width // 2 + gap - 1, height - height // 2 + gap - 1, 2)
+    return shapes
+
+
 def fill_tile(tile):
     """{(layer, datatype): boxes} of fill for one tile."""
     search = tile.enlarged(um(MARGIN), um(MARGIN))
@@ -209,16 +248,25 @@ def fill_tile(tile):
     common = sized(trans, 1.0) + near(NOMETFILLER, search)
     for name, number in METALS.items():
         width, height, x_pitch, y_pitch, clearance, over_macros = METAL_FILL[name]
-        keepout = (sized(near((number, 0), search) + near((number, 2), search), clearance)
-                   + near((number, NOFILL), search) + near((number, SLIT), search) + common
-                   + sized(pads & db.Region(search), clearance))
+        wires = near((number, 0), search) + near((number, 2), search)
+        others = (near((number, NOFILL), search) + near((number, SLIT), search) + common
+                  + sized(pads & db.Region(search), clearance))
         if not over_macros:
-            keepout += sized(macros & db.Region(search), clearance)
+            others += sized(macros & db.Region(search), clearance)
         origin = (0.0, 0.0)
         if name == "Metal1":
             y_pitch = rail_pitch
             origin = (0.0, rail_origin + (rail_pitch - height) / 2)
-        fills[number, FILLER] = bricks(tile, ring - keepout, (width, height), (x_pitch, y_pitch), origin=origin)
+        area = ring - sized(wires, clearance) - others
+        shapes = bricks(tile, area, (width, height), (x_pitch, y_pitch), origin=origin)
+        if not name.startswith("Top"):
+            nearby = bricks(search, area, (width, height), (x_pitch, y_pitch), origin=origin)
+            area = ring - sized(wires, WIRE_SPACE) - others - sized(nearby, FILL_SPACE)
+            for box in ((STRIP if width > height else STRIP[::-1]), SQUARE):
+                found = packed(tile, area, box, FILL_SPACE)
+                shapes += found
+                area -= sized(found, FILL_SPACE)
+        fills[number, FILLER] = shapes
     return fills
 
 

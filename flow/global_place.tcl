@@ -12,6 +12,76 @@ check_supplies
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
 
+# =============================================================================
+# Ungated core branch beside the core_clk pad
+# =============================================================================
+
+# The registers and gates on the free core_clk net are fixed in a block just
+# above the pad, with the root gate in the middle of the first row, so that
+# the clock tree that runs while idle stays a few buffers long. Left to the
+# placer, they spread over 800 um of the core, and their tree took a third of
+# the idle power.
+set block      [ord::get_db_block]
+set core_pad   [pad_of_port core_clk]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set centre     [dbu [lindex [above_pad $core_pad] 0]]
+set half_width [dbu $free_block_width]
+set half_width [expr {$half_width / 2}]
+
+set root_gate  ""
+set free_cells {}
+foreach iterm [[core_side_net $core_pad] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad]} {
+        continue
+    }
+    if {[string match *u_root_gate* [$inst getName]]} {
+        set root_gate $inst
+    } else {
+        lappend free_cells $inst
+    }
+}
+if {$root_gate eq ""} {
+    error "no root gate on [[core_side_net $core_pad] getName]"
+}
+
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $centre - $half_width && [$box xMax] >= $centre + $half_width} {
+        lappend rows [list [$box yMin] $row]
+    }
+}
+set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+proc fix_in_row {inst row x} {
+    set box [$row getBBox]
+    set x [expr {$x - ($x - [$box xMin]) % $::site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation 0 0
+    set cell [$inst getBBox]
+    $inst setLocation [expr {$x - [$cell xMin]}] [expr {[$box yMin] - [$cell yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+fix_in_row $root_gate [lindex $rows 0] $centre
+set row_index 1
+set x [expr {$centre - $half_width}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free_cells] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $centre + $half_width} {
+        incr row_index
+        set x [expr {$centre - $half_width}]
+    }
+    fix_in_row $inst [lindex $rows $row_index] $x
+    set x [expr {$x + $width + 2 * $site_width}]
+}
+puts "free branch: root gate and [llength $free_cells] cells fixed in [expr {$row_index + 1}] rows above [$core_pad getName]"
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
 # The die is pad-limited and the core several times larger than the logic.
 # A high target density keeps the cells in compact clusters around the
 # centre band and their pads instead of spreading them over the whole core,

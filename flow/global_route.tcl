@@ -51,11 +51,17 @@ proc reroute_moved {} {
     estimate_parasitics -global_routing
 }
 
-repair_design
+# The SRAM inputs allow 0.60 ns of slew at the slow corner but 0.48 ns at
+# the typical one, which this session does not load, hence the margins.
+repair_design -slew_margin 20 -cap_margin 20
 reroute_moved
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+reroute_moved
+
+# Hold delay cells are weak drivers on what can be long SRAM input wires.
+repair_design -slew_margin 20 -cap_margin 20
 reroute_moved
 
 # Antennas come last. Any timing repair after the diodes stops with

@@ -48,6 +48,7 @@ set macro_strap_offset    5.0
 
 set place_density         0.60
 set cell_padding          1
+set free_block_width    120.0
 
 # =============================================================================
 # Routing

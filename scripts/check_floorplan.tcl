@@ -226,6 +226,66 @@ if {$clock_pad eq "NULL"} {
 }
 
 # =============================================================================
+# Ungated core branch
+# =============================================================================
+
+# Cells that core_clk reaches before any gate, found through the clock tree's
+# buffers and delay cells, must lie in the block of rows above the pad, and
+# the root gate in the first row.
+proc free_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[free_sinks $output]
+            }
+        } else {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set free_height 60.0
+if {$clock_pad ne "NULL"} {
+    set pad_net "NULL"
+    foreach iterm [$clock_pad getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            set pad_net [$iterm getNet]
+        }
+    }
+    set box    [$clock_pad getBBox]
+    set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set bottom [um [$core yMin]]
+    set free   [expr {$pad_net eq "NULL" ? {} : [free_sinks $pad_net]}]
+    set outside {}
+    set root_rows {}
+    foreach inst $free {
+        set cell [$inst getBBox]
+        set left  [expr {[um [$cell xMin]] - $centre}]
+        set right [expr {[um [$cell xMax]] - $centre}]
+        set top   [expr {[um [$cell yMax]] - $bottom}]
+        if {$left < -$free_block_width / 2 || $right > $free_block_width / 2 || $top > $free_height} {
+            lappend outside [$inst getName]
+        }
+        if {[string match *u_root_gate* [$inst getName]]} {
+            lappend root_rows [format %.2f [expr {[um [$cell yMin]] - $bottom}]]
+        }
+    }
+    item [expr {[llength $free] > 1 && [llength $outside] == 0}] \
+        [format "ungated core branch: %d cells, %d outside the %.0f x %.0f um block above pad_core_clk%s" \
+             [llength $free] [llength $outside] $free_block_width $free_height \
+             [expr {[llength $outside] ? " ([join [lrange $outside 0 2] {, }] ...)" : ""}]]
+    item [expr {$root_rows eq {0.00}}] "root gate in the first core row above the pad (row offsets: [join $root_rows {, }] um)"
+}
+
+# =============================================================================
 # Routing layers
 # =============================================================================
 
