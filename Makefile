@@ -52,15 +52,15 @@ ci:
 # =============================================================================
 # The sign-off command first, then the project's own checks of what it does
 # not measure. Every step runs, and the target fails if any of them failed.
-signoff: final
+signoff: final picture-final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) || status=1; \
 	scripts/scan_shift_sim $(FLOW_BUILD)/6_final.odb || status=1; \
-	scripts/xprop_sim || status=1; \
-	scripts/idle_power || status=1; \
-	openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/check_floorplan.tcl || status=1; \
-	openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/check_scan.tcl || status=1; \
-	openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/check_routing_layers.tcl || status=1; \
+	scripts/xprop_sim --netlist $(FLOW_BUILD)/6_final.odb || status=1; \
+	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef || status=1; \
+	for check in check_floorplan check_scan check_routing_layers; do \
+	    openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/$$check.tcl || status=1; \
+	done; \
 	exit $$status
 
 clean:

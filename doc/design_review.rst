@@ -45,7 +45,7 @@ DR-4   Byte write W1 to X began its RMW read at t,     high         Any host req
        restored the old upper bytes, so W2 was lost
        without an error.
 DR-5   A row of two bank pairs and a 200 um channel    high         A 100 um centre channel, end bands of about     ``scripts/check_floorplan.tcl``
-       is 1,506.88 um, 187 um more than the 1,320 um                156 um (116 um outside the halo) and 200 um
+       is 1,506.88 um, 187 um more than the 1,320 um                154 um (114 um outside the halo) and 200 um
        left between 200 um west and east bands inside               macro-free bands on the north and south edges
        the core ring, and 267 um more with 40 um                    (Section 9.3).
        halos.

@@ -750,17 +750,19 @@ pair.
 
 The eight macros form two rows of two bank pairs. A bank pair is one 512x32
 macro (416.64 x 191.34 um) and one 512x16 macro (236.80 x 191.34 um) side by
-side, with the 512x32 macro against the centre channel. The sizes and positions
+side, 2.40 um apart, with the 512x32 macro against the centre channel. Abutted,
+the two macros break the kit's Metal1 and NWell spacing rules (M1.b, NW.b1)
+across their common edge. The sizes and positions
 below are in core coordinates, after snapping to the site and row grid.
 
 =============================================  ====================================
 Item                                           um
 =============================================  ====================================
-Bank pair, 416.64 + 236.80                     653.44 x 191.34
-Row of two pairs and a 100 um centre channel   1,406.88
-End band each side, (1,719.36 - 1,406.88) / 2  156.24
-End band outside a 40 um halo                  116.24
-Pair x ranges                                  156.00 to 809.44, 910.08 to 1,563.52
+Bank pair, 416.64 + 2.40 + 236.80              655.84 x 191.34
+Row of two pairs and a 100 um centre channel   1,411.68
+End band each side, (1,719.36 - 1,411.68) / 2  153.84
+End band outside a 40 um halo                  113.84
+Pair x ranges                                  153.60 to 809.44, 910.08 to 1,565.92
 Centre channel                                 100.64
 North row, banks 0 and 1, R0                   y 1,323.00 to 1,514.34
 South row, banks 2 and 3, MX                   y 200.34 to 391.68
@@ -768,7 +770,7 @@ Macro-free bands, north and south              201.78, 200.34
 Centre band between the rows                   931.32 (851.32 inside the halos)
 =============================================  ====================================
 
-A row of two pairs with a 200 um channel would need 1,506.88 um, 187 um more
+A row of two pairs with a 200 um channel would need 1,511.68 um, 193 um more
 than the 1,319 um left between 200 um west and east bands. The macro-free
 bands are therefore on the north and south edges, and the channel is 100 um.
 The macro pins lie on one long edge, so the north row is placed R0 with its

@@ -70,6 +70,44 @@ if {$hold_misses} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 
+# The tester runs every clock in one phase while shifting, and a chain whose
+# first flop sits on the core or TAP tree took its scan-in pin 0.37 ns short
+# of hold at the slow corner, since those trees are longer than the port
+# tree. The flow times the scan inputs against port_clk in mission terms
+# only, so every scan input pin that a scan-in port reaches gets a delay
+# cell in front of it. The shift period leaves ample setup.
+proc scan_inputs_on {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+            lappend found {*}[scan_inputs_on [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [get_pins [$inst getName]/SCD]
+        }
+    }
+    return $found
+}
+
+set scan_in_pins {}
+foreach side {pa pb} {
+    foreach bit {0 1 2 3} {
+        lappend scan_in_pins {*}[scan_inputs_on [core_side_net [pad_of_port ${side}_req_data\[$bit\]]]]
+    }
+}
+foreach pin $scan_in_pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set instance [sta::sta_to_db_inst [$pin instance]]
+    lassign [$instance getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name scan_in_delay -net_name scan_in_delayed
+}
+puts "eco: [llength $scan_in_pins] scan inputs delayed"
+
 # Only new and resized cells may move, so the routed rest stays as it is.
 set locked {}
 foreach inst [$block getInsts] {

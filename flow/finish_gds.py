@@ -44,6 +44,7 @@ METAL_FILL = {
 # vias (MFil.c wants 0.42). The centre band needs them to reach 25% of
 # Metal2 and Metal3 in every 800 um window.
 STRIP, SQUARE, FILL_SPACE, WIRE_SPACE = (2.0, 1.0), (1.0, 1.0), 0.45, 0.43
+GRID = 0.005
 
 # Activ squares on the kit's own grid, whose odd columns move up by half a
 # pitch, each crossed by a GatPoly bar with 0.3 um end caps (GFil.j wants
@@ -178,6 +179,11 @@ def bricks(tile, area, box, pitch, shift=(0.0, 0.0), origin=(0.0, 0.0)):
     return shapes.inside(area)
 
 
+def on_grid(value):
+    """value in database units, down to the 5 nm manufacturing grid"""
+    return value - value % um(GRID)
+
+
 def packed(tile, area, box, space, offsets=4):
     """Boxes packed into area within tile, kept half a space from the tile's
     edge so that neighbouring tiles keep the space too. Each pass puts grid
@@ -192,9 +198,9 @@ def packed(tile, area, box, space, offsets=4):
         if centres.is_empty():
             break
         points = db.Region()
-        x = tile.left + (step % offsets) * pitch_x // offsets
+        x = tile.left + on_grid((step % offsets) * pitch_x // offsets)
         while x < tile.right:
-            y = tile.bottom + (step // offsets) * pitch_y // offsets
+            y = tile.bottom + on_grid((step // offsets) * pitch_y // offsets)
             while y < tile.top:
                 points.insert(db.Box(x, y, x + 1, y + 1))
                 y += pitch_y

@@ -52,7 +52,7 @@ run_stage = $(STAGE) $(1) $(FLOW_BUILD)/$(1).odb $(FLOW_DIR)/$(2) $(TCL_BASE) $(
             $(OPENROAD) $(FLOW_DIR)/$(2)
 
 .PHONY: synth floorplan scan pdn global place picture check-floorplan padring-drc clean-flow \
-        cts route eco final
+        cts route eco final picture-final
 
 # ORFS reads a copy of the SDC from its results folder, where the files that
 # it sources are not found. It gets a one-line SDC that sources the real one.
@@ -136,8 +136,17 @@ picture: place
 	    $(FLOW_BUILD)/3_3_detail.odb -- sh -c '\
 	    mkdir -p $(FLOW_BUILD)/picture && \
 	    env VMC_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/picture.tcl && \
-	    $(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_BUILD)/picture/vmc_chip_placed.def \
+	    $(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_BUILD)/picture/3_3_detail.def \
 	        $(FLOW_BUILD)/vmc_chip_placed.png $(PICTURE_LEFS)'
+
+picture-final: final
+	@$(STAGE) picture_final $(FLOW_BUILD)/vmc_chip_final.png $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py \
+	    $(FLOW_BUILD)/6_final.odb -- sh -c '\
+	    mkdir -p $(FLOW_BUILD)/picture && \
+	    env VMC_BUILD=$(FLOW_BUILD) VMC_PICTURE_STAGE=6_final openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	        -exit $(FLOW_DIR)/picture.tcl && \
+	    $(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_BUILD)/picture/6_final.def \
+	        $(FLOW_BUILD)/vmc_chip_final.png $(PICTURE_LEFS)'
 
 check-floorplan: place
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -db $(FLOW_BUILD)/3_3_detail.odb \

@@ -20,7 +20,8 @@ set check_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x16_c2_bm_bist]
 set data_width   [$data_master getWidth]
 set check_width  [$check_master getWidth]
 set macro_height [expr {max([$data_master getHeight], [$check_master getHeight])}]
-set pair_width   [expr {$data_width + $check_width}]
+set pair_gap     [dbu $macro_pair_gap]
+set pair_width   [expr {$data_width + $check_width + $pair_gap}]
 set row_width    [expr {2 * $pair_width + [dbu $macro_channel]}]
 set core_width   [expr {[$core xMax] - [$core xMin]}]
 set core_height  [expr {[$core yMax] - [$core yMin]}]
@@ -62,7 +63,9 @@ proc place_sram {inst orient x y} {
 # south row (banks 2 and 3) is mirrored with its pins facing north, and each
 # row keeps the macro bands at the core's north and south edges free. Each
 # pair puts its data macro against the centre channel, since that macro holds
-# two thirds of a codeword's pins and the codec sits mid-die.
+# two thirds of a codeword's pins and the codec sits mid-die. The two macros
+# of a pair stand a small gap apart, because abutted they break the kit's
+# Metal1 and NWell spacing (M1.b, NW.b1) across their common edge.
 set north_y [snap [expr {[$core yMax] - [dbu $macro_band] - $macro_height}] $row [$core yMin] down]
 set south_y [snap [expr {[$core yMin] + [dbu $macro_band]}] $row [$core yMin] up]
 set west_x  [snap [expr {[$core xMin] + $end_band}] $site [$core xMin] down]
@@ -79,9 +82,9 @@ foreach inst [sram_instances] {
     lassign [dict get $bank_place [bank_of $inst]] orient x y side
     set is_data [expr {[[$inst getMaster] getName] eq [$data_master getName]}]
     if {$side eq "west"} {
-        set x [expr {$is_data ? $x + $check_width : $x}]
+        set x [expr {$is_data ? $x + $check_width + $pair_gap : $x}]
     } else {
-        set x [expr {$is_data ? $x : $x + $data_width}]
+        set x [expr {$is_data ? $x : $x + $data_width + $pair_gap}]
     }
     place_sram $inst $orient $x $y
     puts [format "%-40s %-2s %9.2f %9.2f" [$inst getName] $orient [um $x] [um $y]]

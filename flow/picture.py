@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# picture.py : small PNG of the placed chip from its DEF
+# picture.py : small PNG of the chip's placement from its DEF
 # -----------------------------------------------------------------------------
 #
-# python3 picture.py PLACED.def OUTPUT.png LEF...
+# python3 picture.py CHIP.def OUTPUT.png LEF...
 
 import re
 import sys
@@ -43,9 +43,10 @@ def kind_of(master):
         return "sequential"
     return "cell"
 
-# Vias of the supply wiring come in as cells too and are left out.
+# Vias of the supply wiring come in as cells too and are left out, and so
+# are the filler cells of a finished chip.
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA"):
+    if instance.cell.name.startswith("VIA") or instance.cell.name.startswith("sg13g2_fill"):
         continue
     kind = kind_of(instance.cell.name)
     sheet.shapes(layers[kind]).insert(instance.bbox())

@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
-# picture.tcl : placed database as DEF for the layout picture
+# picture.tcl : database as DEF for the layout picture
 # -----------------------------------------------------------------------------
 
-read_db $::env(VMC_BUILD)/3_3_detail.odb
-write_def $::env(VMC_BUILD)/picture/vmc_chip_placed.def
+set stage [expr {[info exists ::env(VMC_PICTURE_STAGE)] ? $::env(VMC_PICTURE_STAGE) : "3_3_detail"}]
+read_db $::env(VMC_BUILD)/$stage.odb
+write_def $::env(VMC_BUILD)/picture/$stage.def

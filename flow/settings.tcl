@@ -25,6 +25,7 @@ set io_filler_cells    {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
 
 set macro_halo           40.0
 set macro_channel       100.0
+set macro_pair_gap        2.4
 set macro_band          200.0
 
 # =============================================================================

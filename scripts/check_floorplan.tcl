@@ -166,10 +166,12 @@ foreach row {north south} {
     set west   [lindex $edges 0 0]
     set east   [lindex $edges 3 1]
     set channel [um [expr {[lindex $edges 2 0] - [lindex $edges 1 1]}]]
-    set abutted [expr {[lindex $edges 0 1] == [lindex $edges 1 0] && [lindex $edges 2 1] == [lindex $edges 3 0]}]
+    set gaps [list [um [expr {[lindex $edges 1 0] - [lindex $edges 0 1]}]] [um [expr {[lindex $edges 3 0] - [lindex $edges 2 1]}]]]
+    set paired [expr {abs([lindex $gaps 0] - $macro_pair_gap) < 0.01 && abs([lindex $gaps 1] - $macro_pair_gap) < 0.01}]
     set west_band [um [expr {$west - [$core xMin]}]]
     set east_band [um [expr {[$core xMax] - $east}]]
-    item $abutted "$row row: each bank pair abuts its data and check macros"
+    item $paired [format "%s row: data and check macros of each pair %.2f and %.2f um apart (%.2f)" \
+        $row {*}$gaps $macro_pair_gap]
     item [expr {$channel >= $macro_channel && $channel <= $macro_channel + 2}] \
         [format "%s row: centre channel %.2f um (%.0f)" $row $channel $macro_channel]
     item [expr {min($west_band, $east_band) >= 150.0 && abs($west_band - $east_band) <= 2.0}] \

@@ -118,10 +118,23 @@ reason = "lockup latches where a scan chain changes clock domain"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.g_event[*].u_sync.toggle", "u_core.u_event_wake_sync.toggle", "u_core.link_ack",
-          "u_core.mbist_active", "u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle", "u_core.u_port.u_link.link_down",
+          "u_core.mbist_active", "u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle",
+          "u_core.u_port.u_link.link_down",
           "u_core.u_req_fifo.read_gray", "u_core.u_req_fifo.write_gray", "u_core.u_rsp_fifo.read_gray",
           "u_core.u_rsp_fifo.write_gray", "u_core.u_tap.domain_reset"]
 reason = "Gray pointers, the link handshake, event and wake toggles, MBIST start, running and done, and the reset bits, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_req_fifo.read_binary[2]", "u_core.u_req_fifo.write_binary[2]",
+          "u_core.u_rsp_fifo.read_binary[2]", "u_core.u_rsp_fifo.write_binary[2]"]
+reason = "top bit of each Gray pointer, which equals the binary pointer's top bit and shares its flop after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_core_reset.stage_2"]
+modes  = ["func", "mbist", "jtag"]
+reason = "the core's synchronized reset, read in the port domain as core_alive through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,20 +152,29 @@ from   = ["u_core.u_tap.mbist_inject", "u_core.u_tap.mbist_inject_macro", "u_cor
 reason = "inject fields are held in the TAP update register and taken by the engine on the synchronized start toggle"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "trst_n", "u_core.u_port.u_link.core_reset_request", "u_core.u_port.u_link.port_reset_request"]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.g_event[*].u_sync.toggle", "u_core.u_event_wake_sync.toggle", "u_core.u_mbist_start_sync.toggle",
+          "u_core.u_port.u_link.core_reset_request", "u_core.u_port.u_link.port_reset_request",
+          "u_core.u_port.u_link.u_tap_core_sync.*", "u_core.u_port.u_link.u_tap_port_sync.*"]
 modes  = ["func", "mbist", "jtag"]
-reason = "chip, TAP and domain resets, asserted asynchronously and released through reset synchronizers"
+reason = "flops reset by the pin alone, so that a domain reset leaves them as they are; at the release their inputs come from logic still held in reset (event toggles, reset requests) or they are synchronizers whose second stage takes a late release (TAP domain reset bits); the MBIST start toggle can only change on a start that the TAP issues in the same tck cycle as the release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "trst_n", "u_core.u_port.u_link.core_reset_request"]
+modes  = ["func", "mbist", "jtag"]
+reason = "chip, TAP and core domain resets, asserted asynchronously and released through reset synchronizers; the port domain's own reset request stays inside port_clk"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "trst_n", "u_core.u_port.u_link.core_reset_request", "u_core.u_port.u_link.port_reset_request"]
+from   = ["rst_n", "trst_n"]
 modes  = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so rst_n reaches every flop; the tester releases it with the clocks stopped"
 
 [[crossing]]
 scheme = "other"
 from   = ["*"]
-to     = ["pa_rsp_data", "pb_rsp_data"]
+to     = ["p*_rsp_data"]
 modes  = ["capture"]
-reason = "in capture the scan-out pins show chain ends of every domain, and the tester strobes them only while shifting"
+reason = "in capture the scan-out pins (pa_rsp_data and pb_rsp_data, bits 3 to 0) show chain ends of every domain, and the tester strobes them only while shifting; which of the two ports ends a chain on another clock follows the placement order"
