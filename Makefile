@@ -52,9 +52,10 @@ ci:
 # =============================================================================
 # The sign-off command first, then the project's own checks of what it does
 # not measure. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final picture-final
 	status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift_sim $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/xprop_sim --netlist $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef || status=1; \

@@ -31,6 +31,10 @@ period, and only the voted request crosses into the 120 MHz core through an
 asynchronous FIFO. A second FIFO carries the response back. Frames, registers
 and the outcome of each conflict at the ports are given in the VMC interface.
 
+The RTL is frozen at commit 2991602, and the die outline with it at 2,400 x
+2,400 um (5,760,000 um², Section 9.1). Later changes to the function are made
+as ECOs on the frozen design.
+
 2 Pins
 ======
 

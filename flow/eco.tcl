@@ -5,7 +5,15 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-open_stage 5_2_route.odb
+# The first round repairs the routed chip's slew, load, timing and scan
+# inputs. The second repairs timing alone on the first round's extracted
+# wires, since the buffers that the first round sizes on placement estimates
+# can end up on much longer routed wires (a buf_1 on 195 fF cost 1.25 ns).
+set eco_round [expr {[info exists ::env(VMC_ECO_ROUND)] ? $::env(VMC_ECO_ROUND) : 1}]
+set source_stage [dict get {1 5_2_route 2 5_3_eco} $eco_round]
+set target_stage [dict get {1 5_3_eco 2 5_4_eco} $eco_round]
+
+open_stage $source_stage.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -30,12 +38,12 @@ proc violations {side margin} {
 set setup_margin 0.02
 set hold_margin  0.05
 
-read_wires $build_dir/5_2_route.spef
+read_wires $build_dir/$source_stage.spef
 set setup_misses [violations max $setup_margin]
 set hold_misses  [violations min $hold_margin]
 report_worst_slack -max
 report_worst_slack -min
-puts "eco: $setup_misses setup and $hold_misses hold endpoints inside the margins"
+puts "eco: round $eco_round, $setup_misses setup and $hold_misses hold endpoints inside the margins"
 
 # =============================================================================
 # Repair and incremental route
@@ -59,10 +67,12 @@ foreach inst [$block getInsts] {
 # leaves its net alone, and its pad drove 1.3 ns of slew (limit 1.2).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-read_wires $build_dir/5_2_route.spef
+if {$eco_round == 1} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+}
+read_wires $build_dir/$source_stage.spef
 if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -94,9 +104,11 @@ proc scan_inputs_on {net} {
 }
 
 set scan_in_pins {}
-foreach side {pa pb} {
-    foreach bit {0 1 2 3} {
-        lappend scan_in_pins {*}[scan_inputs_on [core_side_net [pad_of_port ${side}_req_data\[$bit\]]]]
+if {$eco_round == 1} {
+    foreach side {pa pb} {
+        foreach bit {0 1 2 3} {
+            lappend scan_in_pins {*}[scan_inputs_on [core_side_net [pad_of_port ${side}_req_data\[$bit\]]]]
+        }
     }
 }
 foreach pin $scan_in_pins {
@@ -152,7 +164,7 @@ if {[dict size $touched]} {
     check_supplies
     check_placement -verbose
 
-    set route_options [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    set route_options [list -output_drc $build_dir/${target_stage}_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_options
     set round 0
     while {[check_antennas] && $round < 3} {
@@ -163,32 +175,31 @@ if {[dict size $touched]} {
     if {![design_is_routed]} {
         error "unrouted nets remain after the ECO"
     }
-    set report [open $build_dir/5_3_eco_drc.rpt]
+    set report [open $build_dir/${target_stage}_drc.rpt]
     set markers [regexp -all {violation type} [read $report]]
     close $report
     if {$markers} {
-        error "$markers routing violations remain after the ECO, see 5_3_eco_drc.rpt"
+        error "$markers routing violations remain after the ECO, see ${target_stage}_drc.rpt"
     }
     global_connect
     check_supplies
 }
 
-check_antennas -report_file $build_dir/5_3_antennas.rpt
+check_antennas -report_file $build_dir/${target_stage}_antennas.rpt
 
 # The database goes out before its extraction, which drops the router's
 # patches.
-save_stage 5_3_eco
+save_stage $target_stage
 
 # =============================================================================
 # Reports
 # =============================================================================
 
-if {[dict size $touched]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/5_3_eco.spef
-    read_wires $build_dir/5_3_eco.spef
-}
+# Extracted every round, so that the next round reads its own wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$target_stage.spef
+read_wires $build_dir/$target_stage.spef
 report_all_clock_arrivals
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 3 -format end
@@ -198,5 +209,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "eco: [violations max 0] setup and [violations min 0] hold endpoints fail"
-puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load and\
-      [sta::max_fanout_violation_count] fanout limits missed"
+# The fanout count is left out: with no change in the round it crashed
+# OpenSTA (CheckFanouts, signal 11). Sign-off counts fanout itself.
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limits missed"

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_3_eco.odb
+open_stage 5_4_eco.odb
 
 # =============================================================================
 # Filler cells

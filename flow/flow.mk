@@ -91,9 +91,13 @@ route: cts
 	@$(call run_stage,5_1_grt,global_route.tcl,$(FLOW_BUILD)/4_1_cts.odb $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl)
 	@$(call run_stage,5_2_route,detail_route.tcl,$(FLOW_BUILD)/5_1_grt.odb $(FLOW_SDCS))
 
+# Two ECO rounds: the second repairs timing on the first round's own wires.
 eco: route
 	@$(call run_stage,5_3_eco,eco.tcl,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_SDCS) \
 	    $(FLOW_DIR)/clock_report.tcl)
+	@$(STAGE) 5_4_eco $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/eco.tcl $(TCL_BASE) $(FLOW_BUILD)/5_3_eco.odb \
+	    $(FLOW_BUILD)/5_3_eco.spef $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
+	    env VMC_ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
 # =============================================================================
 # Final layout
@@ -111,7 +115,7 @@ KLAYOUT_KIT = env KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-
 # The SRAM views hold empty placeholder cells, which the merge may leave
 # empty. The kit's generator draws the seal ring at the die's size.
 final: eco
-	@$(call run_stage,6_final,finish.tcl,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl)
+	@$(call run_stage,6_final,finish.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl)
 	@$(STAGE) 6_final_gds $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/finish_gds.py $(FLOW_BUILD)/6_final.def -- sh -c '\
 	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(IHP_PLATFORM)/sg13g2.lyt \
 	        --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(IHP_PLATFORM)/sg13g2.map \

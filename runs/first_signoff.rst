@@ -1,0 +1,85 @@
+=====================================
+First whole sign-off of the routed chip
+=====================================
+
+1 Runs
+======
+
+Three chips were routed from the RTL of commit 2991602 and judged by ``signoff run signoff/vmc_chip.toml``. The
+table below names them. A and B are development builds between commits, and C is the chip of the commit that
+records it in ``runs/runs.rst``.
+
+=====  ===================  ==============================================================  ==========================
+Run    Build                What differs                                                    Sign-off
+=====  ===================  ==============================================================  ==========================
+A      ``build/flow``       free core cells spread by the placer, buf_16 clock trees,       whole run (``full_a``)
+                            bank-pair macros abutted, fill off the 5 nm grid
+B      ``build/flow_b``     free core block at the pad, buf_4/buf_8 trees, macro clock      every check but drc,
+                            pins clustered by pair, scan inputs delayed by the ECO          bench, coverage, mutants
+C      ``build/flow``       B with bank-pair macros 2.4 um apart, fill on the grid and a    whole run, see Section 4
+                            second ECO round on extracted wires
+=====  ===================  ==============================================================  ==========================
+
+2 Run A
+=======
+
+Run A passed lock, design, size, structure, equiv, placement, bench, grid, parasitics, electrical, routing,
+gatesim, corners, macros, power, constrained, clocks, exceptions, sdc, ir, mutants, lvs and rtl. Its worst slack
+was +0.346 ns setup at the slow corner and +0.052 ns hold at the fast corner in func, mbist, capture and jtag. The
+pending rows of electrical, clocks, sdc, equiv, rtl and lvs no longer had anything under them, and the routing
+check no longer counts the bond-pad pins on TopMetal2 in signoff 1.6d, so its 'tool:' row was removed. These
+classes failed, each with its first diagnosis and fix.
+
+Shift hold::
+
+   fail hold/shift/slow_1p08V_125C: -0.99288 ns (at least 0), u_core/u_tap/domain_reset[1]$_DFFE_PN0P_/Q to
+   u_core/u_port/u_link.u_tap_port_sync.stage_1$_DFF_PN0_/D; 37 of 13093 endpoints miss
+
+A timing session on sign-off's own database and parasitics listed every miss. At the fast corner 62 of the 64 were
+port_clk to core_clk and 2 were tck to port_clk, all on the functional D pin of a scan flop, which scan_en
+deselects while shifting. The shift constraints now remove hold on those D pins for every pair of different clocks
+(``constraints/case_shift.sdc``), as they did before for tck into the core only. Two misses were left at the slow
+corner, both scan inputs::
+
+   -0.374 port_clk core_clk u_core/u_mbist/check_read[36]$_DFFE_PN0P_/SCD <- pa_req_data[1]
+   -0.167 port_clk core_clk u_core/u_arbiter/access_word[30]$_DFFE_PN0P_/SCD <- pa_req_data[2]
+
+Both chains begin on a core_clk flop, whose tree is longer than the port tree, and the flow times the scan inputs
+against port_clk in mission terms only. The ECO stage now puts a delay cell (``sg13g2_dlygate4sd3_1``) in front of
+each scan input pin that a scan-in port reaches.
+
+Crossings: the top bits of the four Gray pointers share a flop with the binary pointer's top bit after synthesis
+(``u_core.u_req_fifo.read_binary[2]``), and the core's synchronized reset crosses into the port domain as
+``core_alive`` through its own synchronizer. Both are now listed as synchronizers. Entries that matched nothing
+(``port_reset_request``, which stays inside port_clk, and one of the two scan-out ports) were taken out, the
+scan-out entry names both ports by one pattern, and the flops that only ``rst_n`` resets got an entry of their own
+with the reason why their release is safe.
+
+DRC, main deck::
+
+   144412 metal2_filler_Offgrid   116076 metal3_filler_Offgrid   97672 metal5_filler_Offgrid
+    95436 metal4_filler_Offgrid    33808 metal1_filler_Offgrid
+      804 M1.b                        552 Pad.fR_M2 (and Pad.fR on the other pad metals, 86 to 113 each)
+        8 NW.b1
+
+The packed fill squares started from offsets of a quarter pitch, which leave the 5 nm grid. The offsets are now
+rounded down to the grid, and a count of the fill shapes of a new GDS finds none off it. All 804 M1.b and the 8
+NW.b1 markers lie along the common edge of the two macros of each bank pair (x = 733 and 1667 um), where the two
+abutted SRAM layouts bring their Metal1 and NWell too close. The macros of a pair now stand 2.4 um apart. Pad.fR
+is a recommended rule of the kit's bond pad, the same at every pad, as in the pad ring's own DRC run.
+
+3 Run B
+=======
+
+Run B met every timing check in the shift mode after the two fixes above, and its crossings passed once the
+entries were corrected (``--only crossings``). It failed setup in the mission modes::
+
+   fail setup/func/slow_1p08V_125C: -1.2473 ns (at least 0), u_core/u_scrubber/read_address[6]$_DFFE_PN0P_/Q to
+   u_core/u_scrubber/log_address[127]$_DFFE_PN0P_/D; 206 of 13099 endpoints miss, by 137.5 ns in all
+
+On that path a ``sg13g2_buf_1`` and a ``sg13g2_buf_2`` that the ECO's slew and fanout repair had inserted on
+placement estimates drove 195 fF and 188 fF of routed wire, with over 1.1 ns of delay each. The ECO's own report
+had shown the misses, but the ECO repairs timing only where the routed wires were short of it before its own
+changes. A second ECO round now repairs timing on the first round's extracted wires. Run on B's database it found
+148 endpoints inside the margin at -0.63 ns and cured them by sizing up two cells (``Resized 2 instances: 2 up``),
++0.313 ns after.
