@@ -156,8 +156,37 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
+
+# A net that the resizer reconnects without leaving a new, resized or moved
+# cell (a hold buffer tried and taken out again) loses its wires in the
+# incremental global route as well, which left one open in a routed chip.
+# Every signal net without wires is routed again, except the pad nets,
+# which join their bond pads without wires.
+proc unwired_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set on_pad 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isPad] || [string match COVER* [$master getType]]} {
+                set on_pad 1
+            }
+        }
+        if {!$on_pad} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+foreach net [unwired_nets] {
+    dict set touched [$net getName] $net
+}
+puts "eco: [dict size $touched] nets to route again"
 
 if {[dict size $touched]} {
     global_connect
@@ -185,6 +214,9 @@ if {[dict size $touched]} {
     check_supplies
 }
 
+if {[llength [unwired_nets]]} {
+    error "[llength [unwired_nets]] signal nets have no wires after the ECO"
+}
 check_antennas -report_file $build_dir/${target_stage}_antennas.rpt
 
 # The database goes out before its extraction, which drops the router's

@@ -55,7 +55,10 @@ Crossings: the top bits of the four Gray pointers share a flop with the binary p
 scan-out entry names both ports by one pattern, and the flops that only ``rst_n`` resets got an entry of their own
 with the reason why their release is safe.
 
-DRC, main deck::
+Antenna: one net broke the rule (``net18539 on Metal2 at _36_/A (ratio 239.27, at most 200.00)``). It passed in
+runs B and C without a change to the repair, so it is taken as a property of that routing.
+
+DRC, after 7,392 s, with five classes of the main deck counted::
 
    144412 metal2_filler_Offgrid   116076 metal3_filler_Offgrid   97672 metal5_filler_Offgrid
     95436 metal4_filler_Offgrid    33808 metal1_filler_Offgrid
@@ -65,8 +68,10 @@ DRC, main deck::
 The packed fill squares started from offsets of a quarter pitch, which leave the 5 nm grid. The offsets are now
 rounded down to the grid, and a count of the fill shapes of a new GDS finds none off it. All 804 M1.b and the 8
 NW.b1 markers lie along the common edge of the two macros of each bank pair (x = 733 and 1667 um), where the two
-abutted SRAM layouts bring their Metal1 and NWell too close. The macros of a pair now stand 2.4 um apart. Pad.fR
-is a recommended rule of the kit's bond pad, the same at every pad, as in the pad ring's own DRC run.
+abutted SRAM layouts bring their Metal1 and NWell too close. Sign-off did not count them, since both sides lie
+inside the macros, which it reads as black boxes, and it likewise left out 1,009 Pad.fR markers where a bond pad
+meets its I/O cell. The kit's deck shows them, so the macros of a pair now stand 2.4 um apart. Pad.fR is a
+recommended rule of the kit's bond pad, the same at every pad, as in the pad ring's own DRC run.
 
 3 Run B
 =======

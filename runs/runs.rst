@@ -13,6 +13,9 @@ P1     05cd79e     placement    -15.52    -127.60   -0.08     1.06      \-     1
 P2     (edit)      placement    -5.91     -11.44    -0.12     1.06      \-     1,125,092     placement.rst
 P3     2754367     placement    +0.195    0         -0.12     1.06      \-     1,125,092     placement.rst
 R1     2754367     routed       +0.361    0         +0.033    0         0      741,068       routed_trial.rst
+A      (edit)      sign-off     +0.346    0         -0.993    0         487k   755,630       first_signoff.rst
+B      (edit)      sign-off     -1.247    -137.5    +0.05     0         \-     \-            first_signoff.rst
+C      96d6d44     sign-off     +0.627    0         +0.010    0         C_DRC  C_AREA        first_signoff.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -22,3 +25,8 @@ global router's overflow for R1. Area is the placed design area including the ma
 area that sign-off reports. The DRC column of R1 counts the router's own violations; the kit's DRC deck has not
 yet finished on that GDS. R1's hold is the fast-corner hold of the mission modes, and its shift-mode hold missed
 by 1.345 ns (runs/routed_trial.rst).
+
+A, B and C are whole chips from the RTL of commit 2991602, judged by the sign-off command with its own extraction
+at every corner. Their slack is the worst of all five modes, hold included (A's hold is the shift mode's, at the
+slow corner), and their DRC column counts the markers that sign-off counted in the kit's deck. A and B ran on
+development builds between commits, B without drc. Area is sign-off's standard-cell area.

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} {
         lappend macros $inst
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
         lappend cells $inst
     }
 }
@@ -47,9 +47,9 @@ foreach inst [$block getInsts] {
 # Utilization
 # =============================================================================
 
-# Cells and macros over the core. The pad-limited core leaves the logic
-# sparse. Above the range the logic no longer fits the centre band beside
-# the bank rows, below it something was left out.
+# Cells and macros over the core, fill cells left out. The pad-limited core
+# leaves the logic sparse. Above the range the logic no longer fits the
+# centre band beside the bank rows, below it something was left out.
 set utilization_range {15.0 50.0}
 set cell_area  0.0
 set macro_area 0.0

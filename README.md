@@ -7,51 +7,58 @@ A scrubber walks the memory in the background and keeps per-interval error count
 addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 86 pads, eight SRAM macros and a
 120 MHz core clock, with eight scan chains and a March C- memory BIST behind an IEEE 1149.1 TAP.
 
-![Placed chip](runs/vmc_chip_placed.png)
+![Final chip](runs/vmc_chip_final.png)
 
-The picture shows the placed chip of commit 2754367: pads and bond pads around the ring, the two rows of bank
-pairs, and the logic in the centre band (flip-flops in red).
+The picture shows the finished chip of run C (runs/first_signoff.rst): pads and bond pads around the ring, the two
+rows of bank pairs, the logic in the centre band and south of the south row (flip-flops in red), and the free
+core clock branch in a block of rows above the `core_clk` pad at the middle of the south side. Fill cells and metal
+fill are left out of the picture.
 
 ## Targets and results
 
-The table below compares the targets of the specification with what has been measured so far. Every figure
-names the run that produced it. The bench figures come from commit 6ba74b2 (`signoff run --only
-lock,design,bench,goals`), the placed figures from commit 2754367 and the routed figures from the routed trial
-chip built from that placement (runs/routed_trial.rst).
+The table below compares the targets of the specification with what has been measured. The RTL is frozen at
+commit 2991602. Unless a row says otherwise, the figures come from run C, the chip of commit 96d6d44, judged by
+`make signoff SIGNOFF_FLAGS=--record` (runs/first_signoff.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, func and mbist | 8.333 ns | +0.195 ns placed (ideal clocks); +0.361 ns routed, with extracted parasitics | `make placed-timing`, runs/placement.rst; runs/routed_trial.rst |
-| Hold, fast corner, func and mbist | 0 | +0.033 ns routed | runs/routed_trial.rst |
-| Hold in shift | 0 | -1.345 ns routed, constraints since corrected, not yet rerun | runs/routed_trial.rst |
+| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock | +0.627 ns | signoff slack, run C |
+| Hold, fast corner, every mode | 0 | +0.010 ns | signoff slack, run C |
 | Read latency | 12 port cycles | 9 | bench `+test=latency +seed=2` |
 | Hold-off under streaming load | 0 | 0 | bench `+test=stream +seed=1` |
-| MBIST run | 6,000 core cycles | 5,148 | bench `+test=mbist` |
-| Static IR drop | 1.6% at MBIST power | 0.65% (7.8 mV, 38.9 mW) | runs/routed_trial.rst (signoff ir) |
-| Idle power | 15% of full load | 20.8% placed, 17.9% after the clock tree (open) | `scripts/idle_power` |
-| Scan chains | 8, within 2% | 8 chains of 778 to 779 flops (0.13%), 2 lockup latches | `scripts/check_scan.tcl` on the placed database |
-| Size | about 30,000 instances | 25,780 logic cells at synthesis with DEPTH 16 (top of range), 35,614 placed cells after routing | runs/first_synthesis.rst |
-| Die | smallest 86-pad ring | 2,400 x 2,400 um (5,760,000 um2), pad ring DRC clean without filler | `make padring-drc` |
-| Router violations | 0 | 0 | runs/routed_trial.rst |
+| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
+| Static IR drop | 1.6% at MBIST power | 0.43% VDD, 0.52% VSS (6.3 mV, 31.5 mW) | signoff ir, run C |
+| Idle power | 15% of full load | 13.18% (1.818 of 13.800 mW, extracted wires) | `scripts/idle_power`, run C |
+| Scan chains | 8, within 2% | 8 chains of 779 to 780 flops (0.13%), 2 lockup latches, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
+| Size | about 30,000 instances | 25,780 logic cells at synthesis (DEPTH 16, top of range), 35,413 placed cells without fill | runs/first_synthesis.rst, `scripts/check_floorplan.tcl` |
+| Die | smallest 86-pad ring | 2,400 x 2,400 um (5,760,000 um2) | `make padring-drc`, doc/specification.rst 9.1 |
+| DRC, kit deck | no violation | see Status | signoff drc |
+| LVS | clean | one open net in run C, mended in run D | signoff lvs |
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the whole chip at full size, verified on RTL
-(twelve bench runs, coverage and mutants in CI), constrained in all five modes, synthesized, placed on the
-designed floorplan, and routed once as a trial. The early sign-off run passes lock, sdc, constrained and
-exceptions on the placed chip in CI.
+The design is not signed off. The RTL is frozen at commit 2991602, and with it the die outline: a square pad ring
+of 2,400 x 2,400 um (5,760,000 um2), the smallest that holds the 86 pads at the kit's minimum pitch (22 slots a
+side, doc/specification.rst Section 9.1). Later changes to the function come as ECOs.
 
-Closed: RTL of every unit, reference model, ordering model checks (`make model`), testbench, constraints of each
-mode, pad ring, floorplan, power grid, scan replacement and stitching in placement order, placement within
-0.42 ns of the core period in every mode, and a routed trial chip with zero router violations and positive setup
-and hold in the mission modes.
+Closed: RTL, reference model, ordering models, testbench (17 bench items, coverage and mutants in CI), constraints of
+all five modes, pad ring, floorplan, power grid, scan in placement order, clock trees with the root gate and the
+free core branch beside the `core_clk` pad, routing on Metal2 to Metal5, two ECO rounds, fill cells, seal ring and
+metal fill, GDS. In run C every mode met setup and hold at every corner, and lock, design, size, structure,
+placement, equiv, antenna, crossings, grid, bench, coverage, macros, gatesim, electrical, corners, power, ir,
+clocks, sdc, constrained and exceptions passed. The project's own scan shift simulation, four-state reset
+simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on the final netlist.
 
-Open, each with its figure in `signoff/pending`: the idle-power ratio (17.9% after the clock tree, against 15%), clock-pin slew and
-fanout in the gated alignment-buffer branches, shift-mode and request-pin hold under the corrected constraints,
-and the whole-chip DRC, LVS, gate-level simulation and equivalence on a chip routed from the current RTL. The
-sign-off command's routing check counts the kit's bond-pad pins on TopMetal2 as wiring, which stands as a
-'tool:' row, with `scripts/check_routing_layers.tcl` in its place.
+Open, each in `signoff/pending` with its figure:
 
+- LVS and parasitics of run C: one net (`u_core/u_port/entry_address[40]`) lost its wires in the second ECO round.
+  The ECO now routes every net left without wires and fails on any that remains; run D is the chip rebuilt from
+  that round on.
+- DRC of the whole chip (see `signoff/pending` for the figure of the latest run).
+- `make signoff` has run on the build folder of this checkout, where the stages were current by content, and not
+  yet from a fresh clone.
+
+## Use
 ## Use
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD with
@@ -65,12 +72,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make place` | synthesis and the project's own stages through detailed placement, into build/flow |
 | `make picture` | the layout picture of the placed chip |
+| `make picture-final` | the layout picture of the finished chip |
 | `make early` | early sign-off on the placed chip |
 | `make placed-timing` | slow-corner slack of each mode on the placed chip |
 | `make final` | clock trees, routing, fill, seal ring and GDS |
 | `make model` | the two Murphi ordering models (outside CI) |
 | `make padring-drc` | the kit's DRC deck on the pad ring alone |
-| `make signoff` | the whole chip, `signoff run signoff/vmc_chip.toml` and the project's own checks |
+| `make signoff` | the whole chip to GDS, `signoff run signoff/vmc_chip.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `FLOW_BUILD=` picks another build folder) |
 
 ## Layout of the repository
 
