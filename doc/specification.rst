@@ -1039,23 +1039,24 @@ others  BYPASS        1
 The targets, the figure derived in this specification and the figure measured
 so far are listed below, each measurement with the run or check that made it.
 The bench figures are from the sign-off testbench (``signoff run`` with
-``--only design,bench``).
+``--only design,bench``), and run C is the routed chip of commit 96d6d44
+(``runs/first_signoff.rst``).
 
 ==============  =============================  =============================  ==============================================
 Target          Limit                          Derived here                   Measured (run)
 ==============  =============================  =============================  ==============================================
-Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  not yet measured (sign-off timing in all
-                                               (4.5)                          modes)
+Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.627 ns setup, +0.010 ns hold (fast), all
+                                               (4.5)                          modes, sign-off run C
 Read latency    12 port cycles, target 10      9 (4.4)                        9, ``read_latency_port_cycles``
                                                                               (``+test=latency +seed=2``)
 Hold-off        0 port cycles                  0 (4.3)                        0, ``holdoff_cycles``
                                                                               (``+test=stream +seed=1``)
 MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,148, ``mbist_core_cycles`` (``+test=mbist``)
-Idle power      15% of full load               56 core, 142 port flops (11)   13.6% after the clock tree, run C2
+Idle power      15% of full load               56 core, 142 port flops (11)   13.18% on the routed chip, run C
                                                                               (``runs/idle_power.rst``)
-Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         not yet measured (sign-off ir, ``+test=mbist``
-                                                                              activity)
-Scan            8 chains within 2%             778 or 779 flops each (12.1)   778 to 779 flops, 0.13%
+Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.43% VDD, 0.52% VSS at 31.5 mW, sign-off ir,
+                                                                              run C
+Scan            8 chains within 2%             778 or 779 flops each (12.1)   779 to 780 flops, 0.13%
                                                                               (``scripts/check_scan.tcl``)
 Die             smallest 86-pad ring           2,400 um (9.1)                 2,400 x 2,400 um, ring DRC clean
                                                                               (``padring-drc``)

@@ -23,6 +23,7 @@ I1     2754367     placed, ideal clocks                           1.073     5.14
 I2     2754367     after the clock tree                           3.52      19.66     17.9%   15%
 C1     2991602     after the clock tree, free cells spread        2.900     18.995    15.27%  15%
 C2     2991602+    after the clock tree, free block at the pad    1.883     13.845    13.60%  15%
+F1     96d6d44     routed chip of run C, extracted wires          1.818     13.800    13.18%  15%
 =====  ==========  =============================================  ========  ========  ======  =====
 
 3 First runs, I1 and I2
@@ -67,9 +68,17 @@ from 0.926 to 0.387 mW, and the ungated port clock buffers from 1.310 to 0.846 m
 
 Setup slack after the tree was +0.62 ns and hold +0.01 ns in the flow's own view, against +0.42 and +0.05 ns in C1.
 
-6 Open
-======
+6 Routed chip, F1
+=================
 
-The figures are after the clock tree with wire estimates from placement. The routed chip's figure comes from the
-same script on ``6_final.odb`` with its SPEF in ``make signoff``. The port clock tree that runs while idle is now
-the largest term, because the pin registers lie along three sides of the die.
+On the routed chip of run C (``runs/first_signoff.rst``), with the parasitics that the flow extracted
+(``6_final.spef``), the ratio is 13.18%. The port clock tree that runs while idle is now the largest term
+(150 buffers, 0.783 mW), because the pin registers lie along three sides of the die::
+
+  core ungated clock buffers           31    0.38614    0.38614
+  port ungated clock buffers          150    0.78307    0.78307
+  standard cells                   187883    1.81834   13.79966
+  ratio_pct 13.18
+  idle_power: PASS
+
+The cell count includes the fill cells, which draw no power.
