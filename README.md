@@ -9,31 +9,32 @@ addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 
 
 ![Final chip](runs/vmc_chip_final.png)
 
-The picture shows the finished chip of run C (runs/first_signoff.rst): pads and bond pads around the ring, the two
-rows of bank pairs, the logic in the centre band and south of the south row (flip-flops in red), and the free
-core clock branch in a block of rows above the `core_clk` pad at the middle of the south side. Fill cells and metal
-fill are left out of the picture.
+The picture shows the finished chip of run C (runs/first_signoff.rst), which run D repeats but for one net. Around
+the ring lie the pads and bond pads, inside it the two rows of bank pairs, the logic in the centre band and south
+of the south row (flip-flops in red), and the free core clock branch in a block of rows above the `core_clk` pad
+at the middle of the south side. Fill cells and metal fill are left out of the picture.
 
 ## Targets and results
 
 The table below compares the targets of the specification with what has been measured. The RTL is frozen at
-commit 2991602. Unless a row says otherwise, the figures come from run C, the chip of commit 96d6d44, judged by
-`make signoff SIGNOFF_FLAGS=--record` (runs/first_signoff.rst).
+commit 2991602. Unless a row says otherwise, the figures come from run D, the chip of commit 63d6f6a, judged by
+`signoff run signoff/vmc_chip.toml --record` and the project's own scripts (runs/first_signoff.rst). Run C, the
+chip of commit 96d6d44 judged by `make signoff`, differs from it in one net that the second ECO round left open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock | +0.627 ns | signoff slack, run C |
-| Hold, fast corner, every mode | 0 | +0.010 ns | signoff slack, run C |
+| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock | +0.627 ns | signoff slack |
+| Hold, fast corner, every mode | 0 | +0.042 ns | signoff slack |
 | Read latency | 12 port cycles | 9 | bench `+test=latency +seed=2` |
 | Hold-off under streaming load | 0 | 0 | bench `+test=stream +seed=1` |
 | MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.43% VDD, 0.52% VSS (6.3 mV, 31.5 mW) | signoff ir, run C |
-| Idle power | 15% of full load | 13.18% (1.818 of 13.800 mW, extracted wires) | `scripts/idle_power`, run C |
+| Static IR drop | 1.6% at MBIST power | 0.43% VDD, 0.52% VSS (6.3 mV, 31.5 mW) | signoff ir |
+| Idle power | 15% of full load | 13.18% (1.818 of 13.800 mW, extracted wires) | `scripts/idle_power` |
 | Scan chains | 8, within 2% | 8 chains of 779 to 780 flops (0.13%), 2 lockup latches, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
 | Size | about 30,000 instances | 25,780 logic cells at synthesis (DEPTH 16, top of range), 35,413 placed cells without fill | runs/first_synthesis.rst, `scripts/check_floorplan.tcl` |
 | Die | smallest 86-pad ring | 2,400 x 2,400 um (5,760,000 um2) | `make padring-drc`, doc/specification.rst 9.1 |
 | DRC, kit deck | no violation | see Status | signoff drc |
-| LVS | clean | one open net in run C, mended in run D | signoff lvs |
+| LVS | clean | clean (one open net in run C, mended in run D) | signoff lvs |
 
 ## Status
 
@@ -44,17 +45,16 @@ side, doc/specification.rst Section 9.1). Later changes to the function come as 
 Closed: RTL, reference model, ordering models, testbench (17 bench items, coverage and mutants in CI), constraints of
 all five modes, pad ring, floorplan, power grid, scan in placement order, clock trees with the root gate and the
 free core branch beside the `core_clk` pad, routing on Metal2 to Metal5, two ECO rounds, fill cells, seal ring and
-metal fill, GDS. In run C every mode met setup and hold at every corner, and lock, design, size, structure,
-placement, equiv, antenna, crossings, grid, bench, coverage, macros, gatesim, electrical, corners, power, ir,
-clocks, sdc, constrained and exceptions passed. The project's own scan shift simulation, four-state reset
-simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on the final netlist.
+metal fill, GDS. In run D every mode met setup and hold at every corner, and lock, design, size, structure,
+placement, antenna, equiv, crossings, bench, routing, grid, coverage, lvs, parasitics, power, electrical, slack,
+corners, macros, ir, gatesim, constrained, clocks, exceptions and sdc passed. The project's own scan shift
+simulation (8 of 8 chains), four-state reset simulation, idle-power ratio, floorplan, scan and routing-layer checks
+passed on its final netlist.
 
 Open, each in `signoff/pending` with its figure:
 
-- LVS and parasitics of run C: one net (`u_core/u_port/entry_address[40]`) lost its wires in the second ECO round.
-  The ECO now routes every net left without wires and fails on any that remains; run D is the chip rebuilt from
-  that round on.
-- DRC of the whole chip (see `signoff/pending` for the figure of the latest run).
+- DRC of the whole chip: see `signoff/pending` for the figure of the latest run.
+- The run record (`runs/signoff.csv`), written by a whole run with `--record`.
 - `make signoff` has run on the build folder of this checkout, where the stages were current by content, and not
   yet from a fresh clone.
 
