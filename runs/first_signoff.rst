@@ -103,6 +103,16 @@ two checks on one net::
    fail slow_1p08V_125C: 1 of 35478 loaded nets have no or partial parasitics (unrouted or open?):
    u_core/u_port/entry_address\[40\]
 
+Its DRC counted no marker in 7,442 s: the main deck's only markers were the 1,009 Pad.fR markers inside the kit's
+pad cells, which sign-off leaves out, and the wells, front-end, density and extra rule sets found nothing. The
+macro gap and the fill grid had mended the classes of run A. Its verdict line was::
+
+   SIGNOFF FAIL vmc_chip (not signed off): 18 passed; failed: equiv, rtl, crossings, routing, drc, parasitics,
+   slack, clocks, electrical, sdc, record; open: lvs
+
+Every failure there but parasitics is a pending row under which nothing failed any more (the run read the list of
+the commit before), and lvs was the open net. The run wrote ``runs/signoff.csv``.
+
 The net had wires after the first ECO round and none after the second. The second round's hold repair had
 reconnected its pins without leaving a new, resized or moved cell, so the round did not count it among the nets to
 route again, while the incremental global route took its wires away. A query for signal nets without wires found 0

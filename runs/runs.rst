@@ -15,7 +15,7 @@ P3     2754367     placement    +0.195    0         -0.12     1.06      \-     1
 R1     2754367     routed       +0.361    0         +0.033    0         0      741,068       routed_trial.rst
 A      (edit)      sign-off     +0.346    0         -0.993    0         487k   755,630       first_signoff.rst
 B      (edit)      sign-off     -1.247    -137.5    +0.05     0         \-     \-            first_signoff.rst
-C      96d6d44     sign-off     +0.627    0         +0.010    0         C_DRC  C_AREA        first_signoff.rst
+C      96d6d44     sign-off     +0.627    0         +0.010    0         0      700,291       first_signoff.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
