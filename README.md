@@ -38,25 +38,28 @@ chip of commit 96d6d44 judged by `make signoff`, differs from it in one net that
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 2991602, and with it the die outline: a square pad ring
-of 2,400 x 2,400 um (5,760,000 um2), the smallest that holds the 86 pads at the kit's minimum pitch (22 slots a
-side, doc/specification.rst Section 9.1). Later changes to the function come as ECOs.
+The design is not signed off: no single run has yet given SIGNOFF PASS. The RTL is frozen at commit 2991602, and
+with it the die outline: a square pad ring of 2,400 x 2,400 um (5,760,000 um2), the smallest that holds the 86
+pads at the kit's minimum pitch (22 slots a side, doc/specification.rst Section 9.1). Later changes to the function
+come as ECOs.
 
 Closed: RTL, reference model, ordering models, testbench (17 bench items, coverage and mutants in CI), constraints of
 all five modes, pad ring, floorplan, power grid, scan in placement order, clock trees with the root gate and the
 free core branch beside the `core_clk` pad, routing on Metal2 to Metal5, two ECO rounds, fill cells, seal ring and
 metal fill, GDS. In run D every mode met setup and hold at every corner, and lock, design, size, structure,
 placement, antenna, equiv, crossings, bench, routing, grid, coverage, lvs, parasitics, power, electrical, slack,
-corners, macros, ir, gatesim, constrained, clocks, exceptions and sdc passed. The project's own scan shift
-simulation (8 of 8 chains), four-state reset simulation, idle-power ratio, floorplan, scan and routing-layer checks
-passed on its final netlist.
+corners, macros, ir, gatesim, constrained, clocks, exceptions and sdc passed. Run C, which differs in one net,
+passed drc with no marker counted and wrote runs/signoff.csv. The project's own scan shift simulation (8 of 8
+chains), four-state reset simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on the final
+netlist of run D.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- DRC of the whole chip: see `signoff/pending` for the figure of the latest run.
-- The run record (`runs/signoff.csv`), written by a whole run with `--record`.
-- `make signoff` has run on the build folder of this checkout, where the stages were current by content, and not
-  yet from a fresh clone.
+- Run D's own DRC and its record were still running at this commit, so `signoff/pending` is empty on the strength
+  of run C's DRC and run D's other checks. The verdicts of runs C and D list pending rows that no longer had a
+  failure under them, since each read the list of an earlier commit.
+- `make signoff` ran on the build folder of this checkout, where the stages were current by content (run C), and
+  not yet from a fresh clone.
 
 ## Use
 ## Use
