@@ -126,6 +126,14 @@ finds none in that round's database. Run D reran the second round, the finish st
 routed the one net again, and the ECO's own timing stayed at +0.78 ns setup and +0.04 ns hold.
 
 Run D met setup (+0.627 ns, slow corner) and hold (+0.042 ns, fast corner) in every mode, and its lvs and
-parasitics passed. Its IR drop at MBIST power (31.5 mW) is 0.43% on VDD and 0.52% on VSS. The project's own
+parasitics passed. Its DRC counted no marker in 7,620 s, and it wrote the figures of ``runs/signoff.csv``. Its
+verdict line was::
+
+   SIGNOFF FAIL vmc_chip (not signed off): 26 passed; failed: drc, lvs, parasitics, record
+
+Each of the four failures is a pending row under which nothing failed (``nothing fails under the pending row
+vmc_chip:drc: remove the row`` and the like), since the run read the list of commit 63d6f6a. Those rows are gone,
+and the list is empty. A whole run that reads the empty list has not finished yet, so the design is not signed
+off. Its IR drop at MBIST power (31.5 mW) is 0.43% on VDD and 0.52% on VSS. The project's own
 scripts on its final netlist gave: scan shift 8 of 8 chains, four-state reset simulation pass, idle power 13.18%,
 and the floorplan, scan and routing-layer checks met every item.

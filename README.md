@@ -48,18 +48,19 @@ all five modes, pad ring, floorplan, power grid, scan in placement order, clock 
 free core branch beside the `core_clk` pad, routing on Metal2 to Metal5, two ECO rounds, fill cells, seal ring and
 metal fill, GDS. In run D every mode met setup and hold at every corner, and lock, design, size, structure,
 placement, antenna, equiv, crossings, bench, routing, grid, coverage, lvs, parasitics, power, electrical, slack,
-corners, macros, ir, gatesim, constrained, clocks, exceptions and sdc passed. Run C, which differs in one net,
-passed drc with no marker counted and wrote runs/signoff.csv. The project's own scan shift simulation (8 of 8
-chains), four-state reset simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on the final
-netlist of run D.
+corners, macros, ir, gatesim, constrained, clocks, exceptions, sdc, mutants, rtl and goals passed, and drc counted
+no marker. It wrote runs/signoff.csv. The project's own scan shift simulation (8 of 8 chains), four-state reset
+simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on its final netlist. `signoff/pending`
+is empty.
 
 Open:
 
-- Run D's own DRC and its record were still running at this commit, so `signoff/pending` is empty on the strength
-  of run C's DRC and run D's other checks. The verdicts of runs C and D list pending rows that no longer had a
-  failure under them, since each read the list of an earlier commit.
+- No run has yet printed SIGNOFF PASS. Run D's verdict was `SIGNOFF FAIL ... failed: drc, lvs, parasitics, record`,
+  each of the four a pending row of an earlier commit under which nothing failed any more. A whole run that reads
+  the empty list is the next step.
 - `make signoff` ran on the build folder of this checkout, where the stages were current by content (run C), and
-  not yet from a fresh clone.
+  not yet from a fresh clone. Run D reran the second ECO round and the finish stages only (runs/first_signoff.rst,
+  Section 4).
 
 ## Use
 ## Use
