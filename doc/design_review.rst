@@ -143,4 +143,6 @@ Check                            What it holds                                  
                                  netlist
 ``runs/first_synthesis.rst``     cell count of the first synthesis and the size decision      DR-11
 ``make model``                   the ordering rules in the message and cycle models           DR-4, M-1, M-2
+``scripts/cdc_jitter_sim``       the bench runs with every synchronizer resolving a change    R2-5
+                                 one cycle late at random (runs/cdc_jitter.rst)
 ===============================  ===========================================================  ==============

@@ -63,7 +63,6 @@ Open:
   Section 4).
 
 ## Use
-## Use
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
@@ -71,7 +70,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI runs: bench, coverage, mutants and goals, the flow through detailed placement, early sign-off, floorplan and scan checks |
+| `make test` | the test command, which CI runs: bench, coverage, mutants and goals, the flow through detailed placement, the clock-crossing jitter bench and its bad input, early sign-off, floorplan and scan checks |
 | `make ci` | `.ci/run`: checks the tools, then `make test` |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make place` | synthesis and the project's own stages through detailed placement, into build/flow |
@@ -81,6 +80,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout
 | `make placed-timing` | slow-corner slack of each mode on the placed chip |
 | `make final` | clock trees, routing, fill, seal ring and GDS |
 | `make model` | the two Murphi ordering models (outside CI) |
+| `make cdc-jitter` | the bench with every synchronizer resolving a change one cycle late at random, then its bad input (runs/cdc_jitter.rst) |
 | `make padring-drc` | the kit's DRC deck on the pad ring alone |
 | `make signoff` | the whole chip to GDS, `signoff run signoff/vmc_chip.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `FLOW_BUILD=` picks another build folder) |
 
@@ -92,6 +92,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout
 | tb/ | the top-level testbench and its runs (tb/plusargs.txt) |
 | model/ | reference model (SystemVerilog package and Python RS reference) and the Murphi ordering models |
 | tests/cases/ | generated RS test vectors |
+| tests/cdc/, tests/scan/, tests/xprop/ | simulation models and benches of the clock-crossing jitter, scan shift and reset checks |
 | constraints/ | one SDC per mode, common.sdc, and the flow's SDC |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
 | scripts/ | scan insertion, scan, floorplan and timing checks |
