@@ -11,8 +11,9 @@ Clock-crossing jitter on the bench
 
 ``scripts/cdc_jitter_sim`` builds the RTL and the bench of ``design.json`` with
 Verilator, as sign-off's bench does, but with ``tests/cdc/sync_jitter.sv`` in
-place of ``rtl/sync_bit.sv`` and ``rtl/reset_sync.sv``, and with the kit cells
-that the RTL instantiates modelled in ``tests/cdc/cell_models.sv``. When a
+place of ``rtl/sync_bit.sv`` and ``rtl/reset_sync.sv``, with the kit's pads
+modelled in ``tests/cdc/cell_models.sv`` and its clock gate in
+``scripts/power/clock_gates.sv``. When a
 synchronizer's input changed less than 8 ns before a clock edge, its first stage
 takes the value from before that change one time in two, so the change arrives
 one destination cycle late, as metastability can make it on silicon. Each of

@@ -1,13 +1,13 @@
-=====================================
+=======================================
 First whole sign-off of the routed chip
-=====================================
+=======================================
 
 1 Runs
 ======
 
-Four chips were routed from the RTL of commit 2991602 and judged by ``signoff run signoff/vmc_chip.toml``. The
-table below names them. A and B are development builds between commits, and C and D are the chips of the commits
-named.
+Five chips were routed from the RTL of commit 2991602 and judged by ``signoff run signoff/vmc_chip.toml``. The
+table below names them. A and B are development builds between commits, C and D are the chips of the commits
+named, and E is ``make signoff`` in a fresh clone.
 
 =====  ===================  ==============================================================  ==========================
 Run    Build                What differs                                                    Sign-off
@@ -20,6 +20,8 @@ C      ``build/flow``       B with bank-pair macros 2.4 um apart, fill on the gr
                             second ECO round on extracted wires (commit 96d6d44)            SIGNOFF_FLAGS=--record``
 D      ``build/flow``       C with the second ECO round rerun, which now routes every net   whole run with
                             left without wires (commit 63d6f6a)                             ``--record`` (``run_d``)
+E      fresh clone,         every stage from the RTL, with the scripts of commit d60b4b5    ``make signoff
+       ``build/flow``       (those of D)                                                    SIGNOFF_FLAGS=--record``
 =====  ===================  ==============================================================  ==========================
 
 2 Run A
@@ -133,7 +135,35 @@ verdict line was::
 
 Each of the four failures is a pending row under which nothing failed (``nothing fails under the pending row
 vmc_chip:drc: remove the row`` and the like), since the run read the list of commit 63d6f6a. Those rows are gone,
-and the list is empty. A whole run that reads the empty list has not finished yet, so the design is not signed
-off. Its IR drop at MBIST power (31.5 mW) is 0.43% on VDD and 0.52% on VSS. The project's own
+and the list is empty. Run E (Section 5) is the whole run that reads the empty list. Its IR drop at MBIST power (31.5 mW) is 0.43% on VDD and 0.52% on VSS. The project's own
 scripts on its final netlist gave: scan shift 8 of 8 chains, four-state reset simulation pass, idle power 13.18%,
 and the floorplan, scan and routing-layer checks met every item.
+
+5 Run E: make signoff from a fresh clone
+========================================
+
+Commit d60b4b5 was cloned into an empty folder under /var/cache, whose ``build/`` started empty, and::
+
+   make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record
+
+ran there from 20:22 to 00:15 (232 minutes): synthesis, floorplan, scan, global placement (230 s), clock trees
+(352 s), global and detailed routing (158 s and 1,843 s), the two ECO rounds (1,406 s and 655 s), the final stage
+and GDS with seal ring and fill (637 s), the final picture, the sign-off run, and then the project's own scripts.
+Every stage log matches run D's line for line but for paths, run times and the ECO report line that no longer
+counts fanout misses (``eco: 32 slew and 32 load limits missed``); the ECO rounds ended at +0.78 ns setup and
++0.04 ns hold with no failing endpoint. The sign-off run's verdict was::
+
+   SIGNOFF PASS vmc_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup was met by +0.627 ns at the slow corner and hold by +0.042 ns at the fast corner in every mode. DRC counted
+no marker in 7,966 s (only the 1,009 Pad.fR markers where bond pads meet their I/O cells, which sign-off leaves
+out). LVS passed 21 of 21 items, IR drop was 0.431% on VDD and 0.525% on VSS at 32.0 mW (MBIST workload), and
+gatesim ran MBIST on the final netlist. ``lock`` was not applicable because the clone lay outside the project's
+workspace (``there is no ../shared/lock, so nothing was compared``); on this checkout ``signoff run --only lock``
+passed both items. ``record`` was not applicable because the run wrote ``runs/signoff.csv``, which came out the
+same as run D's, byte for byte.
+
+The project's own scripts then passed on the final database: ``scan_shift_sim: PASS, 8 passed, 0 failed``,
+``xprop_sim: PASS`` (RTL and netlist, 8 of 8 outputs each), ``idle_power: PASS`` with 13.18% (1.8183 of 13.7995
+mW, limit 15%), ``check_floorplan``, ``check_scan: 0 misses`` and ``35478 routed signal nets, no wire above
+Metal5``. ``make`` exited 0.

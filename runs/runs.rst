@@ -17,6 +17,7 @@ A      (edit)      sign-off     +0.346    0         -0.993    0         487k   7
 B      (edit)      sign-off     -1.247    -137.5    +0.05     0         \-     \-            first_signoff.rst
 C      96d6d44     sign-off     +0.627    0         +0.010    0         0      700,291       first_signoff.rst
 D      63d6f6a     sign-off     +0.627    0         +0.042    0         0      700,290       first_signoff.rst
+E      d60b4b5     sign-off     +0.627    0         +0.042    0         0      700,291       first_signoff.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -27,7 +28,8 @@ area that sign-off reports. The DRC column of R1 counts the router's own violati
 yet finished on that GDS. R1's hold is the fast-corner hold of the mission modes, and its shift-mode hold missed
 by 1.345 ns (runs/routed_trial.rst).
 
-A to D are whole chips from the RTL of commit 2991602, judged by the sign-off command with its own extraction
+A to E are whole chips from the RTL of commit 2991602, judged by the sign-off command with its own extraction
 at every corner. Their slack is the worst of all five modes, hold included (A's hold is the shift mode's, at the
 slow corner), and their DRC column counts the markers that sign-off counted in the kit's deck. A and B ran on
-development builds between commits, B without drc. Area is sign-off's standard-cell area.
+development builds between commits, B without drc. E is ``make signoff`` in a fresh clone, the first run with
+SIGNOFF PASS. Area is sign-off's standard-cell area.

@@ -9,17 +9,19 @@ addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 
 
 ![Final chip](runs/vmc_chip_final.png)
 
-The picture shows the finished chip of run C (runs/first_signoff.rst), which run D repeats but for one net. Around
-the ring lie the pads and bond pads, inside it the two rows of bank pairs, the logic in the centre band and south
-of the south row (flip-flops in red), and the free core clock branch in a block of rows above the `core_clk` pad
-at the middle of the south side. Fill cells and metal fill are left out of the picture.
+The picture shows the finished chip of run E (runs/first_signoff.rst), which repeats run D's layout exactly.
+Around the ring lie the pads and bond pads, inside it the two rows of bank pairs, the logic in the centre band and
+south of the south row (flip-flops in red), and the free core clock branch in a block of rows above the `core_clk`
+pad at the middle of the south side. Fill cells and metal fill are left out of the picture.
 
 ## Targets and results
 
 The table below compares the targets of the specification with what has been measured. The RTL is frozen at
-commit 2991602. Unless a row says otherwise, the figures come from run D, the chip of commit 63d6f6a, judged by
-`signoff run signoff/vmc_chip.toml --record` and the project's own scripts (runs/first_signoff.rst). Run C, the
-chip of commit 96d6d44 judged by `make signoff`, differs from it in one net that the second ECO round left open.
+commit 2991602. Unless a row says otherwise, the figures come from run E: `make signoff FLOW_THREADS=8 THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of commit d60b4b5, which rebuilt the chip from the RTL to GDS, ran
+`signoff run signoff/vmc_chip.toml` and the project's own scripts, and gave SIGNOFF PASS (runs/first_signoff.rst,
+Section 5). Its stage logs match run D's line for line but for paths, run times and one ECO report line, and its
+figures equal run D's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,39 +30,46 @@ chip of commit 96d6d44 judged by `make signoff`, differs from it in one net that
 | Read latency | 12 port cycles | 9 | bench `+test=latency +seed=2` |
 | Hold-off under streaming load | 0 | 0 | bench `+test=stream +seed=1` |
 | MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.43% VDD, 0.52% VSS (6.3 mV, 31.5 mW) | signoff ir |
+| Static IR drop | 1.6% at MBIST power | 0.43% VDD, 0.52% VSS (6.3 mV, 32.0 mW) | signoff ir, power |
 | Idle power | 15% of full load | 13.18% (1.818 of 13.800 mW, extracted wires) | `scripts/idle_power` |
 | Scan chains | 8, within 2% | 8 chains of 779 to 780 flops (0.13%), 2 lockup latches, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
 | Size | about 30,000 instances | 25,780 logic cells at synthesis (DEPTH 16, top of range), 35,413 placed cells without fill | runs/first_synthesis.rst, `scripts/check_floorplan.tcl` |
 | Die | smallest 86-pad ring | 2,400 x 2,400 um (5,760,000 um2) | `make padring-drc`, doc/specification.rst 9.1 |
-| DRC, kit deck | no violation | see Status | signoff drc |
-| LVS | clean | clean (one open net in run C, mended in run D) | signoff lvs |
+| DRC, kit deck | no violation | no counted marker (main, wells, front-end, density and extra decks; 7,966 s) | signoff drc |
+| LVS | clean | clean | signoff lvs |
+| Clock crossings with late-resolving synchronizers | every bench run passes | 36 of 36 runs pass; 22 of 38 synchronizers resolved late at least once | `scripts/cdc_jitter_sim`, runs/cdc_jitter.rst |
 
 ## Status
 
-The design is not signed off: no single run has yet given SIGNOFF PASS. The RTL is frozen at commit 2991602, and
-with it the die outline: a square pad ring of 2,400 x 2,400 um (5,760,000 um2), the smallest that holds the 86
-pads at the kit's minimum pitch (22 slots a side, doc/specification.rst Section 9.1). Later changes to the function
-come as ECOs.
+The design is signed off: run E, `make signoff` in a fresh clone of commit d60b4b5 (flow, sign-off and own
+scripts, 232 minutes), ended with `SIGNOFF PASS vmc_chip: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record`, and `make` exited 0. The RTL is frozen at commit 2991602, and with it the die outline: a
+square pad ring of 2,400 x 2,400 um (5,760,000 um2), the smallest that holds the 86 pads at the kit's minimum pitch
+(22 slots a side, doc/specification.rst Section 9.1). Later changes to the function come as ECOs.
 
-Closed: RTL, reference model, ordering models, testbench (17 bench items, coverage and mutants in CI), constraints of
-all five modes, pad ring, floorplan, power grid, scan in placement order, clock trees with the root gate and the
-free core branch beside the `core_clk` pad, routing on Metal2 to Metal5, two ECO rounds, fill cells, seal ring and
-metal fill, GDS. In run D every mode met setup and hold at every corner, and lock, design, size, structure,
-placement, antenna, equiv, crossings, bench, routing, grid, coverage, lvs, parasitics, power, electrical, slack,
-corners, macros, ir, gatesim, constrained, clocks, exceptions, sdc, mutants, rtl and goals passed, and drc counted
-no marker. It wrote runs/signoff.csv. The project's own scan shift simulation (8 of 8 chains), four-state reset
-simulation, idle-power ratio, floorplan, scan and routing-layer checks passed on its final netlist. `signoff/pending`
-is empty.
+In run E every mode met setup (+0.627 ns, slow corner) and hold (+0.042 ns, fast corner). The project's own scan
+shift simulation (8 of 8 chains), four-state reset simulation, idle-power ratio (13.18%), floorplan, scan and
+routing-layer checks passed on its final netlist. `signoff/pending` is empty. Commits after d60b4b5 change only
+the clock-crossing jitter bench (scripts/cdc_jitter_sim, tests/cdc/) and documents, none of which the chip or
+sign-off reads; CI ran on a clean clone of commit ccef0c7 (7 passed, 0 failed, 800 s).
 
-Open:
+What the verdict leaves out, and the weak points that remain:
 
-- No run has yet printed SIGNOFF PASS. Run D's verdict was `SIGNOFF FAIL ... failed: drc, lvs, parasitics, record`,
-  each of the four a pending row of an earlier commit under which nothing failed any more. A whole run that reads
-  the empty list is the next step.
-- `make signoff` ran on the build folder of this checkout, where the stages were current by content (run C), and
-  not yet from a fresh clone. Run D reran the second ECO round and the finish stages only (runs/first_signoff.rst,
-  Section 4).
+- `lock` was not applicable in run E, since the fresh clone lay outside the project's workspace; `signoff run
+  --only lock` on this checkout passed (2 of 2 items). `record` was not applicable because the run wrote
+  runs/signoff.csv (`--record`); the file came out byte for byte the same as run D's.
+- `signoff run --release` has not been run.
+- The clock-crossing jitter bench did not make 16 of the 38 synchronizers resolve late (runs/cdc_jitter.rst,
+  Section 4), so for them the handshake's tolerance of one cycle of extra latency rests on the design argument
+  (doc/specification.rst Section 8.2). A binary-pointer copy of the FIFO also passed that bench, so it cannot
+  tell Gray from binary pointers.
+- The bench's TAP driver releases `trst_n` half a TCK period ahead of a rising edge and leaves Test-Logic-Reset
+  three clocks later; released within a few ns of an edge, it would need one clock more (runs/cdc_jitter.rst).
+- Two Murphi counterexamples rest on the model; a lagging copy whose RESYNC arrives after its next frame rejoins
+  shifted.
+- The port clock tree that runs while idle (0.78 of 1.82 mW) is the largest idle term.
+- `duplicates` lists a repeated 9-line block in flow/cts.tcl (fanout split and far-leaf buffers), left as it is
+  so that the signed-off flow stays unchanged.
 
 ## Use
 
