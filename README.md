@@ -51,7 +51,7 @@ In run E every mode met setup (+0.627 ns, slow corner) and hold (+0.042 ns, fast
 shift simulation (8 of 8 chains), four-state reset simulation, idle-power ratio (13.18%), floorplan, scan and
 routing-layer checks passed on its final netlist. `signoff/pending` is empty. Commits after d60b4b5 change only
 the clock-crossing jitter bench (scripts/cdc_jitter_sim, tests/cdc/) and documents, none of which the chip or
-sign-off reads; CI ran on a clean clone of commit ccef0c7 (7 passed, 0 failed, 800 s).
+sign-off reads; CI ran on a clean clone of commit d183ab8 with an empty HOME (7 passed, 0 failed, 946 s).
 
 What the verdict leaves out, and the weak points that remain:
 
