@@ -89,7 +89,8 @@
       "+test=resets +seed=8",
       "+test=mbist_traffic +seed=9",
       "+test=idle",
-      "+test=ordering +seed=10"
+      "+test=ordering +seed=10",
+      "+test=rejoin +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

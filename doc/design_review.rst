@@ -13,7 +13,10 @@ The plan was worked through concrete cases before any design work began, and
 each case in which it failed is a row of the table below. Rows DR-1 to DR-11
 were found in the plan as first written, and rows R2-1 to R2-6 in the voter,
 link and clocking rules that the first fixes brought in. Rows M-1 and M-2 were
-found by the ordering models of the VMC specification, Section 7.2. Every fix
+found by the ordering models of the VMC specification, Section 7.2. Rows L-1
+and L-2 were found after the first sign-off, in the die outline and in the
+rejoin of a lagging copy, and the changed rejoin rule was reviewed in turn
+(Section 2). Every fix
 is now part of the VMC specification, whose sections are cited, and the last
 column names the runs of the sign-off testbench and the checks that cover the
 case.
@@ -124,9 +127,75 @@ M-2    Rule 2 was checked when the host write entered  high         Rule 2 drops
        whose RMW writeback had gone first, or healed                (Section 7.1, rule 2).
        a word that had become uncorrectable with the
        old data.
+L-1    Section 9.1 added 2 x 70 um of seal-ring       medium       The offset is derived from the kit's views:     ``make padring-drc`` (ring with
+       offset without deriving it, so the die was                   the seal ring's inner edge lies 36.4 um inside  seal ring), signoff ``placement``
+       2,400 um a side where 2,378.53 um keeps the                  the die edge and the bond pad's passivation     (``die_area_um2`` goal),
+       kit's recommended 25 um from the bond pads'                  opening 2.135 um inside its cell, which gives   ``scripts/check_floorplan.tcl``
+       passivation opening to the seal ring (Pad.dR).               59.265 um (Section 9.1).
+L-2    Copy C, failed and lagging A and B by about     high         X owes one request for each position decided    ``+test=rejoin +seed=11``,
+       10 port cycles, rejoined through RESYNC_C                    between the voted ``RESYNC_X`` and its own      ``+test=skew +seed=6``
+       followed at once by writes W1 and W2. W1 was                 copy, and its own copy must come within
+       voted from A and B before C's own RESYNC_C                   SKEW_LIMIT of the voted position (Section 6.2,
+       reached its head, so C took part from its W1                 rule 6).
+       against position W2, disagreed twice and
+       failed again.
 =====  ==============================================  ===========  ==============================================  ===============================
 
-2 Checks
+2 Review of the changed rejoin rule
+===================================
+
+The rejoin rule of row L-2 was reviewed as the plan had been. The reviewer had
+no part in the change and was given the requirements and the changed rule
+alone (rules 3, 5, 6 and 7 of the VMC specification, Section 6.2, with the
+reason for the change). The cases worked were lags of 0 to 3 positions, the
+SKEW_LIMIT edge and the DEPTH bound, a read among the frames that the
+rejoining copy discards, and a second failure during the rejoin. The findings
+and what was done with each are listed below.
+
+=====  ==============================================  ===========  ==============================================  ===============================
+ID     Finding                                         Severity     Disposition                                     Covered by
+=====  ==============================================  ===========  ==============================================  ===============================
+RV-1   With back-to-back writes a copy whose own       note         None needed.                                    ``+test=rejoin +seed=11``
+       copy comes d cycles after the vote owes
+       floor(d / 8) requests and is in step after
+       them, and the case of row L-2 owes one.
+RV-2   The limit was counted from the vote, while      defect       The limit now counts from the earliest stamp    ``+test=rejoin +seed=11``
+       rule 2 counts a position's age from its                      of the voted position, the age of rule 2, and
+       earliest stamp. A copy admitted up to                        a copy whose own copy is at its head at
+       SKEW_LIMIT after a late vote would then be                   exactly SKEW_LIMIT rejoins (Section 6.2, rule
+       LATE at every later position.                                6). The RTL was changed before the tests.
+RV-3   A read among the frames that the rejoining      defect       The rule stays, and the host procedure pads a   not testable in the chip
+       copy discards is answered DROPPED on its port                ``RESYNC_X`` write with SKEW_LIMIT / 8 writes
+       while the others get the data, so its                        that change nothing before any read (VMC
+       processor diverges.                                          interface, Section 8).
+RV-4   A copy aligns on the first well-formed          defect       Open in hardware, since the voter keeps no      open
+       ``RESYNC_X`` it sends. If that one is lost it                copy of the voted data. The host writes
+       aligns on a second one and rejoins shifted,                  ``RESYNC_X`` once an attempt, pads with other
+       and after a lapse a stale one can still be                   writes and waits 2 x SKEW_LIMIT after a lapse
+       held when the host retries.                                  (VMC interface, Section 8).
+RV-5   Whether a copy that rejoins owing requests is   ambiguity    No LATE flag is raised (Section 6.2, rule 6).   ``+test=rejoin +seed=11``
+       flagged LATE was not said.
+RV-6   Whether the DISAGREE history is cleared on      ambiguity    It is cleared (Section 6.2, rule 6), as the     ``+test=rejoin +seed=11``
+       rejoining was not said.                                      RTL already did.
+RV-7   The host cannot tell a rejoin that waits for    ambiguity    ``VOTE_STATE`` clears when X rejoins, and the   open (no status bit added)
+       the copy's own write from one that lapsed.                   host reads it after the padding writes (VMC
+                                                                    interface, Section 8).
+RV-8   Frames kept behind a held entry can fill the    defect       Not changed by this rule. A frame that reaches  open
+       buffer within SKEW_LIMIT when they are                       a full buffer is not accepted, so a failed
+       back-to-back reads and SKEW_LIMIT exceeds 60,                copy in this case loses frames and stays
+       and an accepted read then has no response.                   failed or rejoins shifted.
+RV-9   The DEPTH bound binds only with reads and a     note         Tested where the bench time allows.             ``+test=rejoin +seed=11``
+       SKEW_LIMIT of 64 or more.
+RV-10  The outcome of two differing copies with one    ambiguity    Already given by rule 2 and the VMC interface,  ``+test=skew +seed=6``
+       failed was not in the review's input.                        Section 8 (dropped with VOTE_FAIL).
+RV-11  Which SKEW_LIMIT applies to a rejoin in         ambiguity    The value of the current cycle (Section 6.2,    none
+       progress when ``SKEW`` is written was not                    rule 6).
+       said.
+RV-12  After a lagging copy rejoins, every vote        note         As for any copy within SKEW_LIMIT, no change.   none
+       waits for it, so latency grows by its lag.
+=====  ==============================================  ===========  ==============================================  ===============================
+
+3 Checks
 ========
 
 The checks other than the testbench runs are listed below, with what each

@@ -487,11 +487,14 @@ Case                                                         Outcome
 X in step with the others                                    X's own ``RESYNC_X`` write is held at its head, removed when
                                                              the voted write is voted, and X takes part from its next
                                                              frame.
-X behind                                                     X discards frames up to and including its own ``RESYNC_X``
-                                                             write, then takes part from its next frame. X is in step
-                                                             only if its own write arrives before the next frame of the
-                                                             others is voted. A copy further behind rejoins shifted by
-                                                             the positions voted in between.
+X behind, own write within SKEW_LIMIT of the voted position  X discards frames up to and including its own ``RESYNC_X``
+                                                             write, then owes one request for each position decided
+                                                             since the voted write. Its frames for those positions are
+                                                             discarded, reads among them answered DROPPED, and X takes
+                                                             part in step from the next position.
+X behind by more than SKEW_LIMIT, or by DEPTH positions      The voted write lapses and X stays failed. Its own
+                                                             ``RESYNC_X`` write is later held and discarded as a failed
+                                                             copy's frame.
 X ahead                                                      X's ``RESYNC_X`` write is held and the frames behind it are
                                                              kept in its buffer, so X takes part in step once the voted
                                                              write is voted.
@@ -500,7 +503,17 @@ X's held write with no voted ``RESYNC_X`` within SKEW_LIMIT  The held write is d
 ``RESYNC_X`` for a copy that is not failed                   Nothing happens.
 ===========================================================  ============================================================
 
-When X rejoins, its ``VOTE_STATE`` bit clears. A ``SKEW`` write acts at the
+When X rejoins, its ``VOTE_STATE`` bit clears. A copy that lags by a few
+positions rejoins in step, but its processor sees DROPPED for any read that the
+others had answered while it was catching up, and will then diverge. The host
+therefore writes ``RESYNC_X`` once, follows it with at least SKEW_LIMIT / 8
+writes that change nothing (to the read-only ``ID`` register, for example), and reads
+only after those. The padding writes must not be further ``RESYNC_X`` writes,
+because a copy whose first ``RESYNC_X`` is lost would then align on its second
+and rejoin shifted by one. ``VOTE_STATE`` shows whether X has rejoined. If its
+bit is still set after the padding, the attempt lapsed, and the host waits
+2 x SKEW_LIMIT port cycles before the next attempt, so that X's stale
+``RESYNC_X`` write has left its buffer. A ``SKEW`` write acts at the
 position after its own, as in Section 7.4. Frames that arrive while ``pX_rdy``
 is low, or that it cuts, are ignored whole and take no part in any vote.
 

@@ -31,9 +31,12 @@ period, and only the voted request crosses into the 120 MHz core through an
 asynchronous FIFO. A second FIFO carries the response back. Frames, registers
 and the outcome of each conflict at the ports are given in the VMC interface.
 
-The RTL is frozen at commit 2991602, and the die outline with it at 2,400 x
-2,400 um (5,760,000 um², Section 9.1). Later changes to the function are made
-as ECOs on the frozen design.
+The RTL was frozen at commit 2991602 with a die of 2,400 x 2,400 um. It was
+changed once after the freeze, in the voter's rejoin rule (Section 6.2, rule 6,
+for the case of the VMC design review, row L-2), and the die outline was then
+derived afresh at 2,378.53 x 2,378.53 um (Section 9.1, row L-1). Both changes
+were rebuilt from the RTL, and the design is frozen again with them. Later
+changes to the function are made as ECOs on the frozen design.
 
 2 Pins
 ======
@@ -490,14 +493,29 @@ The voter decides at most one position per port cycle, by the rules below.
    While X is failed its frames are still received. Each is discarded on
    arrival unless it is a well-formed write to ``RESYNC_X``, which is held at
    X's head. The frames that arrive behind a held entry are kept in X's buffer,
-   so that X rejoins in step. When the voted ``RESYNC_X`` write is voted and
-   X's held entry is present, the held entry is removed and X is active from
-   its next frame. If the voted write comes before X's own copy, X discards up
-   to and including its own ``RESYNC_X`` write and is active from its next
-   frame. A held entry with no voted ``RESYNC_X`` write within SKEW_LIMIT of
-   its stamp is discarded, and the entries kept behind it are then taken one
-   by one under this rule. A ``RESYNC_X`` write for a copy that is not failed
-   does nothing.
+   so that X rejoins in step. When the ``RESYNC_X`` write is voted and X's held
+   entry is present, the held entry is removed and X is active from its next
+   frame, owing nothing.
+
+   If the voted write comes before X's own copy, X goes on discarding frames on
+   arrival up to and including its own ``RESYNC_X`` write. The voter counts the
+   positions decided after the voted write, up to and including the cycle in
+   which X's own copy is taken, and X is then active and owes that many
+   requests under rule 3. Its frames for those positions are discarded (a read
+   among them is answered DROPPED under rule 7), and X takes part in step from
+   the next position. X's own copy must reach its head while the age of the
+   voted ``RESYNC_X`` position is within SKEW_LIMIT, the bound that rule 2 sets
+   on any present copy, and before DEPTH positions have been counted. Otherwise
+   the voted write lapses and X stays failed, and its own ``RESYNC_X`` write,
+   when it comes, is a failed copy's frame.
+
+   A held entry with no voted ``RESYNC_X`` write within SKEW_LIMIT of its stamp
+   is discarded, and the entries kept behind it are then taken one by one under
+   this rule. A ``RESYNC_X`` write for a copy that is not failed does nothing,
+   and a second voted ``RESYNC_X`` write while X waits for its own copy is only
+   a position. Rejoining clears X's ``VOTE_STATE`` bit and its DISAGREE
+   history, and raises no LATE flag, even when X owes requests. The limits are
+   read with the SKEW_LIMIT of the current cycle.
 7. Every accepted read ends in one response on its own port. The response of a
    voted read goes to each copy present at the vote with a well-formed read
    entry. The port logic sends a DROPPED response (status 0x08) for every
@@ -687,8 +705,25 @@ register, so they rise in the same port cycle.
 -------
 
 The die is pad-limited. Its size follows from 22 pad slots a side, which hold
-the 86 pads with two spare slots on the south side. The table derives the die
-and the core.
+the 86 pads with two spare slots on the south side, and from the space between
+the bond pads and the die edge that the kit's seal ring needs. The bonding is
+by wedge, for which the kit recommends 25 um from a bond pad's passivation
+opening to the seal ring (rule Pad.dR). The mandatory rule Pad.d asks for 7.5
+um. The offset from the die edge to the bond pad cells is derived below from
+the kit's views.
+
+==================================================================  =======
+Item                                                                um
+==================================================================  =======
+Seal ring's inner edge (EdgeSeal, Activ) inside the die edge        36.4
+Pad.dR, passivation opening to the seal ring                        25.0
+Passivation opening inside the ``bondpad_70x70`` cell               -2.135
+Offset from the die edge to the bond pad cells                      59.265
+==================================================================  =======
+
+The seal ring is drawn by the kit's generator at the die's size, and the
+opening was measured in the bond pad's layout. The table below derives the die
+and the core from that offset.
 
 ============================================  ===================
 Item                                          um
@@ -696,22 +731,26 @@ Item                                          um
 Pad slots, 22 x 80 um                         1,760
 Corner cells, 2 x 180 um                      360
 Bond pads outside the pads, 2 x 70 um         140
-Seal-ring offset, 2 x 70 um                   140
-Die side                                      2,400
-Inside the pads, 2,400 - 2 x 320              1,760
+Seal-ring offset, 2 x 59.265 um               118.53
+Die side                                      2,378.53
+Inside the pads, 2,378.53 - 2 x 309.265       1,760
 Core ring margin, 2 x 20 um                   40
 Core side before snapping                     1,720
-Core after snapping to the site and row grid  1,719.36 x 1,716.12
+Core after snapping to the site and row grid  1,719.84 x 1,716.12
 ============================================  ===================
 
 The core edges snap inwards to the 0.48 um site and the 3.78 um row, which
-places the core at (340.32, 340.20). The die is 2,400 x 2,400 um (5,760,000
-um²). With the pad order of Section 9.2 no I/O filler is needed between pads.
-The two spare south slots are filled at the ends of that side (120 um west,
-40 um east), which centres ``core_clk``. The pad ring alone shows no marker of
-a mandatory rule in the kit's DRC deck (run ``padring-drc`` of the flow). The
-markers left are recommended rules of the kit's bond pad (Pad.fR, Pad.kR,
-Pad.d1R), the same at every pad.
+places the core at (329.28, 332.64). The die is 2,378.53 x 2,378.53 um
+(5,657,405 um²), within the goal of 2,380 x 2,380 um.
+
+With the pad order of Section 9.2 no I/O filler is needed between pads. The two
+spare south slots are filled at the ends of that side (120 um west, 40 um
+east), which centres ``core_clk``. The pad ring with the kit's seal ring shows
+no marker of a mandatory rule in the kit's DRC deck, and none of Pad.d, Pad.dR
+or the seal-ring rules (``make padring-drc``, 1,025 s). The markers left are
+recommended rules of the kit's bond pad itself (Pad.fR, Pad.kR, Pad.d1R), the
+same at every pad. A trial ring at 2,380 um (60 um offset) gave the same
+markers.
 
 9.2 Pads
 --------

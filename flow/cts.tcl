@@ -78,6 +78,23 @@ set_placement_padding -global -left 0 -right 0
 # Fanout and long wires on the trees
 # =============================================================================
 
+# A group of clock loads moves behind a new buffer at the group's centre.
+proc buffer_loads {block master net group name} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $master clock_$name]
+    set branch [odb::dbNet_create $block clock_${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # The tree builder lets the root of a small tree drive every cluster (16 in
 # the tck tree), past the kit's fanout limit of 8. Such loads are split in
 # groups of 8 along x, each behind a buffer at its centre.
@@ -99,21 +116,8 @@ foreach net [$block getNets] {
     }
     set loads [lsort -integer -index 0 $loads]
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
-        set group [lrange $loads $first [expr {$first + 7}]]
         incr split
-        set buffer [odb::dbInst_create $block $buffer_master clock_split_$split]
-        set branch [odb::dbNet_create $block clock_split_net_$split]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach load $group {
-            [lindex $load 2] disconnect
-            [lindex $load 2] connect $branch
-        }
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        buffer_loads $block $buffer_master $net [lrange $loads $first [expr {$first + 7}]] split_$split
     }
 }
 puts "clock fanout: $split buffers added"
@@ -163,17 +167,7 @@ foreach net [$block getNets] {
             continue
         }
         incr moved_ends
-        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$moved_ends]
-        set branch [odb::dbNet_create $block clock_leaf_net_$moved_ends]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach load $group {
-            [lindex $load 2] disconnect
-            [lindex $load 2] connect $branch
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        buffer_loads $block $leaf_master $net $group leaf_$moved_ends
     }
 }
 puts "clock leaves: $moved_ends far register groups get a buffer beside them"

@@ -64,7 +64,7 @@ set block      [ord::get_db_block]
 foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
     set pads $pad_order($side)
     set count [llength $pads]
-    if {$count * $pad_width > $row_length} {
+    if {$count * $pad_width > $row_length + 0.001} {
         error "$count pads do not fit the $side side of a $die_side um die"
     }
 
@@ -75,7 +75,7 @@ foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
     } else {
         set first [expr {$row_start + ($row_length - $count * $pad_width) / 2.0}]
     }
-    if {$first < $row_start || $first + $count * $pad_width > $row_start + $row_length} {
+    if {$first < $row_start - 0.001 || $first + $count * $pad_width > $row_start + $row_length + 0.001} {
         error "the $side pads run past the corners"
     }
 

@@ -163,8 +163,9 @@ check-floorplan: place
 PADRING = $(FLOW_BUILD)/padring
 DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
-# The ring alone, streamed with the kit's pad and bond pad layouts, under the
-# kit's main and extra rules. Four deck parts of two threads each.
+# The ring alone, streamed with the kit's pad and bond pad layouts and the
+# kit's seal ring at the die's size, under the kit's main and extra rules. Four
+# deck parts of two threads each.
 padring-drc: floorplan
 	@mkdir -p $(PADRING)
 	@$(STAGE) padring_def $(PADRING)/vmc_chip_ring.def $(FLOW_DIR)/padring.tcl $(FLOW_BUILD)/2_1_floorplan.odb -- \
@@ -174,9 +175,12 @@ padring-drc: floorplan
 	        --output $(PADRING)/klayout.lyt --reference-dir $(PADRING) --map-files $(IHP_PLATFORM)/sg13g2.map \
 	        --lef-files $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_io.lef \
 	                    $(IHP_PLATFORM)/lef/bondpad_70x70.lef && \
+	    $(KLAYOUT_KIT) -rd output=$(PADRING)/vmc_chip_seal.gds \
+	        $$(awk "/^DIEAREA/ {print \"-rd width=\" \$$7 / 1000, \"-rd height=\" \$$8 / 1000}" $(PADRING)/vmc_chip_ring.def) \
+	        -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py && \
 	    klayout -zz -rd design_name=vmc_chip -rd in_def=$(PADRING)/vmc_chip_ring.def \
 	        -rd in_files="$(IHP_PLATFORM)/gds/sg13g2_io.gds $(IHP_PLATFORM)/gds/bondpad_70x70.gds" \
-	        -rd seal_file= -rd layer_map= -rd out_file=$(PADRING)/vmc_chip_ring.gds \
+	        -rd seal_file=$(PADRING)/vmc_chip_seal.gds -rd layer_map= -rd out_file=$(PADRING)/vmc_chip_ring.gds \
 	        -rd tech_file=$(PADRING)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py && \
 	    rm -rf $(PADRING)/drc && \
 	    { python3 $(DRC_DIR)/run_drc.py --path=$(PADRING)/vmc_chip_ring.gds --topcell=vmc_chip \

@@ -6,15 +6,17 @@
 # Floorplan
 # =============================================================================
 
-# The die side is the smallest square ring of 22 pad slots a side that passed
-# the kit's DRC on its own.
-set die_side           2400.0
+# The seal-ring offset keeps the kit's recommended 25 um from the bond pads'
+# passivation opening to the seal ring's inner edge (Pad.dR), which the kit's
+# generator draws 36.4 um inside the die edge.
+set pad_slots              22
 set bond_pad_size        70.0
-set seal_ring_offset     70.0
+set seal_ring_offset   59.265
 set pad_width            80.0
 set pad_height          180.0
 set corner_size         180.0
 set core_margin          20.0
+set die_side [expr {$pad_slots * $pad_width + 2 * $corner_size + 2 * ($bond_pad_size + $seal_ring_offset)}]
 
 set io_filler_cells    {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}

@@ -55,6 +55,7 @@ module voter #(
   logic [2:0]                 failed;
   logic [2:0]                 disagree_last;
   logic [2:0]                 resync_pending;
+  logic [2:0][7:0]            resync_cycle;
   logic [2:0][COUNT_BITS-1:0] owed;
   logic [2:0][ERROR_BITS-1:0] errors_owed;
 
@@ -95,6 +96,12 @@ module voter #(
   logic [2:0]                 expire;
   logic [2:0]                 failed_discard;
   logic [2:0]                 rejoin;
+  logic                       position;
+  logic [2:0]                 counting;
+  logic [2:0][7:0]            resync_elapsed;
+  logic [2:0]                 own_at_head;
+  logic [2:0]                 lapse;
+  logic [7:0]                 vote_age;
   logic [2:0]                 fail;
   logic [2:0]                 head_error;
   logic [2:0][COUNT_BITS:0]   owed_next;
@@ -231,16 +238,39 @@ module voter #(
 
   // A failed copy keeps its own resync write at the head until the voted
   // resync arrives or the entry ages out. Everything else it sends is dropped.
+  // A copy whose own resync comes after the voted one (resync_pending) counts
+  // in owed the positions decided since the vote, and owes them once its own
+  // resync is taken, so that it rejoins in step. Its own copy must be at the
+  // head while the voted position's age is within SKEW_LIMIT, as for any
+  // position, and before DEPTH positions have passed, or the voted resync
+  // lapses and the copy stays failed.
+  assign position = vote_go || (|lone_drop);
+
+  always_comb begin
+    vote_age = 8'd0;
+    for (int x = 0; x < 3; x++) begin
+      if (in_vote[x] && (age[x] > vote_age)) begin
+        vote_age = age[x];
+      end
+    end
+  end
+
   always_comb begin
     for (int x = 0; x < 3; x++) begin
       owed_discard[x]   = active[x] && (owed[x] != '0) && head_present[x];
       held[x]           = failed[x] && head_present[x] && !resync_pending[x] && own_resync[x];
       expire[x]         = held[x] && !resync_voted[x] && aged[x];
       failed_discard[x] = failed[x] && head_present[x] && !held[x];
-      rejoin[x]         = (held[x] && resync_voted[x]) ||
-                          (failed_discard[x] && resync_pending[x] && own_resync[x]);
+      counting[x]       = failed[x] && resync_pending[x] && position;
+      resync_elapsed[x] = cycle_count - resync_cycle[x];
+      own_at_head[x]    = head_present[x] && own_resync[x];
       owed_next[x]      = {1'b0, owed[x]} - {{COUNT_BITS{1'b0}}, owed_discard[x]} +
-                          {{COUNT_BITS{1'b0}}, late_mark[x]};
+                          {{COUNT_BITS{1'b0}}, late_mark[x]} + {{COUNT_BITS{1'b0}}, counting[x]};
+      lapse[x]          = failed[x] && resync_pending[x] &&
+                          ((owed_next[x] >= (COUNT_BITS + 1)'(DEPTH)) ||
+                           (!own_at_head[x] && (resync_elapsed[x] >= {1'b0, skew_limit})));
+      rejoin[x]         = (held[x] && resync_voted[x]) ||
+                          (failed_discard[x] && resync_pending[x] && own_resync[x] && !lapse[x]);
       fail[x]           = (active[x] && (owed_next[x] >= (COUNT_BITS + 1)'(DEPTH))) ||
                           (taking_part[x] && flagged[x] && disagree_last[x]);
       head_error[x]     = head_read_flag[x] && !response_mask[x] &&
@@ -275,11 +305,13 @@ module voter #(
       failed         <= 3'b000;
       disagree_last  <= 3'b000;
       resync_pending <= 3'b000;
+      resync_cycle   <= '0;
       owed           <= '0;
     end else if (clear) begin
       failed         <= 3'b000;
       disagree_last  <= 3'b000;
       resync_pending <= 3'b000;
+      resync_cycle   <= '0;
       owed           <= '0;
     end else begin
       for (int x = 0; x < 3; x++) begin
@@ -289,8 +321,12 @@ module voter #(
           resync_pending[x] <= 1'b0;
           owed[x]           <= '0;
         end else if (rejoin[x]) begin
+          // owed is zero unless the copy's own resync came after the vote
           failed[x]         <= 1'b0;
           disagree_last[x]  <= 1'b0;
+          resync_pending[x] <= 1'b0;
+          owed[x]           <= owed_next[x][COUNT_BITS-1:0];
+        end else if (lapse[x]) begin
           resync_pending[x] <= 1'b0;
           owed[x]           <= '0;
         end else begin
@@ -298,8 +334,10 @@ module voter #(
           if (taking_part[x]) begin
             disagree_last[x] <= flagged[x];
           end
-          if (failed[x] && resync_voted[x]) begin
+          // a second voted resync while one is pending is only a position
+          if (failed[x] && resync_voted[x] && !resync_pending[x]) begin
             resync_pending[x] <= 1'b1;
+            resync_cycle[x]   <= cycle_count - vote_age;
           end
         end
       end

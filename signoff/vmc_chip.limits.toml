@@ -77,3 +77,11 @@ max    = 12
 [[goal]]
 figure = "bench_mbist_core_cycles"
 max    = 6000
+
+# die, fixed at RTL freeze: the smallest square ring of 22 pad slots a side at
+# the 80 um pad pitch with 180 um corners, bond pads outside the pads, and the
+# kit's seal ring with its recommended pad-to-seal spacing (Pad.dR, 25 um),
+# which comes to 2,378.53 um a side; bound at 2,380 x 2,380 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5664400

@@ -5,13 +5,15 @@
 include = "signoff/vmc_chip.limits.toml"
 design  = "design.json"
 
-# The flow's build folder; another one is named with -D flow=FOLDER.
+# The flow's build folder and the database judged; CI names the detail-placed
+# one (-D database=3_3_detail.odb) to measure the die with the bench's goals.
 [vars]
-flow = "build/flow"
+flow     = "build/flow"
+database = "6_final.odb"
 
 [files]
 synth = "$flow/1_synth.v"
-odb   = "$flow/6_final.odb"
+odb   = "$flow/$database"
 gds   = "$flow/6_final.gds"
 
 # =============================================================================
