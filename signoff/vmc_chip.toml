@@ -180,3 +180,48 @@ from   = ["*"]
 to     = ["p*_rsp_data"]
 modes  = ["capture"]
 reason = "in capture the scan-out pins (pa_rsp_data and pb_rsp_data, bits 3 to 0) show chain ends of every domain, and the tester strobes them only while shifting; which of the two ports ends a chain on another clock follows the placement order"
+
+# =============================================================================
+# Faults for the own checks
+# =============================================================================
+# The layout faults damage the copy's build/flow/6_final.odb in place, and
+# the check then reads it as make signoff does.
+[[fault]]
+name    = "unchained_flop"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/unchain_flop.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_scan.tcl"
+says    = "FAIL  every flop is on a chain"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "inverted_chain"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/invert_chain.tcl"
+command = "scripts/scan_shift_sim build/flow/6_final.odb"
+says    = "scan_shift_sim: FAIL (7 passed, 1 failed)"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "swapped_pads"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/swap_pads.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_floorplan.tcl"
+says    = "FAIL  86 pads, 2 on a wrong side"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "top_metal_wire"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/route_top_metal.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_routing_layers.tcl"
+says    = "routed nets have wires above Metal5"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+# The link's state register without reset: the RTL half of xprop_sim finds
+# the ready pins unknown after reset.
+[[fault]]
+name    = "unreset_link_state"
+patch   = "tests/faults/port_link_no_reset.patch"
+command = "scripts/xprop_sim --netlist none --work build/xprop_fault"
+says    = "xprop_sim: rtl FAIL"
