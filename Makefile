@@ -13,6 +13,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/ordering/model.mk
 include scripts/scripts.mk
+include scripts/views.mk
 
 .PHONY: all bench mutants placed-timing early test ci signoff clean
 
@@ -53,12 +54,13 @@ ci:
 # The sign-off command first, then the project's own checks of what it does
 # not measure. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final picture-final
+signoff: final picture-final views
 	status=0; \
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift_sim $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/xprop_sim --netlist $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef || status=1; \
+	$(MAKE) views-check || status=1; \
 	for check in check_floorplan check_scan check_routing_layers; do \
 	    openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/$$check.tcl || status=1; \
 	done; \

@@ -950,11 +950,54 @@ sides of the die.
 12.1 Scan
 ---------
 
-Scan uses eight chains. Chain k (0 to 3) shifts in on ``pa_req_data[k]`` and
-out on ``pa_rsp_data[k]``, and chain k (4 to 7) on ``pb_req_data[k-4]`` and
-``pb_rsp_data[k-4]``. In test mode the response output mux selects the chain
-output on those eight pins, and the reset synchronizers are bypassed. The rules
-are listed below.
+Scan uses eight chains, with their inputs on request pins and their outputs on
+response pins of ports A and B. The two test pins set the mode as listed below.
+
+=============  ===========  ==========================================
+``test_mode``  ``scan_en``  Mode
+=============  ===========  ==========================================
+0              0            functional, both pins tied low on the board
+1              1            shift
+1              0            capture
+=============  ===========  ==========================================
+
+With ``test_mode`` high, the response output mux drives the chain outputs on
+``pa_rsp_data[3:0]`` and ``pb_rsp_data[3:0]``, the reset synchronizers are
+bypassed so that ``rst_n`` reaches every flop, and the TAP's core and port
+reset requests are masked. ``scan_en`` selects the scan input of every scan
+flop and is the test enable of every clock gate, so all flops shift.
+
+The tester shifts at 20 MHz (50 ns) on all three clock pads, ``core_clk``,
+``port_clk`` and ``tck``, in one phase, and captures with the functional
+clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
+Section 3.5 at the 50 ns shift period and holds all other inputs steady in
+capture. ``rst_n`` is released with the clocks stopped.
+
+The test-pin map and the chains of run E (``runs/first_signoff.rst``, Section
+5) are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
+``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places
+of the lockup latches follow the placement, so the release run renews them.
+
+=====  ==================  ==================  =====  =======  =====  ============================
+Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock domains along the chain
+=====  ==================  ==================  =====  =======  =====  ============================
+0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  780    1        779    ``tck`` fall, ``tck``,
+                                                                      ``core_clk``
+1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  779    0        779    ``port_clk``
+2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  780    0        780    ``port_clk``
+3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  779    0        779    ``port_clk``
+4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  780    1        780    ``core_clk``, ``port_clk``
+5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  779    0        779    ``port_clk``
+6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  779    0        779    ``port_clk``
+7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  780    0        780    ``core_clk``
+=====  ==================  ==================  =====  =======  =====  ============================
+
+The chains hold 6,236 flops and are 0.13% apart. Shift is the number of shift
+cycles of one load. Chain 0 starts with the falling-edge flop that drives
+``tdo``, which adds no shift cycle, so the longest load is 780 cycles, 39.0 us
+at 20 MHz. The two lockup latches sit where chain 0 passes from ``tck`` to
+``core_clk`` and where chain 4 passes from ``core_clk`` to ``port_clk``. The
+rules of the chains are listed below.
 
 - The longest chain is within 2% of the shortest.
 - Chains are stitched in placement order, one clock domain after another.
@@ -963,38 +1006,18 @@ are listed below.
   with different insertion delays. The falling-edge flop that drives ``tdo``
   heads a chain, where its half-cycle step to the rising-edge flops of ``tck``
   that follow needs no latch.
-- No chain ends on a synchronizer's first stage. The last flop of a chain
-  drives the long route to its output pad, and that load would slow the first
-  stage's settling.
+- No chain ends on a synchronizer's first stage, because the last flop of a
+  chain drives the long route to its output pad, and that load would slow the
+  first stage's settling.
 - Each clock gate is an ``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper with
-  its test enable on ``scan_en``, so all flops shift.
+  its test enable on ``scan_en``.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
-global-placement stage of the flow. The chains of the placed chip (6,225 flops)
-are listed below. ``scripts/check_scan.tcl`` found no miss in them after global
-and after detailed placement.
-
-=====  ==================  ==================  =====  ============
-Chain  Scan-in             Scan-out            Flops  Shift cycles
-=====  ==================  ==================  =====  ============
-0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  779    778
-1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  778    778
-2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  778    778
-3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  778    778
-4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  778    778
-5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  778    778
-6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  778    778
-7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  778    778
-=====  ==================  ==================  =====  ============
-
-The chains are 0.13% apart. Chain 0 holds the falling-edge head flop, which
-adds no shift cycle, so one load takes 778 cycles, 38.9 us at the 20 MHz shift
-clock. Two lockup latches are needed, one where a chain passes from ``tck`` to
-``core_clk`` and one where it passes from ``core_clk`` to ``port_clk``. The
-chain that holds each change follows the placement and can move from run to
-run. ``scripts/scan_shift_sim`` shifts 128 random bits through every chain of
-the placed netlist with the kit's cell models, and all eight chains pass.
+global-placement stage of the flow. In run E, ``scripts/check_scan.tcl`` found
+no miss in the final database, and ``scripts/scan_shift_sim`` shifted 128
+random bits through every chain of the final netlist with the kit's cell
+models, with all eight chains passing.
 
 12.2 MBIST
 ----------
@@ -1058,19 +1081,30 @@ one macro row, so that the failure report can be tested (run
 The TAP follows the IEEE 1149.1 controller with a 4-bit instruction register
 that captures 0101. There is no boundary-scan register, so SAMPLE/PRELOAD and
 EXTEST are not provided and the chip is not a compliant boundary-scan device.
-The instructions are listed below. The data-register fields are given in the
-VMC interface, Section 10.
+``trst_n`` resets the TAP through a synchronizer on ``tck``, so the controller
+takes TMS from the third rising edge of ``tck`` after ``trst_n`` rises. A
+reset, by ``trst_n`` or in Test-Logic-Reset, selects IDCODE. The instructions
+are listed below, with IR values written most significant bit first. They
+shift in least significant bit first, and so do the data registers, whose
+fields are given in the VMC interface, Section 10.1.
 
-======  ============  =========  =====================================
+======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
-======  ============  =========  =====================================
-0001    IDCODE        32         selected after TAP reset, 0x10564001
+======  ============  =========  ==============================================
+0001    IDCODE        32         selected after a TAP reset, reads 0x10564001
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
-1010    DOMAIN_RESET  2          hold the core or port domain in reset
-1111    BYPASS        1
-others  BYPASS        1
-======  ============  =========  =====================================
+1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
+                                 reset
+1111    BYPASS        1          captures 0
+others  BYPASS        1          captures 0, 0000 included
+======  ============  =========  ==============================================
+
+The manufacturer field of the IDCODE (bits [11:1]) is 0, which is no assigned
+JEDEC code. A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk``
+running, ``rst_n`` high and both test pins low, because the engine takes the
+macros only after the port domain has taken the link down (Section 8.2). With
+``port_clk`` stopped the run waits and ``MBIST_STATUS`` reads RUNNING.
 
 13 Targets
 ==========

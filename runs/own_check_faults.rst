@@ -16,8 +16,9 @@ record that shows it.
 ======================  ======================================================  ======================
 Check                   Bad input                                               Record
 ======================  ======================================================  ======================
-idle_power              every clock gate forced open, a scope that names        runs/idle_power.rst
-                        nothing, a missing activity file
+idle_power              256 flops toggling on the free core clock               this record, and
+                                                                                runs/idle_power.rst for
+                                                                                three earlier ones
 cdc_jitter_sim          ``--bad trst-late``                                     runs/cdc_jitter.rst
 check_scan.tcl          one flop left off chain 5                               this record
 scan_shift_sim          an inverter inside chain 2                              this record
@@ -26,9 +27,9 @@ check_routing_layers    40 um of a core net on TopMetal1                        
 xprop_sim               the port link state register without reset              this record
 ======================  ======================================================  ======================
 
-The first two had been shown before and were not run again. ``make test`` runs the jitter bench's bad input in
-CI. The idle power record names its three bad inputs but no file or command that makes them, so they cannot be
-repeated from the repository. The cut-chain test in ``tests/scan/`` had no recorded run; it is given in Section 3.
+The jitter bench had been shown before and was not run again. ``make test`` runs its bad input in CI. The idle
+power record names three earlier bad inputs but no file or command that makes them, so a new one was planted
+that can be repeated from the repository. The cut-chain test in ``tests/scan/`` had no recorded run; it is given in Section 3.
 
 2 Planted faults
 ================
@@ -50,6 +51,8 @@ swap_pads.tcl                  pad_pa_req_frame (west side) and pad_pb_req_frame
 route_top_metal.tcl            The first core net whose route reaches Metal5 gets a TopVia1 and a 40 um
                                TopMetal1 segment
 port_link_no_reset.patch       ``state`` in ``rtl/port_link.sv`` moves to a process of its own without reset
+idle_toggle.tcl                256 divide-by-two flops on the core clock pad's net, ahead of the root gate, so
+                               that they run while the chip is idle and leave the function as it is
 chain_walk.tcl                 Chain walk shared by the two chain faults
 =============================  =================================================================================
 
@@ -72,6 +75,7 @@ check_scan.tcl          0 misses, 8 chains of 779 to 780       1 miss, chain 5 h
 scan_shift_sim          8 passed, 0 failed                     7 passed, 1 failed (chain 2)
 check_floorplan.tcl     every item met                         1 item missed (pad sides)
 check_routing_layers    35478 nets, none above Metal5          1 of 35478 nets above Metal5
+idle_power              13.18% (runs/idle_power.rst, F1)       32.35%, 5.7305 of 17.7118 mW
 xprop_sim, RTL          8 passed, 0 failed                     8 passed, 0 failed (not caught)
 xprop_sim, netlist      8 passed, 0 failed                     1 passed, 7 failed
 ======================  =====================================  =====================================
@@ -90,6 +94,15 @@ The layout checks failed with these lines::
    floorplan check: 1 items missed
 
    FAIL  1 of 35478 routed nets have wires above Metal5: u_core/_000_ on TopMetal1
+
+The idle fault ran the committed ``scripts/idle_power`` on run E's database with the flops added and run E's
+SPEF (709 s), which ended with::
+
+   idle_mw   5.7305
+   full_mw   17.7118
+   ratio_pct 32.35
+   limit_pct 15
+   idle_power: FAIL
 
 The reset fault was applied to a copy of the committed RTL and judged with ``--files`` on that copy, first with
 ``--netlist none``. The netlist half needs a netlist of the patched RTL, which ``make synth`` made in 51 s into a
@@ -137,8 +150,8 @@ commit 1e56174 and on a patched copy of it, ``--netlist none`` gave::
 5 Sign-off entries
 ==================
 
-Five ``[[fault]]`` entries are drafted for ``signoff/vmc_chip.toml``, each with a ``command`` and its ``says``
-text, as listed below. The four layout entries damage the copy's ``build/flow/6_final.odb`` in place, run the
+Six ``[[fault]]`` entries are entered for ``signoff/vmc_chip.toml``, each with a ``command`` and its ``says``
+text, as listed below. The five layout entries damage the copy's ``build/flow/6_final.odb`` in place, run the
 check on it and carry ``release = true`` and ``needs = ["build/flow/6_final.odb"]``. The list is needed because
 a copy of this project leaves out the built files over 1 MB that the run neither reads nor names. The reset entry applies the patch,
 runs the RTL half of ``xprop_sim`` on it. It was first drafted to synthesize the patched RTL and run the
@@ -152,6 +165,7 @@ inverted_chain          scan_shift_sim          ``scan_shift_sim: FAIL (7 passed
 swapped_pads            check_floorplan.tcl     ``FAIL  86 pads, 2 on a wrong side``                yes
 top_metal_wire          check_routing_layers    ``routed nets have wires above Metal5``             yes
 unreset_link_state      xprop_sim               ``xprop_sim: rtl FAIL``                             no
+idle_toggle             idle_power              ``idle_power: FAIL``                                yes
 ======================  ======================  ==================================================  =========
 
 They were tried in a scratch configuration, a copy of ``signoff/vmc_chip.toml`` with the entries appended, run
@@ -181,9 +195,9 @@ signoff/vmc_chip.toml --only faults -j 4`` on commit 1e56174 with these files pl
 =============
 
 - The four layout entries have not yet been planted by a release run itself, only with ``release`` taken out.
-- The idle power and jitter checks were not run again, and no entry was drafted for them. The jitter bench's bad
-  input is an option of the bench, which passes when it sees the failure, so it has no clean command to compare
-  with. Idle power takes about eight minutes for each run, and its bad inputs have no file in the repository.
+- The jitter bench was not run again, and it has no entry. Its bad input is an option of the bench, which passes
+  when it sees the failure, so it has no clean command to compare with. The idle fault's entry (``idle_toggle``,
+  added after the scratch runs) has not been tried in a scratch configuration.
 - The scratch runs copied the working tree, which held uncommitted edits to ``rtl/voter.sv``, ``flow/`` and
   ``signoff/`` that are not part of this record. The clean runs of every entry passed with them. The runs of
   Section 3 used the committed RTL and check scripts.

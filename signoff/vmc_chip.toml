@@ -182,6 +182,18 @@ modes  = ["capture"]
 reason = "in capture the scan-out pins (pa_rsp_data and pb_rsp_data, bits 3 to 0) show chain ends of every domain, and the tester strobes them only while shifting; which of the two ports ends a chain on another clock follows the placement order"
 
 # =============================================================================
+# Hand-off views: committed copies against a fresh make views
+# =============================================================================
+# The models may differ by 1% or 0.5 ps; the abstract must match word for word.
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/vmc_chip.lef"
+built     = "build/views/vmc_chip.lef"
+
+# =============================================================================
 # Faults for the own checks
 # =============================================================================
 # The layout faults damage the copy's build/flow/6_final.odb in place, and
@@ -216,6 +228,14 @@ build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -thr
 command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_routing_layers.tcl"
 says    = "routed nets have wires above Metal5"
 needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "idle_toggle"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/idle_toggle.tcl"
+command = "scripts/idle_power --database build/flow/6_final.odb --spef build/flow/6_final.spef --work build/idle_fault"
+says    = "idle_power: FAIL"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 release = true
 
 # The link's state register without reset: the RTL half of xprop_sim finds
