@@ -115,8 +115,9 @@ module voter #(
   // ----------------------------------------------------------------------------
 
   // The cycle counter only stamps and ages live entries, so it may stop
-  // whenever no frame is arriving and every buffer is empty.
-  assign gate_enable = clear || (|frame_busy) || (|head_present) || (|error_pending);
+  // whenever no frame is arriving and every buffer is empty. A copy waiting
+  // for its own resync keeps it running, since that wait has a time limit.
+  assign gate_enable = clear || (|frame_busy) || (|head_present) || (|error_pending) || (|resync_pending);
 
   clock_gate u_gate (
     .clk         (clk),

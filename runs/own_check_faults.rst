@@ -194,7 +194,7 @@ signoff/vmc_chip.toml --only faults -j 4`` on commit 1e56174 with these files pl
 6 Not checked
 =============
 
-- The four layout entries have not yet been planted by a release run itself, only with ``release`` taken out.
+- The five layout entries have not yet been planted by a release run itself, only with ``release`` taken out.
 - The jitter bench was not run again, and it has no entry. Its bad input is an option of the bench, which passes
   when it sees the failure, so it has no clean command to compare with. The idle fault's entry (``idle_toggle``,
   added after the scratch runs) has not been tried in a scratch configuration.
