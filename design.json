@@ -89,8 +89,7 @@
       "+test=resets +seed=8",
       "+test=mbist_traffic +seed=9",
       "+test=idle",
-      "+test=ordering +seed=10",
-      "+test=rejoin +seed=11"
+      "+test=ordering +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,8 +132,8 @@ L-1    Section 9.1 added 2 x 70 um of seal-ring       medium       The offset is
        2,400 um a side where 2,378.53 um keeps the                  the die edge and the bond pad's passivation     (``die_area_um2`` goal),
        kit's recommended 25 um from the bond pads'                  opening 2.135 um inside its cell, which gives   ``scripts/check_floorplan.tcl``
        passivation opening to the seal ring (Pad.dR).               59.265 um (Section 9.1).
-L-2    Copy C, failed and lagging A and B by about     high         X owes one request for each position decided    ``+test=rejoin +seed=11``,
-       10 port cycles, rejoined through RESYNC_C                    between the voted ``RESYNC_X`` and its own      ``+test=skew +seed=6``
+L-2    Copy C, failed and lagging A and B by about     high         X owes one request for each position decided    ``+test=skew +seed=6``
+       10 port cycles, rejoined through RESYNC_C                    between the voted ``RESYNC_X`` and its own      (``test_rejoin``)
        followed at once by writes W1 and W2. W1 was                 copy, and its own copy must come within
        voted from A and B before C's own RESYNC_C                   SKEW_LIMIT of the voted position (Section 6.2,
        reached its head, so C took part from its W1                 rule 6).
@@ -150,16 +150,17 @@ alone (rules 3, 5, 6 and 7 of the VMC specification, Section 6.2, with the
 reason for the change). The cases worked were lags of 0 to 3 positions, the
 SKEW_LIMIT edge and the DEPTH bound, a read among the frames that the
 rejoining copy discards, and a second failure during the rejoin. The findings
-and what was done with each are listed below.
+and what was done with each are listed below, with two that the testbench of
+the changed rule found (RV-13 and RV-14).
 
 =====  ==============================================  ===========  ==============================================  ===============================
 ID     Finding                                         Severity     Disposition                                     Covered by
 =====  ==============================================  ===========  ==============================================  ===============================
-RV-1   With back-to-back writes a copy whose own       note         None needed.                                    ``+test=rejoin +seed=11``
+RV-1   With back-to-back writes a copy whose own       note         None needed.                                    ``+test=skew +seed=6``
        copy comes d cycles after the vote owes
        floor(d / 8) requests and is in step after
        them, and the case of row L-2 owes one.
-RV-2   The limit was counted from the vote, while      defect       The limit now counts from the earliest stamp    ``+test=rejoin +seed=11``
+RV-2   The limit was counted from the vote, while      defect       The limit now counts from the earliest stamp    ``+test=skew +seed=6``
        rule 2 counts a position's age from its                      of the voted position, the age of rule 2, and
        earliest stamp. A copy admitted up to                        a copy whose own copy is at its head at
        SKEW_LIMIT after a late vote would then be                   exactly SKEW_LIMIT rejoins (Section 6.2, rule
@@ -173,9 +174,9 @@ RV-4   A copy aligns on the first well-formed          defect       Open in hard
        aligns on a second one and rejoins shifted,                  ``RESYNC_X`` once an attempt, pads with other
        and after a lapse a stale one can still be                   writes and waits 2 x SKEW_LIMIT after a lapse
        held when the host retries.                                  (VMC interface, Section 8).
-RV-5   Whether a copy that rejoins owing requests is   ambiguity    No LATE flag is raised (Section 6.2, rule 6).   ``+test=rejoin +seed=11``
+RV-5   Whether a copy that rejoins owing requests is   ambiguity    No LATE flag is raised (Section 6.2, rule 6).   ``+test=skew +seed=6``
        flagged LATE was not said.
-RV-6   Whether the DISAGREE history is cleared on      ambiguity    It is cleared (Section 6.2, rule 6), as the     ``+test=rejoin +seed=11``
+RV-6   Whether the DISAGREE history is cleared on      ambiguity    It is cleared (Section 6.2, rule 6), as the     ``+test=skew +seed=6``
        rejoining was not said.                                      RTL already did.
 RV-7   The host cannot tell a rejoin that waits for    ambiguity    ``VOTE_STATE`` clears when X rejoins, and the   open (no status bit added)
        the copy's own write from one that lapsed.                   host reads it after the padding writes (VMC
@@ -184,8 +185,8 @@ RV-8   Frames kept behind a held entry can fill the    defect       Not changed 
        buffer within SKEW_LIMIT when they are                       a full buffer is not accepted, so a failed
        back-to-back reads and SKEW_LIMIT exceeds 60,                copy in this case loses frames and stays
        and an accepted read then has no response.                   failed or rejoins shifted.
-RV-9   The DEPTH bound binds only with reads and a     note         Tested where the bench time allows.             ``+test=rejoin +seed=11``
-       SKEW_LIMIT of 64 or more.
+RV-9   The DEPTH bound binds only with reads and a     note         Tested with one-byte malformed frames: 15       ``+test=skew +seed=6``
+       SKEW_LIMIT of 64 or more.                                    positions rejoin owing 15, and 16 lapse.
 RV-10  The outcome of two differing copies with one    ambiguity    Already given by rule 2 and the VMC interface,  ``+test=skew +seed=6``
        failed was not in the review's input.                        Section 8 (dropped with VOTE_FAIL).
 RV-11  Which SKEW_LIMIT applies to a rejoin in         ambiguity    The value of the current cycle (Section 6.2,    none
@@ -193,6 +194,15 @@ RV-11  Which SKEW_LIMIT applies to a rejoin in         ambiguity    The value of
        said.
 RV-12  After a lagging copy rejoins, every vote        note         As for any copy within SKEW_LIMIT, no change.   none
        waits for it, so latency grows by its lag.
+RV-13  (From the testbench.) When the voted write      note         The rule now says so (Section 6.2, rule 6).     not tested
+       lapses at DEPTH positions in the cycle in
+       which X's own copy reaches its head, that
+       copy is discarded, not held.
+RV-14  (From the testbench.) The voter's clock gate    defect       The gate stays open while a copy waits for its  ``+test=skew +seed=6``
+       stopped its cycle counter while the ports                    own ``RESYNC_X`` (RTL fixed).
+       were idle, so the SKEW_LIMIT of a waiting
+       copy never passed and a copy 61 cycles late
+       rejoined.
 =====  ==============================================  ===========  ==============================================  ===============================
 
 3 Checks

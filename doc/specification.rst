@@ -507,7 +507,8 @@ The voter decides at most one position per port cycle, by the rules below.
    voted ``RESYNC_X`` position is within SKEW_LIMIT, the bound that rule 2 sets
    on any present copy, and before DEPTH positions have been counted. Otherwise
    the voted write lapses and X stays failed, and its own ``RESYNC_X`` write,
-   when it comes, is a failed copy's frame.
+   when it comes, is a failed copy's frame. A lapse at DEPTH positions in the
+   cycle in which X's own copy reaches its head discards that copy.
 
    A held entry with no voted ``RESYNC_X`` write within SKEW_LIMIT of its stamp
    is discarded, and the entries kept behind it are then taken one by one under

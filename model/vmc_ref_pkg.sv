@@ -591,4 +591,17 @@ package vmc_ref_pkg;
     return vote;
   endfunction
 
+  // ==========================================================================
+  // Rejoin of a failed copy
+  // ==========================================================================
+  localparam int REJOIN_LAPSED = -1;
+
+  // Requests owed by failed copy X whose own RESYNC_X write comes after the voted one and reaches
+  // its head at age, the age of the voted position from its earliest stamp, with positions decided
+  // since the vote (that cycle included).
+  function automatic int rejoin_owed(int age, int positions, int skew_limit, int depth = DEPTH);
+    if (age > skew_limit || positions >= depth) return REJOIN_LAPSED;
+    return positions;
+  endfunction
+
 endpackage

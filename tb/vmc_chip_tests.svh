@@ -137,7 +137,7 @@
   // Each test runs in its own process, which keeps each one's code a separate unit.
   initial begin : run_unknown
     wait (test_started);
-    if (!(test_name inside {"mbist", "stream", "latency", "registers", "ecc", "scrub", "skew", "frames", "resets", "mbist_traffic", "idle", "ordering"})) begin
+    if (!(test_name inside {"mbist", "stream", "latency", "registers", "ecc", "scrub", "skew", "frames", "resets", "mbist_traffic", "idle", "ordering", "rejoin"})) begin
       fail({"unknown test ", test_name});
       test_finished = 1;
     end
@@ -195,6 +195,7 @@
     wait (test_started);
     if (test_name == "skew") begin
       test_skew();
+      test_rejoin();
       test_finished = 1;
     end
   end
@@ -235,6 +236,14 @@
     wait (test_started);
     if (test_name == "ordering") begin
       test_ordering();
+      test_finished = 1;
+    end
+  end
+
+  initial begin : run_rejoin
+    wait (test_started);
+    if (test_name == "rejoin") begin
+      test_rejoin();
       test_finished = 1;
     end
   end
@@ -1880,5 +1889,312 @@
     wait_quiet();
     status_clear();
     wait_quiet();
+    status_check("at the end");
+  endtask
+
+  // ==========================================================================
+  // Rejoin of a failed copy that lags the others
+  // ==========================================================================
+  localparam int REJOIN_SKEW = 40;
+
+  typedef enum int {ITEM_WRITE, ITEM_READ, ITEM_RESYNC, ITEM_JUNK} item_t;
+
+  // port cycles from an item's first byte to the next item's
+  function automatic int item_cycles(item_t kind);
+    case (kind)
+      ITEM_READ: return 4;
+      ITEM_JUNK: return 2;
+      default:   return 8;
+    endcase
+  endfunction
+
+  // Port cycles from an item's first byte to its entry. A malformed frame is known to have ended
+  // only when its strobe falls, one cycle after its last byte.
+  function automatic int item_entry(item_t kind);
+    case (kind)
+      ITEM_READ: return 3;
+      ITEM_JUNK: return 2;
+      default:   return 7;
+    endcase
+  endfunction
+
+  // a lone command byte: an invalid entry that holds a position and gets no response
+  function automatic int junk_frame();
+    int tag;
+    tag = new_frame();
+    frames[tag].bytes[0] = write_command(4'b1111);
+    frames[tag].length   = 1;
+    return tag;
+  endfunction
+
+  function automatic int responses_on(int copy);
+    case (copy)
+      0:       return port_a.responses;
+      1:       return port_b.responses;
+      default: return port_c.responses;
+    endcase
+  endfunction
+
+  task automatic resync_stream(output item_t items [], input int writes);
+    items = new[writes + 1];
+    foreach (items[i]) items[i] = (i == 0) ? ITEM_RESYNC : ITEM_WRITE;
+  endtask
+
+  task automatic fail_and_clear(int x, string what);
+    fail_copy(x, 16'h0070);
+    status_check($sformatf("after copy %0d failed, %s", x, what));
+    status_clear();
+  endtask
+
+  // Copy x is failed. The other two send the items back to back, starting with RESYNC_X, the second
+  // of them spread cycles after the first, and both pause for pause cycles before item resume. x
+  // sends each item lag cycles after the first, and from item resume on as soon as it is free, so
+  // that it catches up. Item i writes base + i, or reads base + i - 1; where upset[i] is set, x's
+  // copy of a write carries other data. The model gives the requests x owes, or REJOIN_LAPSED.
+  task automatic lagging_resync(input int x, input int lag, input int spread, input item_t items [],
+                                input logic [15:0] base, input int resume, input int pause, input logic [31:0] upset,
+                                input string what, output int owed);
+    int          others [2];
+    longint      at [];
+    longint      start;
+    int          positions;
+    int          frame;
+    int          own;
+    int          reads;
+    int          responses;
+    bit          taking_part;
+    bit          disagreed;
+    bit          failed_again;
+    logic [31:0] data;
+
+    others[0] = (x + 1) % 3;
+    others[1] = (x + 2) % 3;
+
+    // schedule, and positions decided by the time x's own RESYNC_X is taken
+    at = new[items.size()];
+    at[0] = 0;
+    for (int i = 1; i < items.size(); i++) at[i] = at[i - 1] + item_cycles(items[i - 1]) + ((i == resume) ? pause : 0);
+    positions = 0;
+    for (int i = 1; i < items.size(); i++) begin
+      if (at[i] + spread + item_entry(items[i]) <= lag + item_entry(items[0])) positions++;
+    end
+
+    // An entry is at the head from the cycle after its stamp, so x's copy reaches it at an age of
+    // lag + 1, as a copy stamped SKEW_LIMIT after the first is late under rule 2.
+    owed = rejoin_owed(lag + 1, positions, int'(reg_skew));
+    note($sformatf("%s: %0d positions, age %0d, owed %0d", what, positions, lag + 1, owed));
+
+    // frames
+    timing_base(start);
+    responses    = responses_on(x);
+    reads        = 0;
+    disagreed    = 0;
+    failed_again = 0;
+    foreach (items[i]) begin
+      taking_part = (owed != REJOIN_LAPSED) && (i > owed) && !failed_again;
+      case (items[i])
+        ITEM_WRITE: begin
+          data  = random_word();
+          frame = write_frame(base + 16'(i), data, 4'b1111);
+          model_write(base + 16'(i), data, 4'b1111);
+        end
+        ITEM_READ:   frame = memory_read_frame(base + 16'(i - 1));
+        ITEM_RESYNC: frame = write_frame(REG_RESYNC_A + 16'(x), random_word(), 4'b1111);
+        default: begin
+          frame = junk_frame();
+          expect_status_bit(ST_VOTE_FAIL);
+        end
+      endcase
+      own = frame;
+      if (upset[i] && items[i] == ITEM_WRITE) begin
+        own = copy_of(frame);
+        frames[own].bytes[4] = frames[own].bytes[4] ^ 8'h20;
+        if (taking_part) begin
+          expect_status_bit(ST_DISAGREE + x);
+          if (disagreed) expect_status_bit(ST_FAILED + x);
+          failed_again = disagreed;
+          disagreed    = 1;
+        end
+      end else if (taking_part) begin
+        disagreed = 0;
+      end
+      if (items[i] == ITEM_READ) begin
+        reads++;
+        if (!taking_part) begin
+          own = copy_of(frame);
+          frames[own].expect_count = 0;
+          void'(answer(own, RSP_DROPPED, 32'h0));
+        end
+      end
+      push(others[0], frame, start + at[i]);
+      push(others[1], frame, start + at[i] + spread);
+      push(x, own, start + at[i] + ((resume < 0 || i < resume) ? lag : spread));
+    end
+
+    // a lapsed copy's own RESYNC_X is held until it ages out
+    wait_quiet();
+    wait_cycles(int'(reg_skew) + 20);
+    if (responses_on(x) - responses != reads) begin
+      fail($sformatf("port %0d sent %0d reads and got %0d responses %s", x, reads, responses_on(x) - responses, what));
+    end
+    copies_failed[x] = (owed == REJOIN_LAPSED) || failed_again;
+    reg_check(REG_VOTE_STATE, {29'h0, copies_failed}, {"VOTE_STATE ", what});
+    foreach (items[i]) if (items[i] == ITEM_WRITE) mem_read(base + 16'(i));
+    wait_quiet();
+  endtask
+
+  // x back in step if it is not, then an upset on the next copy that x must help outvote
+  task automatic rejoined_check(int x, logic [15:0] address, string what);
+    if (copies_failed[x]) resync_in_step(x, 16'h0080, what);
+    outvote((x + 1) % 3, address);
+    status_check(what);
+    status_clear();
+  endtask
+
+  task automatic test_rejoin();
+    item_t       items [];
+    int          lags [4];
+    int          owed;
+    int          frame;
+    int          x;
+    longint      start;
+    logic [31:0] data;
+    logic [15:0] base;
+    logic [15:0] check;
+    string       what;
+
+    power_on();
+    reg_write(REG_SKEW, REJOIN_SKEW);
+    fill_words(16'h0080, 20);
+    base  = 16'h0100;
+    check = 16'h0400;
+
+    // C 0 to 3 positions behind when its own RESYNC_C is taken, in the same cycle as the last of
+    // them at 8 and 24 cycles
+    lags = '{4, 8, 20, 24};
+    foreach (lags[i]) begin
+      what = $sformatf("%0d cycles behind", lags[i]);
+      fail_and_clear(2, what);
+      resync_stream(items, 8);
+      lagging_resync(2, lags[i], 0, items, base, -1, 0, 32'h0, what, owed);
+      rejoined_check(2, check, {"after C rejoined ", what});
+      base  += 16'd32;
+      check += 16'd4;
+    end
+
+    // a read among the frames C owes: A and B get the data, C one DROPPED
+    what = "with a read among the owed frames";
+    fail_and_clear(2, what);
+    resync_stream(items, 7);
+    items[2] = ITEM_READ;
+    lagging_resync(2, 20, 0, items, base, -1, 0, 32'h0, what, owed);
+    rejoined_check(2, check, {"after C rejoined ", what});
+    base  += 16'd32;
+    check += 16'd4;
+
+    // own copy at the head at an age of exactly SKEW_LIMIT, each copy in turn, then one cycle
+    // later; the late copy catches up after five writes
+    for (int round = 0; round < 4; round++) begin
+      x    = (round < 3) ? round : 2;
+      what = $sformatf("%0d cycles behind with SKEW_LIMIT %0d", REJOIN_SKEW - 1 + round / 3, REJOIN_SKEW);
+      fail_and_clear(x, what);
+      resync_stream(items, 8);
+      lagging_resync(x, REJOIN_SKEW - 1 + round / 3, 0, items, base, 6, 24, 32'h0, what, owed);
+      rejoined_check(x, check, $sformatf("after copy %0d's RESYNC %s", x, what));
+      base  += 16'd32;
+      check += 16'd4;
+    end
+
+    // The voted position itself waited, with B 16 cycles behind A: its age counts from A's stamp.
+    for (int side = 0; side < 2; side++) begin
+      what = $sformatf("%0d cycles behind A, B 16 behind", REJOIN_SKEW - 1 + side);
+      fail_and_clear(2, what);
+      resync_stream(items, 8);
+      lagging_resync(2, REJOIN_SKEW - 1 + side, 16, items, base, 6, 24, 32'h0, what, owed);
+      rejoined_check(2, check, {"after C's RESYNC_C ", what});
+      base  += 16'd32;
+      check += 16'd4;
+    end
+
+    // No frame at all between the voted RESYNC_C and C's own: the limit still runs in port cycles.
+    what = "past SKEW_LIMIT with the ports idle";
+    fail_and_clear(2, what);
+    resync_stream(items, 0);
+    lagging_resync(2, REJOIN_SKEW + 20, 0, items, base, -1, 0, 32'h0, what, owed);
+    rejoined_check(2, check, {"after C's RESYNC_C ", what});
+    check += 16'd4;
+
+    // a second voted RESYNC_C while C waits is one more position, and restarts neither the count
+    // nor the limit
+    for (int side = 0; side < 2; side++) begin
+      what = side ? "past SKEW_LIMIT of the first of two voted RESYNC_C" : "behind two voted RESYNC_C";
+      fail_and_clear(2, what);
+      resync_stream(items, 8);
+      items[2] = ITEM_RESYNC;
+      lagging_resync(2, side ? REJOIN_SKEW + 4 : 24, 0, items, base, -1, 0, 32'h0, what, owed);
+      rejoined_check(2, check, {"after C's RESYNC_C ", what});
+      base  += 16'd32;
+      check += 16'd4;
+    end
+
+    // DEPTH bound: fifteen positions leave C owing fifteen, sixteen lapse; the last of them is
+    // decided in the cycle C's own RESYNC_C is taken
+    for (int count = DEPTH - 1; count <= DEPTH; count++) begin
+      what = $sformatf("behind %0d positions", count);
+      fail_and_clear(2, what);
+      items = new[count + 4];
+      foreach (items[i]) items[i] = (i == 0) ? ITEM_RESYNC : (i <= count) ? ITEM_JUNK : ITEM_WRITE;
+      lagging_resync(2, 2 * count + 1, 0, items, base, -1, 0, 32'h0, what, owed);
+      rejoined_check(2, check, {"after C's RESYNC_C ", what});
+      base  += 16'd32;
+      check += 16'd4;
+    end
+
+    // C rejoins owing two, then disagrees twice and fails again; its owed frames raise nothing
+    what = "owing two, then disagreeing";
+    fail_and_clear(2, what);
+    resync_stream(items, 8);
+    lagging_resync(2, 20, 0, items, base, -1, 0, 32'h0000_001E, what, owed);
+    rejoined_check(2, check, {"after C failed again ", what});
+    base  += 16'd32;
+    check += 16'd4;
+
+    // B fails while C waits: A stalls, B's full buffer is voted alone twice, then A alone drops a
+    // write. C sends its own RESYNC_C 50 cycles after A and B, behind those three positions.
+    what = "while B fails";
+    fail_and_clear(2, what);
+    reg_write(REG_SKEW, 32'd64);
+    timing_base(start);
+    frame = write_frame(REG_RESYNC_C, random_word(), 4'b1111);
+    push(0, frame, start);
+    push(1, frame, start);
+    push(2, frame, start + 50);
+    for (int i = 0; i <= DEPTH; i++) push(1, junk_frame(), start + 8 + 2 * i);
+    push(0, write_frame(16'h0080, random_word(), 4'b1111), start + 42);
+    owed = rejoin_owed(51, 3, int'(reg_skew));
+    note($sformatf("C %s: 3 positions, age 51, owed %0d", what, owed));
+    for (int i = 0; i < owed; i++) push(2, write_frame(16'h0081 + 16'(i), random_word(), 4'b1111), start + 58 + 8 * i);
+    for (int i = 0; i < 3; i++) begin
+      data  = random_word();
+      frame = write_frame(base + 16'(i), data, 4'b1111);
+      if (owed != REJOIN_LAPSED) model_write(base + 16'(i), data, 4'b1111);
+      for (int copy = 0; copy < 3; copy++) push(copy, frame, start + 58 + 8 * (owed + i));
+    end
+    wait_quiet();
+    wait_cycles(int'(reg_skew) + 20);
+    expect_status_bit(ST_DISAGREE + 1);
+    expect_status_bit(ST_FAILED + 1);
+    expect_status_bit(ST_VOTE_FAIL);
+    copies_failed = (owed == REJOIN_LAPSED) ? 3'b110 : 3'b010;
+    reg_check(REG_VOTE_STATE, {29'h0, copies_failed}, {"VOTE_STATE ", what});
+    check_words(16'h0080, 4);
+    if (owed != REJOIN_LAPSED) check_words(base, 3);
+    status_check({"after C rejoined ", what});
+    status_clear();
+    resync_in_step(1, 16'h0080, what);
+    reg_write(REG_SKEW, REJOIN_SKEW);
+    rejoined_check(2, check, {"after B and C rejoined ", what});
+
+    check_words(16'h0080, 20);
     status_check("at the end");
   endtask
