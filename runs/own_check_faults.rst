@@ -22,7 +22,8 @@ idle_power              256 flops toggling on the free core clock               
 cdc_jitter_sim          ``--bad trst-late``                                     runs/cdc_jitter.rst
 check_scan.tcl          one flop left off chain 5                               this record
 scan_shift_sim          an inverter inside chain 2                              this record
-check_floorplan.tcl     pad_pa_req_frame and pad_pb_req_frame swapped           this record
+check_floorplan.tcl     pad_pa_req_frame and pad_pb_req_frame swapped, a bond   this record
+                        pad 1 um nearer the die edge, the die of run E
 check_routing_layers    40 um of a core net on TopMetal1                        this record
 xprop_sim               the port link state register without reset              this record
 ======================  ======================================================  ======================
@@ -48,6 +49,7 @@ unchain_flop.tcl               A flop of chain 5 is left out. The next flop's SC
 invert_chain.tcl               An ``sg13g2_inv_1`` in front of the SCD pin of a flop of chain 2
 swap_pads.tcl                  pad_pa_req_frame (west side) and pad_pb_req_frame (north side) exchange places
                                and orientations
+bond_pad_edge.tcl              The first bond pad moves 1 um towards its nearest die edge
 route_top_metal.tcl            The first core net whose route reaches Metal5 gets a TopVia1 and a 40 um
                                TopMetal1 segment
 port_link_no_reset.patch       ``state`` in ``rtl/port_link.sv`` moves to a process of its own without reset
@@ -94,6 +96,13 @@ The layout checks failed with these lines::
    floorplan check: 1 items missed
 
    FAIL  1 of 35478 routed nets have wires above Metal5: u_core/_000_ on TopMetal1
+
+The floorplan check's die and bond-pad items were added with the new outline (VMC specification, Section 9.1).
+On run E's 2,400 um database the die item failed, and with one bond pad of the new floorplan (commit 1e56174,
+``2_1_floorplan.odb``) moved by ``bond_pad_edge.tcl`` the bond-pad item failed::
+
+   FAIL  die 2400.000 x 2400.000 um, derived 2378.530 um a side
+   FAIL  86 bond pads, openings 24.000 um from the seal ring at the nearest (Pad.dR 25.0)
 
 The idle fault ran the committed ``scripts/idle_power`` on run E's database with the flops added and run E's
 SPEF (709 s), which ended with::
@@ -150,8 +159,8 @@ commit 1e56174 and on a patched copy of it, ``--netlist none`` gave::
 5 Sign-off entries
 ==================
 
-Six ``[[fault]]`` entries are entered for ``signoff/vmc_chip.toml``, each with a ``command`` and its ``says``
-text, as listed below. The five layout entries damage the copy's ``build/flow/6_final.odb`` in place, run the
+Seven ``[[fault]]`` entries are entered for ``signoff/vmc_chip.toml``, each with a ``command`` and its ``says``
+text, as listed below. The six layout entries damage the copy's ``build/flow/6_final.odb`` in place, run the
 check on it and carry ``release = true`` and ``needs = ["build/flow/6_final.odb"]``. The list is needed because
 a copy of this project leaves out the built files over 1 MB that the run neither reads nor names. The reset entry applies the patch,
 runs the RTL half of ``xprop_sim`` on it. It was first drafted to synthesize the patched RTL and run the
@@ -166,6 +175,7 @@ swapped_pads            check_floorplan.tcl     ``FAIL  86 pads, 2 on a wrong si
 top_metal_wire          check_routing_layers    ``routed nets have wires above Metal5``             yes
 unreset_link_state      xprop_sim               ``xprop_sim: rtl FAIL``                             no
 idle_toggle             idle_power              ``idle_power: FAIL``                                yes
+bond_pad_edge           check_floorplan.tcl     ``FAIL  86 bond pads``                              yes
 ======================  ======================  ==================================================  =========
 
 They were tried in a scratch configuration, a copy of ``signoff/vmc_chip.toml`` with the entries appended, run
@@ -194,7 +204,7 @@ signoff/vmc_chip.toml --only faults -j 4`` on commit 1e56174 with these files pl
 6 Not checked
 =============
 
-- The five layout entries have not yet been planted by a release run itself, only with ``release`` taken out.
+- The six layout entries have not yet been planted by a release run itself, only with ``release`` taken out.
 - The jitter bench was not run again, and it has no entry. Its bad input is an option of the bench, which passes
   when it sees the failure, so it has no clean command to compare with. The idle fault's entry (``idle_toggle``,
   added after the scratch runs) has not been tried in a scratch configuration.

@@ -180,6 +180,44 @@ foreach row {north south} {
 }
 
 # =============================================================================
+# Die and bond pads
+# =============================================================================
+
+# The kit's seal ring lies 36.4 um inside the die edge, and the bond pad's
+# passivation opening 2.135 um inside its cell. Wedge bonding wants 25 um
+# between the two (Pad.dR).
+set seal_inner     36.4
+set opening_inset  2.135
+set pad_to_seal    25.0
+set derived_side [expr {$pad_slots * $pad_width + 2 * $corner_size + 2 * ($bond_pad_size + $seal_ring_offset)}]
+item [expr {abs([um [$die dx]] - $derived_side) < 0.001 && abs([um [$die dy]] - $derived_side) < 0.001}] \
+    [format "die %.3f x %.3f um, derived %.3f um a side" [um [$die dx]] [um [$die dy]] $derived_side]
+
+set bond_pads 0
+set nearest   ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
+        continue
+    }
+    incr bond_pads
+    set box [$inst getBBox]
+    foreach distance [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
+                           [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]] {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+}
+if {$bond_pads == 0} {
+    item 0 "no bond pad found"
+} else {
+    set spacing [expr {[um $nearest] + $opening_inset - $seal_inner}]
+    item [expr {$bond_pads == 86 && $spacing >= $pad_to_seal - 0.0005}] \
+        [format "%d bond pads, openings %.3f um from the seal ring at the nearest (Pad.dR %.1f)" \
+             $bond_pads $spacing $pad_to_seal]
+}
+
+# =============================================================================
 # Pad sides
 # =============================================================================
 

@@ -223,6 +223,14 @@ needs   = ["build/flow/6_final.odb"]
 release = true
 
 [[fault]]
+name    = "bond_pad_edge"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/bond_pad_edge.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_floorplan.tcl"
+says    = "FAIL  86 bond pads"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
 name    = "top_metal_wire"
 build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/route_top_metal.tcl"
 command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_routing_layers.tcl"
