@@ -104,6 +104,11 @@ On run E's 2,400 um database the die item failed, and with one bond pad of the n
    FAIL  die 2400.000 x 2400.000 um, derived 2378.530 um a side
    FAIL  86 bond pads, openings 24.000 um from the seal ring at the nearest (Pad.dR 25.0)
 
+CI on commit 116ed81 then failed the floorplan check's free-branch item on the new outline (``56 cells, 9
+outside the 120 x 60 um block above pad_core_clk``). The first cell of each row lay 0.305 um left of the block,
+because the flow starts each row on the site grid at or left of the block's edge, and at 2,378.53 um that edge
+(1,129.265 um) lies off the grid. The check now snaps the edge the same way, and passes on that database.
+
 The idle fault ran the committed ``scripts/idle_power`` on run E's database with the flops added and run E's
 SPEF (709 s), which ended with::
 

@@ -303,6 +303,13 @@ if {$clock_pad ne "NULL"} {
     set box    [$clock_pad getBBox]
     set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set bottom [um [$core yMin]]
+
+    # The flow starts each row of the block on the site grid at or left of
+    # its edge, which on this die lies off the grid.
+    set site      [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set row_start [um [[[lindex [$block getRows] 0] getBBox] xMin]]
+    set left_edge [expr {$centre - $free_block_width / 2}]
+    set left_edge [expr {$left_edge - fmod($left_edge - $row_start, $site)}]
     set free   [expr {$pad_net eq "NULL" ? {} : [free_sinks $pad_net]}]
     set outside {}
     set root_rows {}
@@ -311,7 +318,7 @@ if {$clock_pad ne "NULL"} {
         set left  [expr {[um [$cell xMin]] - $centre}]
         set right [expr {[um [$cell xMax]] - $centre}]
         set top   [expr {[um [$cell yMax]] - $bottom}]
-        if {$left < -$free_block_width / 2 || $right > $free_block_width / 2 || $top > $free_height} {
+        if {$left < $left_edge - $centre - 0.001 || $right > $free_block_width / 2 || $top > $free_height} {
             lappend outside [$inst getName]
         }
         if {[string match *u_root_gate* [$inst getName]]} {
