@@ -974,30 +974,30 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of run E (``runs/first_signoff.rst``, Section
-5) are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
-``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places
-of the lockup latches follow the placement, so the release run renews them.
+The test-pin map and the chains of run F (``runs/closure_signoff.rst``) are
+listed below, as ``scripts/scan_stitch.tcl`` wrote them to ``scan_chains.tsv``
+in the flow's build folder. Chain lengths and the places of the lockup latches
+follow the placement.
 
 =====  ==================  ==================  =====  =======  =====  ============================
 Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock domains along the chain
 =====  ==================  ==================  =====  =======  =====  ============================
-0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  780    1        779    ``tck`` fall, ``tck``,
+0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  783    0        783    ``core_clk``
+1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  782    0        782    ``port_clk``
+2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    0        783    ``port_clk``
+3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  782    0        782    ``port_clk``
+4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  783    1        782    ``tck`` fall, ``tck``,
                                                                       ``core_clk``
-1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  779    0        779    ``port_clk``
-2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  780    0        780    ``port_clk``
-3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  779    0        779    ``port_clk``
-4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  780    1        780    ``core_clk``, ``port_clk``
-5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  779    0        779    ``port_clk``
-6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  779    0        779    ``port_clk``
-7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  780    0        780    ``core_clk``
+5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  782    0        782    ``port_clk``
+6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  783    1        783    ``core_clk``, ``port_clk``
+7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  782    0        782    ``port_clk``
 =====  ==================  ==================  =====  =======  =====  ============================
 
-The chains hold 6,236 flops and are 0.13% apart. Shift is the number of shift
-cycles of one load. Chain 0 starts with the falling-edge flop that drives
-``tdo``, which adds no shift cycle, so the longest load is 780 cycles, 39.0 us
-at 20 MHz. The two lockup latches sit where chain 0 passes from ``tck`` to
-``core_clk`` and where chain 4 passes from ``core_clk`` to ``port_clk``. The
+The chains hold 6,260 flops and are 0.13% apart. Shift is the number of shift
+cycles of one load. Chain 4 starts with the falling-edge flop that drives
+``tdo``, which adds no shift cycle, so the longest load is 783 cycles, 39.15 us
+at 20 MHz. The two lockup latches sit where chain 4 passes from ``tck`` to
+``core_clk`` and where chain 6 passes from ``core_clk`` to ``port_clk``. The
 rules of the chains are listed below.
 
 - The longest chain is within 2% of the shortest.
@@ -1015,10 +1015,10 @@ rules of the chains are listed below.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
-global-placement stage of the flow. In run E, ``scripts/check_scan.tcl`` found
-no miss in the final database, and ``scripts/scan_shift_sim`` shifted 128
-random bits through every chain of the final netlist with the kit's cell
-models, with all eight chains passing.
+global-placement stage of the flow. ``scripts/check_scan.tcl`` checks these
+rules on a database, and ``scripts/scan_shift_sim`` shifts 128 random bits
+through every chain of the final netlist with the kit's cell models. Both are
+run by ``make signoff`` (results in ``runs/closure_signoff.rst``).
 
 12.2 MBIST
 ----------
