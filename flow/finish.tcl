@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_4_eco.odb
+open_stage 5_5_fix.odb
 
 # =============================================================================
 # Filler cells

@@ -51,7 +51,7 @@ OPENROAD       = env VMC_BUILD=$(FLOW_BUILD) VMC_SDC=$(FLOW_SDC) \
 run_stage = $(STAGE) $(1) $(FLOW_BUILD)/$(1).odb $(FLOW_DIR)/$(2) $(TCL_BASE) $(3) -- \
             $(OPENROAD) $(FLOW_DIR)/$(2)
 
-.PHONY: synth floorplan scan pdn global place picture check-floorplan padring-drc clean-flow \
+.PHONY: synth floorplan scan pdn global place picture check-floorplan padring-drc clean-flow final-eco \
         cts route eco final picture-final
 
 # ORFS reads a copy of the SDC from its results folder, where the files that
@@ -99,6 +99,11 @@ eco: route
 	    $(FLOW_BUILD)/5_3_eco.spef $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
 	    env VMC_ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
+# Latch clock leaves and SRAM input slew, on the routed chip
+final-eco: eco
+	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef $(FLOW_SDCS) \
+	    $(FLOW_DIR)/clock_report.tcl)
+
 # =============================================================================
 # Final layout
 # =============================================================================
@@ -114,8 +119,8 @@ KLAYOUT_KIT = env KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-
 
 # The SRAM views hold empty placeholder cells, which the merge may leave
 # empty. The kit's generator draws the seal ring at the die's size.
-final: eco
-	@$(call run_stage,6_final,finish.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl)
+final: final-eco
+	@$(call run_stage,6_final,finish.tcl,$(FLOW_BUILD)/5_5_fix.odb $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl)
 	@$(STAGE) 6_final_gds $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/finish_gds.py $(FLOW_BUILD)/6_final.def -- sh -c '\
 	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(IHP_PLATFORM)/sg13g2.lyt \
 	        --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(IHP_PLATFORM)/sg13g2.map \
