@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. closure_signoff.rst : run F, the chip at its derived die and voter change
+.. closure_signoff.rst : runs F and G, the derived die and voter change
 .. ----------------------------------------------------------------------------
 
-==============================
-Run F: closure at the new die
-==============================
+=====================================
+Runs F and G: closure at the new die
+=====================================
 
 1 Changes
 =========
@@ -25,11 +25,12 @@ Section 5), each a row of the VMC design review.
   which was fixed before this run.
 
 The RTL of commit d825ad3 holds both voter changes. The flow, its settings and the constraints are run E's, apart
-from the die offset, two pad-order checks that now allow the die's off-grid half (``flow/floorplan.tcl``) and
-the repeated block of ``flow/cts.tcl`` made into one procedure.
+from the die offset, two pad-order comparisons in ``flow/floorplan.tcl`` that now allow 1 nm, since the die
+side is no longer a whole number of microns, and the repeated block of ``flow/cts.tcl`` made into one
+procedure.
 
-2 Run
-=====
+2 Run F
+=======
 
 A fresh clone was placed beside the project's checkout, so that its ``../shared/lock`` is the lock, with its
 ``build/`` linked to an empty folder under /var/cache. The flow ran there at commit d825ad3::
@@ -42,8 +43,8 @@ timing models were committed (5f4dd1d), and in the same clone at that commit::
    make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record
 
 reran synthesis (its input list had changed in ``design.json`` only, and the database came out the same byte
-for byte), found every later stage up to date, ran ``signoff run signoff/vmc_chip.toml --record`` and then the
-project's own scripts. The stage times are listed below against run E's.
+for byte), found every later stage up to date and started ``signoff run signoff/vmc_chip.toml --record``. The
+stage times are listed below against run E's.
 
 ==================  =======  =======
 Stage               Run E s  Run F s
@@ -57,16 +58,72 @@ ECO round 2         655      536
 Final and GDS       637      561
 ==================  =======  =======
 
-Run F's global placement and ECO rounds ran beside other work on the machine (the rejoin testbench, CI on
-a clean clone), so its times are not a like-for-like comparison. The ECO rounds ended at +0.79 ns setup and
+Run F's global placement and ECO rounds ran beside other work on the machine (the rejoin testbench, CI on a
+clean clone), so its times are not a like-for-like comparison. The ECO rounds ended at +0.79 ns setup and
 +0.05 ns hold in the flow's own timing, with no failing endpoint.
 
-3 Results
+Of the sign-off run, 27 checks passed before it was stopped, among them lock (2 of 2), rebuilt (4 of 4), slack
+(99 of 99, setup +0.381 ns and hold +0.052 ns), lvs, ir, gatesim, equiv and crossings. Two failed::
+
+   FAIL  electrical   41 of 46 items passed, 1338 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core/u_bank_1.u_sram_check/u_mem/A_BIST_ADDR[1]
+           0.6222 ns (at most 0.5952), u_core/u_bank_1.u_sram_data/u_mem/A_BIST_ADDR[1] 0.6188 ns (at most 0.5952)
+   FAIL  clocks       38 of 43 items passed, 1600 s
+           fail slew/func/typ_1p20V_25C: 181.48 ps (at most 150), u_core/u_mbist_start_sync.toggle$_DFFE_PN0P_/CLK;
+           5 of 6262 pins over
+
+The same two misses stood in every mode. The run was stopped in its DRC step, after 80 minutes, once the fix
+below was ready, so run F has no DRC verdict.
+
+3 Final ECO and run G
+=====================
+
+Both misses have one cause each, and neither shows in the flow's own timing.
+
+- The five clock pins are all the loads of one ``tck`` leaf net, ``clknet_4_0_0_in_tck``. Its driver lies 330 um
+  above them, and two of its loads (``u_mbist_start_sync.toggle`` and ``scan_chain_4_lockup_1``) lie 390 um west
+  of the other three, so the net ran about 650 um. The clock tree stage's far-leaf step buffers such groups, but
+  it skipped this net because one load is a lockup latch's ``GATE_N`` and not a ``CLK`` pin. The next worst
+  clock pin of the chip had 128 ps.
+- The BIST address bit 1 of bank 1 is driven by one ``sg13g2_buf_2`` to both macros of the bank. The flow
+  extracts the slow corner with the kit's nominal rules, while sign-off scales the slow corner's capacitance by
+  1.12, which took the flow's 0.562 ns to 0.622 ns at the pins.
+
+A new stage, ``5_5_fix`` (``flow/final_eco.tcl``, ``make final-eco``), runs on the routed database of the
+second ECO round. It reads that round's extraction with the capacitance scaled by 1.15 and strengthens the
+driver of every SRAM input that then misses its own slew limit (here the ``sg13g2_buf_2`` became an
+``sg13g2_buf_8``). It then applies the far-leaf rule of the clock tree stage to leaf nets that drive a lockup
+latch, which put the two groups of ``clknet_4_0_0_in_tck`` behind an ``sg13g2_buf_8`` each. Only the new and
+resized cells were placed, and five nets were routed again, with no routing violation::
+
+   sram eco: u_core/u_bank_1.u_sram_check/u_mem/A_BIST_ADDR[1]    0.60    0.64   -0.04 (VIOLATED)
+   sram eco: u_core/u_bank_1.u_sram_data/u_mem/A_BIST_ADDR[1]    0.60    0.63   -0.04 (VIOLATED)
+   sram eco: u_core/place16156/X sized from sg13g2_buf_2 to sg13g2_buf_8
+   clock eco: 6 pins of clknet_4_0_0_in_tck behind clock_latch_leaf_1
+   clock eco: 2 pins of clknet_4_0_0_in_tck behind clock_latch_leaf_2
+   final eco: 5 nets to route again
+
+The flow's timing stayed at +0.79 ns setup and +0.05 ns hold. The stage took 638 s. Run G is the same clone at
+commit 635f9ff, where ``make picture-final`` reran only the new stage, the final stage and the GDS. ``make
+views`` rebuilt the views, whose LEF and timing models were committed (d0adbec), and at that commit::
+
+   make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record
+
+found every stage up to date and ran the sign-off and the project's own scripts. Beside it, in the same clone
+and on the same database::
+
+   signoff run signoff/vmc_chip.toml --release -j 6 --out build/signoff/release
+
+ran the release (runs/release_1_0.rst).
+
+RUN_G_PLACEHOLDER
+
+4 Results
 =========
 
 RESULTS_PLACEHOLDER
 
-4 Worst paths
+5 Worst paths
 =============
 
 The five worst setup paths at the slow corner and hold paths at the fast corner of each mode are listed below,
@@ -80,13 +137,14 @@ The setup paths of every mode but shift end in the scrubber's repeat counter and
 E's worst path in the same unit. The hold paths are the port domain's receive to alignment buffer paths, as in
 run E.
 
-5 The ECO's limit line
+6 The ECO's limit line
 ======================
 
 Both ECO rounds end with ``eco: 32 slew and 32 load limits missed``. ``scripts/limit_report.tcl`` lists the
-misses of the last round's database with its own extraction::
+misses of a stage's database with its own extraction, and gave the same line on the second round's database
+(``VMC_STAGE=5_4_eco``) and on the final ECO's (``VMC_STAGE=5_5_fix``)::
 
-   env VMC_BUILD=build/flow VMC_SDC=constraints/flow.sdc VMC_STAGE=5_4_eco \
+   env VMC_BUILD=build/flow VMC_SDC=constraints/flow.sdc VMC_STAGE=5_5_fix \
        openroad -no_init -no_splash -exit scripts/limit_report.tcl
 
 All 64 lie on the ``pad`` pins of the 32 output pads (``pX_rsp_data``, ``pX_rsp_frame``, ``pX_rdy``, ``tdo``
@@ -101,12 +159,12 @@ The 10 pF board load of the VMC specification lies beyond the output pads' own L
 delay into 10 pF through the port budgets. The flow leaves them alone, because no buffer inside the chip
 changes the pad's load. Run E's ECO line counted the same 64 pins.
 
-6 Own scripts
+7 Own scripts
 =============
 
 OWN_PLACEHOLDER
 
-7 Not run or open
+8 Not run or open
 =================
 
 OPEN_PLACEHOLDER
