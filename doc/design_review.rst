@@ -127,7 +127,7 @@ M-2    Rule 2 was checked when the host write entered  high         Rule 2 drops
        whose RMW writeback had gone first, or healed                (Section 7.1, rule 2).
        a word that had become uncorrectable with the
        old data.
-L-1    Section 9.1 added 2 x 70 um of seal-ring       medium       The offset is derived from the kit's views:     ``make padring-drc`` (ring with
+L-1    Section 9.1 added 2 x 70 um of seal-ring        medium       The offset is derived from the kit's views:     ``make padring-drc`` (ring with
        offset without deriving it, so the die was                   the seal ring's inner edge lies 36.4 um inside  seal ring), signoff ``placement``
        2,400 um a side where 2,378.53 um keeps the                  the die edge and the bond pad's passivation     (``die_area_um2`` goal),
        kit's recommended 25 um from the bond pads'                  opening 2.135 um inside its cell, which gives   ``scripts/check_floorplan.tcl``

@@ -497,8 +497,50 @@ TMS and TDI                changed 2 ns after the falling edge of ``tck``, later
                            after the rising edge that the constraints assume
 =========================  =====================================================================
 
-9 Known limits and open items
-=============================
+9 Hand-off views
+================
+
+``make views`` builds the views below from the final database into
+``build/views/``, and ``make views-check`` reads each one back with the tool
+that uses it. The abstract and the timing models are also committed under
+``views/``. Their sizes in release 1.0 are given in ``runs/release_1_0.rst``.
+
+==================================  ================================================================
+View                                Contents
+==================================  ================================================================
+``vmc_chip.gds``                    layout with seal ring and fill, as signed off
+``vmc_chip.lef``                    abstract with pins and obstructions by layer
+``vmc_chip_<corner>.lib``           timing model in the functional mode at the slow, typical and
+                                    fast corners, each written with only its own corner loaded
+``vmc_chip.v``, ``vmc_chip_pg.v``   final netlist, and the same with supply connections for LVS
+``vmc_chip_<corner>.spef``          extracted wires at the slow and fast corners
+``vmc_chip_<mode>.sdc``             constraints of each mode with its case settings, as the final
+                                    netlist reads them
+``vmc_chip_pads.csv``               the pad list of Section 2.1
+==================================  ================================================================
+
+The timing models leave out the board driver that the chip's own constraints
+assume on every input (``set_driving_cell``), so that each arc starts at the
+pin. The SPEF views come from the flow's extraction, which differs from the
+one that sign-off makes for itself as listed below. Integration that needs
+sign-off's slow and fast wires scales the capacitance of these views by the
+same factors.
+
+==================  ===========================================  ============================================
+Item                Views (flow extraction)                      Sign-off extraction
+==================  ===========================================  ============================================
+Rules               the platform's ``rcx_patterns.rules``        the kit's ``IHP_rcx_patterns.rules``, the
+                                                                 same content
+Corners             one nominal extraction, written for slow     one extraction, capacitance scaled by 1.12
+                    and fast alike                               at slow, 1.0 at typical and 0.88 at fast
+Resistance          not scaled                                   not scaled
+Via resistance      the platform's values, which gave the same   the technology LEF's values
+                    wires as the LEF's on this database
+Names               ``/`` as hierarchy divider, escaped          ``|`` as divider
+==================  ===========================================  ============================================
+
+10 Known limits and open items
+==============================
 
 In the RTL of run E a lagging copy whose ``RESYNC_X`` arrived after its next
 frame rejoined shifted. Run F carries rule 6 as changed (Section 7.3), which

@@ -1,0 +1,64 @@
+.. ----------------------------------------------------------------------------
+.. release_1_0.rst : release 1.0 of vmc_chip
+.. ----------------------------------------------------------------------------
+
+=============
+Release 1.0
+=============
+
+1 Release
+=========
+
+Release 1.0 is the chip of run G (``runs/closure_signoff.rst``, Section 3): commit 635f9ff of the flow and RTL,
+built in a fresh clone beside the project's checkout, with the hand-off views of commit d0adbec. The release
+was judged in that clone and on that database with the release bars::
+
+   signoff run signoff/vmc_chip.toml --release -j 6 --out build/signoff/release
+
+beside run G's ``make signoff``, whose own scripts ran on the same database.
+
+VERDICT_PLACEHOLDER
+
+2 Figures against the targets
+=============================
+
+FIGURES_PLACEHOLDER
+
+3 Hand-off views
+================
+
+``make views`` built the views below from run G's final database into ``build/views/`` in 2.5 minutes, and
+``make views-check`` read each back with the tool that uses it (``scripts/views/read_back.sh``). The abstract
+LEF and the three timing models are committed under ``views/`` (d0adbec), and sign-off's ``rebuilt`` check
+held them to the ones just built.
+
+=====================================  ===========  ==================================================
+View                                   Bytes        Contents
+=====================================  ===========  ==================================================
+``vmc_chip.gds``                       174,061,126  sign-off GDS with seal ring and fill
+``vmc_chip.lef``                       398,166      abstract: pins and obstructions by layer
+``vmc_chip_slow_1p08V_125C.lib``       55,200       timing model, functional mode, slow corner
+``vmc_chip_typ_1p20V_25C.lib``         55,196       timing model, functional mode, typical corner
+``vmc_chip_fast_1p32V_m40C.lib``       55,205       timing model, functional mode, fast corner
+``vmc_chip.v``                         8,090,490    final netlist
+``vmc_chip_pg.v``                      9,181,376    final netlist with supply connections, as LVS reads it
+``vmc_chip_slow_1p08V_125C.spef``      40,331,557   wires at the slow corner, the flow's ECO extraction
+``vmc_chip_fast_1p32V_m40C.spef``      40,331,557   wires at the fast corner, the flow's ECO extraction
+``vmc_chip_func.sdc``                  506,671      functional mode as the final netlist reads it
+``vmc_chip_shift.sdc``                 1,438,305    scan shift mode
+``vmc_chip_capture.sdc``               507,025      scan capture mode
+``vmc_chip_mbist.sdc``                 506,671      MBIST mode
+``vmc_chip_jtag.sdc``                  506,671      TAP mode
+``vmc_chip_pads.csv``                  8,381        the 86 pads with bond pad centres (doc/integration.rst)
+=====================================  ===========  ==================================================
+
+The two SPEF files hold the same nominal wires, because the flow's extraction rules have one corner. Sign-off
+extracts with the same rules file and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
+one (doc/integration.rst, Section 10).
+
+VIEWS_CHECK_PLACEHOLDER
+
+4 Not run or open
+=================
+
+OPEN_PLACEHOLDER
