@@ -1111,29 +1111,28 @@ macros only after the port domain has taken the link down (Section 8.2). With
 ==========
 
 The targets, the figure derived in this specification and the figure measured
-so far are listed below, each measurement with the run or check that made it.
-The bench figures are from the sign-off testbench (``signoff run`` with
-``--only design,bench``), and run C is the routed chip of commit 96d6d44
-(``runs/first_signoff.rst``).
+are listed below, each measurement with the run or check that made it. The
+bench figures are from the sign-off testbench, and run G is release 1.0, the
+routed chip of commit 635f9ff (``runs/closure_signoff.rst``).
 
 ==============  =============================  =============================  ==============================================
 Target          Limit                          Derived here                   Measured (run)
 ==============  =============================  =============================  ==============================================
-Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.627 ns setup, +0.010 ns hold (fast), all
-                                               (4.5)                          modes, sign-off run C
+Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.377 ns setup, +0.052 ns hold (fast), all
+                                               (4.5)                          modes, sign-off run G
 Read latency    12 port cycles, target 10      9 (4.4)                        9, ``read_latency_port_cycles``
                                                                               (``+test=latency +seed=2``)
 Hold-off        0 port cycles                  0 (4.3)                        0, ``holdoff_cycles``
                                                                               (``+test=stream +seed=1``)
 MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,148, ``mbist_core_cycles`` (``+test=mbist``)
-Idle power      15% of full load               56 core, 142 port flops (11)   13.18% on the routed chip, run C
-                                                                              (``runs/idle_power.rst``)
-Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.43% VDD, 0.52% VSS at 31.5 mW, sign-off ir,
-                                                                              run C
-Scan            8 chains within 2%             778 or 779 flops each (12.1)   779 to 780 flops, 0.13%
+Idle power      15% of full load               56 core, 142 port flops (11)   IDLE_SPEC on the routed chip, run G
+                                                                              (``scripts/idle_power``)
+Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.45% VDD, 0.53% VSS at POWER_SPEC, sign-off
+                                                                              ir, run G
+Scan            8 chains within 2%             782 or 783 flops each (12.1)   782 to 783 flops, 0.13%, run G
                                                                               (``scripts/check_scan.tcl``)
-Die             smallest 86-pad ring           2,400 um (9.1)                 2,400 x 2,400 um, ring DRC clean
-                                                                              (``padring-drc``)
-Size            about 30,000 instances         DEPTH 16, top of range (4.1)   25,780 cells at DEPTH 16 (first synthesis,
-                                                                              ``runs/first_synthesis.rst``)
+Die             at most 2,380 um, Pad.dR       2,378.53 um (9.1)              2,378.53 x 2,378.53 um, ring DRC clean
+                                                                              (``padring-drc``), sign-off placement
+Size            about 30,000 instances         DEPTH 16, top of range (4.1)   26,141 cells at synthesis, run G (sign-off
+                                                                              size)
 ==============  =============================  =============================  ==============================================
