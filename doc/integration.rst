@@ -15,9 +15,12 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-Unless stated otherwise, measured figures come from run F, the build of
-commit acc3de9 by ``make signoff`` in a fresh clone
-(``runs/closure_signoff.rst``).
+The released chip is run G (``runs/release_1_0.rst``). Unless stated
+otherwise, measured figures come from run F, the build of commit d825ad3 in a
+fresh clone, which run G repeats but for the final ECO stage: two clock
+buffers on one ``tck`` leaf and one resized SRAM address driver
+(``runs/closure_signoff.rst``, Section 3). Run G's own sign-off timing met
+every limit.
 
 1 Device
 ========
