@@ -17,12 +17,41 @@ was judged in that clone and on that database with the release bars::
 
 beside run G's ``make signoff``, whose own scripts ran on the same database.
 
-VERDICT_PLACEHOLDER
+The release run took 85 minutes beside run G's own sign-off run and ended with::
+
+   SIGNOFF PASS vmc_chip: 32 passed; not applicable: frozen, levels
+
+``lock`` compared the project with the lock (2 of 2), ``rebuilt`` held the committed LEF and timing models to
+the ones just built (4 of 4), ``record`` held the main figures within 2% of runs/signoff.csv (22 of 22), and
+``faults`` planted all seven of the project's faults, the six that need the routed database among them, and saw
+each caught (7 of 7). ``frozen`` was not applicable, since the configuration freezes nothing, and ``levels``,
+since the chip has no hardened block. The release's DRC ran the kit's main, wells, front-end and density decks
+with no counted marker (3 of 3 items, 2,427 s) and noted that the kit's extra rules are not run at a release of
+over 10,000 cells. Those extra decks ran in run G's own sign-off run (runs/closure_signoff.rst, Section 4).
 
 2 Figures against the targets
 =============================
 
-FIGURES_PLACEHOLDER
+The figures of the release run against the targets of the VMC specification, Section 13, are listed below.
+
+==================================  ==================================  =============================================
+Target                              Limit                               Release 1.0
+==================================  ==================================  =============================================
+Setup, slow corner, every mode      8.333 ns core clock, 5% OCV         +0.377 ns
+Hold, fast corner, every mode       0                                   +0.052 ns
+Read latency                        12 port cycles                      9 (``+test=latency +seed=2``)
+Hold-off under streaming load       0                                   0 (``+test=stream +seed=1``)
+MBIST run                           6,000 core cycles                   5,148 (``+test=mbist``), gatesim passes
+Static IR drop                      1.6% at MBIST power                 0.53% (6.3 mV) at 32.3 mW
+Idle power                          15% of full load                    13.45% (``scripts/idle_power``)
+Scan chains                         8, within 2%                        782 to 783 flops, 0.13%
+Die                                 at most 2,380 x 2,380 um            2,378.53 x 2,378.53 um (5,657,405 um2)
+DRC, kit's main decks               no marker                           none counted
+LVS                                 clean                               21 of 21 items
+==================================  ==================================  =============================================
+
+The release has 26,141 cells at synthesis, 36,055 placed cells without fill, 710,548 um2 of standard cells, and
+2,352,780 um of signal wire.
 
 3 Hand-off views
 ================

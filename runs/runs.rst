@@ -18,6 +18,8 @@ B      (edit)      sign-off     -1.247    -137.5    +0.05     0         \-     \
 C      96d6d44     sign-off     +0.627    0         +0.010    0         0      700,291       first_signoff.rst
 D      63d6f6a     sign-off     +0.627    0         +0.042    0         0      700,290       first_signoff.rst
 E      d60b4b5     sign-off     +0.627    0         +0.042    0         0      700,291       first_signoff.rst
+F      d825ad3     sign-off     +0.381    0         +0.052    0         \-     710,486       closure_signoff.rst
+G      635f9ff     sign-off     +0.377    0         +0.052    0         DRCG   CELLG         closure_signoff.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -33,3 +35,7 @@ at every corner. Their slack is the worst of all five modes, hold included (A's 
 slow corner), and their DRC column counts the markers that sign-off counted in the kit's deck. A and B ran on
 development builds between commits, B without drc. E is ``make signoff`` in a fresh clone, the first run with
 SIGNOFF PASS. Area is sign-off's standard-cell area.
+
+F and G are the chip at the derived die of 2,378.53 um with the changed rejoin rule, each a fresh clone beside the
+project's checkout. F failed sign-off's clocks and electrical checks on seven pins and was stopped in its DRC,
+and G adds the final ECO stage that fixed them. G is release 1.0 (runs/release_1_0.rst).

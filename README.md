@@ -29,19 +29,22 @@ RTL to GDS in that clone (runs/closure_signoff.rst, Section 3).
 | Read latency | 12 port cycles | 9 | bench `+test=latency +seed=2` |
 | Hold-off under streaming load | 0 | 0 | bench `+test=stream +seed=1` |
 | MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.45% VDD, 0.53% VSS (6.3 mV), 32.3 mW MBIST power in run F | signoff ir, power |
+| Static IR drop | 1.6% at MBIST power | 0.45% VDD, 0.53% VSS (6.3 mV) at 32.3 mW | signoff ir, power |
 | Idle power | 15% of full load | 13.45% (1.887 of 14.026 mW, extracted wires) | `scripts/idle_power` |
 | Scan chains | 8, within 2% | 8 chains of 782 to 783 flops (0.13%), 2 lockup latches, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
 | Size | about 30,000 instances | 26,141 cells at synthesis (DEPTH 16, top of range), 36,053 placed cells without fill | signoff size and placement |
 | Die | at most 2,380 x 2,380 um, the smallest ring that keeps Pad.dR | 2,378.53 x 2,378.53 um (5,657,405 um2), bond pad openings 25.000 um from the seal ring | signoff placement (`die_area_um2` goal), `make padring-drc`, doc/specification.rst 9.1 |
-| DRC, kit deck | no violation | run G's DRC had not finished at this commit | signoff drc |
+| DRC, kit deck | no violation | no counted marker in the kit's main, wells, front-end and density decks (release run, 2,427 s); extra decks in the sign-off run below | signoff drc |
 | LVS | clean | clean (21 of 21 items) | signoff lvs |
 | Lagging copy rejoins in step | lags of 0 to 3 positions, the SKEW_LIMIT edge | all cases pass; the test fails on the old voter | bench `+test=skew +seed=6` (`test_rejoin`) |
 | Clock crossings with late-resolving synchronizers | every bench run passes | 36 of 36 runs pass; 22 of 38 synchronizers resolved late at least once (commit ccef0c7) | `scripts/cdc_jitter_sim`, runs/cdc_jitter.rst |
 
 ## Status
 
-Release 1.0 is the chip of run G. Its release run (`signoff run --release`) had not finished at this commit, so the release is not yet signed off.
+Release 1.0 is the chip of run G, and it is signed off. Its release run, `signoff run signoff/vmc_chip.toml
+--release` in the same clone on the same database, ended with `SIGNOFF PASS vmc_chip: 32 passed; not applicable:
+frozen, levels`, with `lock`, `rebuilt`, `record` and all seven of the project's planted faults passed
+(runs/release_1_0.rst).
 
 Run G is `make signoff` in a fresh clone beside this checkout, so that `lock` compared the lock itself. Its
 sign-off run had passed every check but drc, faults and record when this commit was made. Every mode met setup (+0.377 ns, slow corner) and hold (+0.052 ns,
