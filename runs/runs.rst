@@ -19,7 +19,7 @@ C      96d6d44     sign-off     +0.627    0         +0.010    0         0      7
 D      63d6f6a     sign-off     +0.627    0         +0.042    0         0      700,290       first_signoff.rst
 E      d60b4b5     sign-off     +0.627    0         +0.042    0         0      700,291       first_signoff.rst
 F      d825ad3     sign-off     +0.381    0         +0.052    0         \-     710,486       closure_signoff.rst
-G      635f9ff     sign-off     +0.377    0         +0.052    0         DRCG   CELLG         closure_signoff.rst
+G      635f9ff     sign-off     +0.377    0         +0.052    0         0      710,548       closure_signoff.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
