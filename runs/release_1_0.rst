@@ -85,9 +85,23 @@ The two SPEF files hold the same nominal wires, because the flow's extraction ru
 extracts with the same rules file and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
 one (doc/integration.rst, Section 10).
 
-VIEWS_CHECK_PLACEHOLDER
+``make views-check`` on them ended with ``views-check: 48 passed, 0 failed`` (80 s). OpenROAD read the LEF with
+the kit's technology LEF, and OpenSTA read each timing model, both netlists, each SPEF and each mode's SDC. The
+netlist with supply connections loads with 72,135 warnings, every one a supply pin that the kit's Liberty does
+not list or the bond pad's empty timing view. Each SPEF leaves 70 drivers without wires, the 36 input and 32
+output pad pins that join their bond pads without wires and two drivers with no load. Each written SDC gives the
+same clocks and ``check_setup`` result as the mode's own SDC, one unconstrained endpoint in shift and capture (the
+first stage of the ``core_alive`` synchronizer) included, and holds the mode's case settings. All 72 pins agree
+between the LEF, the three timing models and the supply netlist, and the GDS holds the seal ring and fill. The
+check was seen to fail on a deleted SDC and on truncated Liberty, SPEF, LEF, GDS, netlist and pad list files.
 
 4 Not run or open
 =================
 
-OPEN_PLACEHOLDER
+- The timing models are written from the functional mode only, and list the four supplies as plain inputs.
+- The SPEF views hold the flow's nominal wires. Sign-off scales their capacitance by 1.12 and 0.88 at the slow
+  and fast corners (doc/integration.rst, Section 9).
+- No BSDL file and no ATPG pattern set are part of the release. Scan is checked by shifting 128 random bits
+  through each chain (``scripts/scan_shift_sim``).
+- The open items of the README's status and of doc/integration.rst, Section 10, hold for this release, among
+  them the three rejoin review findings left to the host software (RV-4, RV-7 and RV-8).
