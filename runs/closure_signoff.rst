@@ -121,7 +121,41 @@ RUN_G_PLACEHOLDER
 4 Results
 =========
 
-RESULTS_PLACEHOLDER
+The figures of run G against run E are listed below, from each run's sign-off ``report.json`` and, for idle
+power, from ``scripts/idle_power`` on each final database. TNS is zero where no endpoint fails, and every mode
+of both runs met setup and hold at every corner. IR drop is the worst of the static analysis with the pads as
+sources at the MBIST workload.
+
+==========================  ===========================  ===========================
+Figure                      Run E                        Run G
+==========================  ===========================  ===========================
+Die (um)                    2,400 x 2,400                2,378.53 x 2,378.53
+Die area (um2)              5,760,000                    5,657,405
+Core (um)                   1,719.36 x 1,716.12          1,719.84 x 1,716.12
+WNS func, slow (ns)         +0.627                       +0.377
+WNS shift, slow (ns)        +6.751                       +6.613
+WNS capture, slow (ns)      +0.627                       +0.377
+WNS mbist, slow (ns)        +0.627                       +0.377
+WNS jtag, slow (ns)         +0.627                       +0.377
+TNS, every mode (ns)        0                            0
+Hold func, fast (ns)        +0.042                       +0.052
+Hold shift, fast (ns)       +0.042                       +0.052
+Hold capture, fast (ns)     +0.042                       +0.052
+Hold mbist, fast (ns)       +0.042                       +0.052
+Hold jtag, fast (ns)        +0.042                       +0.052
+IR drop VDD / VSS           0.431% / 0.525%              0.454% / 0.527%
+Idle power                  13.18% (1.818 of 13.800 mW)  13.45% (1.887 of 14.026 mW)
+Power, MBIST workload (mW)  32.0                         32.3
+Cells at synthesis          25,808                       26,141
+Placed cells without fill   35,413                       36,055
+Standard-cell area (um2)    700,291                      710,548
+Wire length (um)            2,319,570                    2,352,780
+DRC markers, time           0, 7,966 s                   DRCTIME_G
+==========================  ===========================  ===========================
+
+The die lost 102,595 um2 (1.8%). The core stayed the same but for one site of width, and the logic grew by 333
+cells at synthesis, the voter's rejoin counter and timer among them. Setup lost 0.25 ns in the scrubber's repeat
+counter and log, and hold gained 0.01 ns.
 
 5 Worst paths
 =============
@@ -131,7 +165,68 @@ as ``scripts/worst_paths.py`` takes them from sign-off's ``setup.rpt`` and ``hol
 slack and the tool's path group, start point and end point. Only the tool's five worst paths of each path group
 are in those reports, and the list is the worst five over the groups.
 
-WORST_PLACEHOLDER
+Run G's paths are listed below::
+
+   func, setup, slow_1p08V_125C
+       0.3768 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[13]$_DFFE_PN0P_
+       0.3909 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[14]$_DFFE_PN0P_
+       0.4116 slack (MET)  core_clk: u_core/u_scrubber/read_address[10]$_DFFE_PN0P_ -> u_core/u_core_clock.step_pending$_DFF_PN0_
+       0.4152 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[12]$_DFFE_PN0P_
+       0.5179 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/log_count[4]$_DFFE_PN0P_
+   func, hold, fast_1p32V_m40C
+       0.0517 slack (MET)  port_clk: u_core/u_port/u_rx_b/entry_command[1]$_DFFE_PP_ -> u_core/u_port/u_align_b/g_entry[9].address[11]$_DFF_P_
+       0.0547 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].address[3]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[7].address[1]$_DFF_P_
+       0.0548 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[31]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[31]$_DFF_P_
+       0.0557 slack (MET)  port_clk: u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_ -> u_core/u_port/u_align_a/g_entry[2].address[0]$_DFF_P_
+       0.0564 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[16]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[16]$_DFF_P_
+   shift, setup, slow_1p08V_125C
+       6.6126 slack (MET)  tck: u_core/u_tap/tdo$_DFF_NN1_ -> tdo (output port clocked by tck)
+      11.1792 slack (MET)  tck: pb_req_data[0] (input port clocked by port_clk) -> u_core/u_tap/tdo$_DFF_NN1_
+      11.3883 slack (MET)  path delay: u_core/u_irq.err_irq$_DFF_PN0_ -> err_irq (output port)
+      14.4632 slack (MET)  port_clk: rst_n (input port) -> u_core/u_port/u_align_b/valid_flag[3]$_DFFE_PN0P_
+      14.4657 slack (MET)  port_clk: rst_n (input port) -> u_core/u_port/u_align_b/valid_flag[2]$_DFFE_PN0P_
+   shift, hold, fast_1p32V_m40C
+       0.0516 slack (MET)  port_clk: u_core/u_port/u_rx_b/entry_command[1]$_DFFE_PP_ -> u_core/u_port/u_align_b/g_entry[9].address[11]$_DFF_P_
+       0.0547 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].address[3]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[7].address[1]$_DFF_P_
+       0.0548 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[31]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[31]$_DFF_P_
+       0.0557 slack (MET)  port_clk: u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_ -> u_core/u_port/u_align_a/g_entry[2].address[0]$_DFF_P_
+       0.0564 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[16]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[16]$_DFF_P_
+   capture, setup, slow_1p08V_125C
+       0.3768 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[13]$_DFFE_PN0P_
+       0.3909 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[14]$_DFFE_PN0P_
+       0.4116 slack (MET)  core_clk: u_core/u_scrubber/read_address[10]$_DFFE_PN0P_ -> u_core/u_core_clock.step_pending$_DFF_PN0_
+       0.4152 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[12]$_DFFE_PN0P_
+       0.5179 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/log_count[4]$_DFFE_PN0P_
+   capture, hold, fast_1p32V_m40C
+       0.0517 slack (MET)  port_clk: u_core/u_port/u_rx_b/entry_command[1]$_DFFE_PP_ -> u_core/u_port/u_align_b/g_entry[9].address[11]$_DFF_P_
+       0.0547 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].address[3]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[7].address[1]$_DFF_P_
+       0.0548 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[31]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[31]$_DFF_P_
+       0.0557 slack (MET)  port_clk: u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_ -> u_core/u_port/u_align_a/g_entry[2].address[0]$_DFF_P_
+       0.0564 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[16]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[16]$_DFF_P_
+   mbist, setup, slow_1p08V_125C
+       0.3768 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[13]$_DFFE_PN0P_
+       0.3909 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[14]$_DFFE_PN0P_
+       0.4116 slack (MET)  core_clk: u_core/u_scrubber/read_address[10]$_DFFE_PN0P_ -> u_core/u_core_clock.step_pending$_DFF_PN0_
+       0.4152 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[12]$_DFFE_PN0P_
+       0.5179 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/log_count[4]$_DFFE_PN0P_
+   mbist, hold, fast_1p32V_m40C
+       0.0517 slack (MET)  port_clk: u_core/u_port/u_rx_b/entry_command[1]$_DFFE_PP_ -> u_core/u_port/u_align_b/g_entry[9].address[11]$_DFF_P_
+       0.0547 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].address[3]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[7].address[1]$_DFF_P_
+       0.0548 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[31]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[31]$_DFF_P_
+       0.0557 slack (MET)  port_clk: u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_ -> u_core/u_port/u_align_a/g_entry[2].address[0]$_DFF_P_
+       0.0564 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[16]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[16]$_DFF_P_
+   jtag, setup, slow_1p08V_125C
+       0.3768 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[13]$_DFFE_PN0P_
+       0.3909 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[14]$_DFFE_PN0P_
+       0.4116 slack (MET)  core_clk: u_core/u_scrubber/read_address[10]$_DFFE_PN0P_ -> u_core/u_core_clock.step_pending$_DFF_PN0_
+       0.4152 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/running_repeat[12]$_DFFE_PN0P_
+       0.5179 slack (MET)  core_clk: u_core/u_scrubber/read_address[2]$_DFFE_PN0P_ -> u_core/u_scrubber/log_count[4]$_DFFE_PN0P_
+   jtag, hold, fast_1p32V_m40C
+       0.0517 slack (MET)  port_clk: u_core/u_port/u_rx_b/entry_command[1]$_DFFE_PP_ -> u_core/u_port/u_align_b/g_entry[9].address[11]$_DFF_P_
+       0.0547 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].address[3]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[7].address[1]$_DFF_P_
+       0.0548 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[31]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[31]$_DFF_P_
+       0.0557 slack (MET)  port_clk: u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_ -> u_core/u_port/u_align_a/g_entry[2].address[0]$_DFF_P_
+       0.0564 slack (MET)  port_clk: u_core/u_port/u_align_c/g_entry[6].data[16]$_DFF_P_ -> u_core/u_port/u_align_c/g_entry[4].data[16]$_DFF_P_
 
 The setup paths of every mode but shift end in the scrubber's repeat counter and log, 0.25 ns worse than run
 E's worst path in the same unit. The hold paths are the port domain's receive to alignment buffer paths, as in
@@ -162,9 +257,33 @@ changes the pad's load. Run E's ECO line counted the same 64 pins.
 7 Own scripts
 =============
 
-OWN_PLACEHOLDER
+The project's own scripts ran on run G's final database in the clone, beside the sign-off runs, with these
+results::
+
+   scan_shift_sim: PASS, 8 passed, 0 failed
+   xprop_sim: rtl PASS, 8 passed, 0 failed
+   xprop_sim: netlist PASS, 8 passed, 0 failed
+   idle_mw   1.8865
+   full_mw   14.0256
+   ratio_pct 13.45
+   idle_power: PASS
+   floorplan check: every item met
+   PASS  chains balanced: 782 to 783 flops, 0.13% apart (limit 2%)
+   check_scan: 0 misses
+   PASS  36143 routed signal nets, no wire above Metal5
+   views-check: 48 passed, 0 failed
+
+OWN_MAKE_PLACEHOLDER
 
 8 Not run or open
 =================
 
-OPEN_PLACEHOLDER
+- Run F has no DRC verdict, since it was stopped for run G. Run G's DRC covers the chip that is released.
+- The flow still extracts the slow corner with the nominal rules. The final ECO scales them only to find SRAM
+  inputs near their slew limit, and any other pin that sign-off's 12% of extra capacitance takes over its limit
+  would show only at sign-off, as these two did.
+- The clock tree stage's far-leaf step still skips leaf nets that drive a lockup latch, and the final ECO
+  repairs them after routing. Fixing the step itself would rebuild the chip from the clock trees.
+- Blocks of ``flow/final_eco.tcl`` repeat ``flow/eco.tcl`` and the far-leaf grouping of ``flow/cts.tcl``
+  (``duplicates``). Sharing them would change every stage's inputs and rebuild the chip.
+- Run F's and G's stage times were taken with other runs on the machine and are not comparable with run E's.
