@@ -116,7 +116,9 @@ and on the same database::
 
 ran the release (runs/release_1_0.rst).
 
-RUN_G_PLACEHOLDER
+The release run ended with ``SIGNOFF PASS vmc_chip: 32 passed; not applicable: frozen, levels``. Run G's own
+sign-off run passed every check that had ended when this record was written, clocks and electrical among them
+(43 of 43 and 46 of 46 items), and was still running the kit's extra DRC decks.
 
 4 Results
 =========
@@ -150,7 +152,7 @@ Cells at synthesis          25,808                       26,141
 Placed cells without fill   35,413                       36,055
 Standard-cell area (um2)    700,291                      710,548
 Wire length (um)            2,319,570                    2,352,780
-DRC markers, time           0, 7,966 s                   DRCTIME_G
+DRC markers, time           0, 7,966 s                   0, 2,427 s (main decks)
 ==========================  ===========================  ===========================
 
 The die lost 102,595 um2 (1.8%). The core stayed the same but for one site of width, and the logic grew by 333
@@ -273,7 +275,7 @@ results::
    PASS  36143 routed signal nets, no wire above Metal5
    views-check: 48 passed, 0 failed
 
-OWN_MAKE_PLACEHOLDER
+``make signoff`` runs the same scripts again after its sign-off run.
 
 8 Not run or open
 =================
