@@ -116,9 +116,16 @@ and on the same database::
 
 ran the release (runs/release_1_0.rst).
 
-The release run ended with ``SIGNOFF PASS vmc_chip: 32 passed; not applicable: frozen, levels``. Run G's own
-sign-off run passed every check that had ended when this record was written, clocks and electrical among them
-(43 of 43 and 46 of 46 items), and was still running the kit's extra DRC decks.
+Run G's sign-off run took 128 minutes and ended with::
+
+   SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
+
+``lock`` passed (2 of 2), ``rebuilt`` held the committed views to the ones just built (4 of 4), clocks and
+electrical now passed (43 of 43 and 46 of 46 items), ``goals`` found the die within its goal (4 of 4), and DRC
+counted no marker in the kit's main, wells, front-end, density and extra decks (3 of 3 items, 7,309 s, only the
+1,009 Pad.fR markers where bond pads meet their I/O cells, which sign-off leaves out). ``record`` was not
+applicable because the run wrote runs/signoff.csv. The release run on the same database ended with ``SIGNOFF
+PASS vmc_chip: 32 passed; not applicable: frozen, levels`` (runs/release_1_0.rst).
 
 4 Results
 =========
@@ -152,7 +159,7 @@ Cells at synthesis          25,808                       26,141
 Placed cells without fill   35,413                       36,055
 Standard-cell area (um2)    700,291                      710,548
 Wire length (um)            2,319,570                    2,352,780
-DRC markers, time           0, 7,966 s                   0, 2,427 s (main decks)
+DRC markers, time           0, 7,966 s                   0, 7,309 s
 ==========================  ===========================  ===========================
 
 The die lost 102,595 um2 (1.8%). The core stayed the same but for one site of width, and the logic grew by 333
