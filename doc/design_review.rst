@@ -144,10 +144,10 @@ L-2    Copy C, failed and lagging A and B by about     high         X owes one r
 2 Review of the changed rejoin rule
 ===================================
 
-The rejoin rule of row L-2 was reviewed as the plan had been. The reviewer had
-no part in the change and was given the requirements and the changed rule
-alone (rules 3, 5, 6 and 7 of the VMC specification, Section 6.2, with the
-reason for the change). The cases worked were lags of 0 to 3 positions, the
+The rejoin rule of row L-2 was reviewed as the plan had been, apart from its
+design and from nothing but the requirements and the changed rule (rules 3,
+5, 6 and 7 of the VMC specification, Section 6.2, with the reason for the
+change). The cases worked were lags of 0 to 3 positions, the
 SKEW_LIMIT edge and the DEPTH bound, a read among the frames that the
 rejoining copy discards, and a second failure during the rejoin. The findings
 and what was done with each are listed below, with two that the testbench of

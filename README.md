@@ -34,10 +34,10 @@ RTL to GDS in that clone (runs/closure_signoff.rst, Section 3).
 | Scan chains | 8, within 2% | 8 chains of 782 to 783 flops (0.13%), 2 lockup latches, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
 | Size | about 30,000 instances | 26,141 cells at synthesis (DEPTH 16, top of range), 36,053 placed cells without fill | signoff size and placement |
 | Die | at most 2,380 x 2,380 um, the smallest ring that keeps Pad.dR | 2,378.53 x 2,378.53 um (5,657,405 um2), bond pad openings 25.000 um from the seal ring | signoff placement (`die_area_um2` goal), `make padring-drc`, doc/specification.rst 9.1 |
-| DRC, kit deck | no violation | no counted marker in the kit's main, wells, front-end and density decks (release run, 2,427 s); extra decks in the sign-off run below | signoff drc |
+| DRC, kit deck | no violation | no counted marker in the main, wells, front-end, density and extra decks (7,309 s) | signoff drc |
 | LVS | clean | clean (21 of 21 items) | signoff lvs |
 | Lagging copy rejoins in step | lags of 0 to 3 positions, the SKEW_LIMIT edge | all cases pass; the test fails on the old voter | bench `+test=skew +seed=6` (`test_rejoin`) |
-| Clock crossings with late-resolving synchronizers | every bench run passes | 36 of 36 runs pass; 22 of 38 synchronizers resolved late at least once (commit ccef0c7) | `scripts/cdc_jitter_sim`, runs/cdc_jitter.rst |
+| Clock crossings with late-resolving synchronizers | every bench run passes | 36 of 36 runs pass and the bad input fails (CI of commit d0adbec); 22 of 38 synchronizers resolved late at least once (commit ccef0c7) | `scripts/cdc_jitter_sim`, runs/cdc_jitter.rst |
 
 ## Status
 
@@ -47,17 +47,19 @@ frozen, levels`, with `lock`, `rebuilt`, `record` and all seven of the project's
 (runs/release_1_0.rst).
 
 Run G is `make signoff` in a fresh clone beside this checkout, so that `lock` compared the lock itself. Its
-sign-off run had passed every check but drc, faults and record when this commit was made. Every mode met setup (+0.377 ns, slow corner) and hold (+0.052 ns,
+sign-off run ended with `SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record` (128 minutes;
+`record` because the run wrote runs/signoff.csv). Every mode met setup (+0.377 ns, slow corner) and hold (+0.052 ns,
 fast corner). The project's own scripts passed on its final database: scan shift through all 8 chains, the
 four-state reset simulation (RTL and netlist), idle power 13.45%, and the floorplan, scan and routing-layer
 checks; `make views-check` read every hand-off view back. `signoff/pending` is empty.
 
-The closure pass (issue of the die outline and the lagging resync) changed the design in two ways, each a row of
+The closure pass for the die outline and the lagging resync changed the design in two ways, each a row of
 the design review (doc/design_review.rst). The die is now derived from the kit's seal ring and its recommended
 pad-to-seal spacing for wedge bonding (Pad.dR, 25 um), which gives 2,378.53 um a side in place of 2,400
 (doc/specification.rst Section 9.1). The voter's rejoin rule now lets a copy whose own `RESYNC_X` arrives after the
 voted one owe the positions voted in between, so a copy that lags by less than SKEW_LIMIT rejoins in step
-(Section 6.2, rule 6). The changed rule was reviewed by a reviewer with no part in it (design review, Section 2),
+(Section 6.2, rule 6). The changed rule was reviewed apart from its design, from the requirements and the rule alone (design review,
+Section 2),
 and its testbench (`test_rejoin`, run with `+test=skew +seed=6`) fails on the old voter and found one more RTL
 bug, fixed before the runs. Run F, the first build of the new design, failed two sign-off checks on five clock pins
 of one `tck` leaf and two SRAM address pins, which the new final ECO stage (`flow/final_eco.tcl`) fixed on the
