@@ -32,8 +32,8 @@ procedure.
 2 Run F
 =======
 
-A fresh clone was placed beside the project's checkout, so that its ``../shared/lock`` is the lock, with its
-``build/`` linked to an empty folder under /var/cache. The flow ran there at commit d825ad3::
+A fresh clone was placed beside the project's checkout, where sign-off's ``lock`` check finds the locked
+limits, with its ``build/`` linked to an empty folder under /var/cache. The flow ran there at commit d825ad3::
 
    make picture-final FLOW_THREADS=8 THREADS=8
 

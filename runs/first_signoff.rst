@@ -159,7 +159,7 @@ Setup was met by +0.627 ns at the slow corner and hold by +0.042 ns at the fast 
 no marker in 7,966 s (only the 1,009 Pad.fR markers where bond pads meet their I/O cells, which sign-off leaves
 out). LVS passed 21 of 21 items, IR drop was 0.431% on VDD and 0.525% on VSS at 32.0 mW (MBIST workload), and
 gatesim ran MBIST on the final netlist. ``lock`` was not applicable because the clone lay outside the project's
-workspace (``there is no ../shared/lock, so nothing was compared``); on this checkout ``signoff run --only lock``
+workspace (the tool found no lock beside the clone to compare with); on this checkout ``signoff run --only lock``
 passed both items. ``record`` was not applicable because the run wrote ``runs/signoff.csv``, which came out the
 same as run D's, byte for byte.
 
