@@ -282,7 +282,10 @@ results::
    PASS  36143 routed signal nets, no wire above Metal5
    views-check: 48 passed, 0 failed
 
-``make signoff`` runs the same scripts again after its sign-off run.
+``make signoff`` ran the same scripts again after its sign-off run, with the same results (``scan_shift_sim:
+PASS, 8 passed, 0 failed``, ``xprop_sim: PASS``, ``ratio_pct 13.45`` and ``idle_power: PASS``, ``views-check: 48
+passed, 0 failed``, ``floorplan check: every item met``, ``check_scan: 0 misses``, ``PASS  36143 routed signal
+nets, no wire above Metal5``), and exited 0 after 143 minutes in all.
 
 8 Not run or open
 =================
