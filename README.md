@@ -65,7 +65,10 @@ bug, fixed before the runs. Run F, the first build of the new design, failed two
 of one `tck` leaf and two SRAM address pins, which the new final ECO stage (`flow/final_eco.tcl`) fixed on the
 routed database; run G is that fix (runs/closure_signoff.rst).
 
-CI ran on a clean clone of commit 116ed81 with an empty HOME and failed only the floorplan check, which commit e0712e3 fixed (runs/own_check_faults.rst); CI of a later commit was running.
+CI (`.ci/run`, `make test`) ran on clean clones with an empty HOME: commit 116ed81 failed only the floorplan
+check, which commit e0712e3 fixed (runs/own_check_faults.rst); commits d0adbec and 3fe5601 gave 7 passed, 0
+failed (3fe5601 in 1,766 s, most of it the jitter bench and its bad input one after the other, which commit
+42b9caa runs side by side). Commit 42b9caa gave 7 passed, 0 failed in 1,043 s; later commits change only documents.
 
 What the verdicts leave out, and the weak points that remain:
 
