@@ -1,0 +1,1 @@
+python-sat==1.9.dev24
