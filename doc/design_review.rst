@@ -181,10 +181,11 @@ RV-6   Whether the DISAGREE history is cleared on      ambiguity    It is cleare
 RV-7   The host cannot tell a rejoin that waits for    ambiguity    ``VOTE_STATE`` clears when X rejoins, and the   open (no status bit added)
        the copy's own write from one that lapsed.                   host reads it after the padding writes (VMC
                                                                     interface, Section 8).
-RV-8   Frames kept behind a held entry can fill the    defect       Not changed by this rule. A frame that reaches  open
-       buffer within SKEW_LIMIT when they are                       a full buffer is not accepted, so a failed
-       back-to-back reads and SKEW_LIMIT exceeds 60,                copy in this case loses frames and stays
-       and an accepted read then has no response.                   failed or rejoins shifted.
+RV-8   Frames kept behind a held entry can fill the    defect       Closed in release 1.1. The held entry also      ``+test=skew +seed=6`` (1.1
+       buffer within SKEW_LIMIT when they are                       lapses when the copy's buffer is full (Section  bench), which fails on release
+       back-to-back reads and SKEW_LIMIT exceeds 60,                6.2, rule 6, and Section 3 below). Release 1.0  1.0 (``make eco-bench-on-1.0``)
+       and an accepted read then has no response.                   lost the frame, which is its erratum (Section
+                                                                    6.3).
 RV-9   The DEPTH bound binds only with reads and a     note         Tested with one-byte malformed frames: 15       ``+test=skew +seed=6``
        SKEW_LIMIT of 64 or more.                                    positions rejoin owing 15, and 16 lapse.
 RV-10  The outcome of two differing copies with one    ambiguity    Already given by rule 2 and the VMC interface,  ``+test=skew +seed=6``
@@ -205,7 +206,86 @@ RV-14  (From the testbench.) The voter's clock gate    defect       The gate sta
        rejoined.
 =====  ==============================================  ===========  ==============================================  ===============================
 
-3 Checks
+3 Review of the release 1.1 held-entry rule
+==========================================
+
+Release 1.1 closes row RV-8 with one change to rule 6: a failed copy's held
+``RESYNC_X`` entry also lapses when the copy's buffer is full, as it lapses at
+SKEW_LIMIT. The kept entries are then a failed copy's frames, so each read
+among them is answered DROPPED, and the copy stays failed with its
+``VOTE_STATE`` bit set. This fits the existing rules. A copy with DEPTH entries
+behind its own resync is at least a full buffer ahead of the others, which
+rule 2 does not allow an active copy either, so it cannot rejoin in step.
+Refusing frames with ``pX_rdy`` instead would stall all three ports for one
+failed copy, because one register drives the three ready pins.
+
+The changed rule was reviewed as the plan had been, from the requirements and
+the changed Section 6 alone, with no part in the change. The cases worked were
+back-to-back reads behind the held entry at SKEW_LIMIT 8, 60, 61 and 120,
+reads and writes mixed, the voted ``RESYNC_X`` in the cycle in which the buffer
+fills and in the cycle after, a second failed copy, a ``SKEW`` write and a port
+reset during the hold, and an active buffer that is full while the request
+FIFO toward the core is full. The findings and what was done with each are
+listed below. Three stay open in hardware, because release 1.1 changes
+nothing else in the design.
+
+=====  ==============================================  ===========  ==============================================  ===============================
+ID     Finding                                         Severity     Disposition                                     Covered by
+=====  ==============================================  ===========  ==============================================  ===============================
+RV-15  Section 6 did not say in which cycle a buffer   ambiguity    A buffer is full when it holds DEPTH entries    ``+test=skew +seed=6``
+       counts as full, and three readings move the                  at the start of a port cycle (Section 6.2,      (SKEW_LIMIT 60, 61 and 120)
+       lapse by up to four cycles.                                  rule 6), as the RTL counts it. The sentence on
+                                                                    a frame that arrives as the held entry leaves
+                                                                    was dropped, since frames come at least two
+                                                                    cycles apart.
+RV-16  Reads and writes mixed behind the held entry    note         None needed. The write-only bound is the        not tested with mixed frames
+       fill the buffer at t0 + 60 + 4w for w writes,                derivation of SKEW_LIMIT's largest value
+       so with writes only both limits fall at                      (Section 6.1).
+       SKEW_LIMIT 120.
+RV-17  A voted RESYNC_X one cycle after the lapse at   ambiguity    Such a voted write is taken as one that comes   ``+test=skew +seed=6`` (vote a
+       full met no paragraph of rule 6, and one                     before X's own copy, which was the discarded    cycle before, in and after the
+       reading paired it with a later RESYNC_X of the               entry, so it lapses (Section 6.2, rule 6). A    fill)
+       same copy.                                                   vote in the lapse cycle itself wins.
+RV-18  With two copies failed no RESYNC can be voted,  ambiguity    Rule 6 now says so, and that only a port reset  not tested with held entries
+       and rule 6 did not send the host to the                      or ``rst_n`` restores the voter, as the VMC
+       restart.                                                     interface, Section 8 already gave.
+RV-19  Whether a voted SKEW value applies in the       ambiguity    It applies from the next port cycle (Section    none
+       cycle of its own vote was not said.                          6.2, rule 6), as the RTL registers it.
+RV-20  Section 6 did not give the effect of a port     ambiguity    Already given by the VMC interface, Section 9.  not tested during a hold
+       reset on a held entry, the kept frames and                   Entries and unsent responses are abandoned,
+       VOTE_STATE.                                                  failed copies cleared and VOTE_STATE reads 0.
+RV-21  An active buffer that is full while the         defect       Open in hardware, since release 1.1 changes     open
+       request FIFO toward the core is full cannot be               only the held entry. It needs the core to stop
+       voted, and the next frame is lost while pX_rdy               taking requests while the link stays up. A
+       is high.                                                     core or port reset lowers pX_rdy first (VMC
+                                                                    interface, Section 9), and under the
+                                                                    interface's traffic rules the bench measures
+                                                                    no hold-off.
+RV-22  After a lapse a later RESYNC_X among the kept   defect       Open in hardware (as RV-4). The host writes     open
+       frames is held again, and an early voted                     RESYNC_X once an attempt and pads with other
+       RESYNC_X can re-admit X ahead by the frames                  writes (VMC interface, Section 8), so no
+       between its two writes.                                      second RESYNC_X follows.
+RV-23  A copy re-admitted in the lapse cycle holds     defect       Open in hardware. Rule 5 fails the copy at its  open
+       DEPTH - 1 kept frames, and if the others then                next two disagreeing votes, but equal frames
+       trail by a cycle rule 2 discards its lone head               (repeated reads) can hide the shift.
+       and it runs one frame ahead.
+RV-24  Read literally, a held entry was a head of      ambiguity    A held entry is not a head of any position      ``+test=skew +seed=6`` (A and B
+       each position and aged the others' positions                 (Section 6.2, rule 6), as in the RTL, where     vote during C's hold)
+       from its own stamp.                                          only active copies take part.
+RV-25  The rate and order at which kept entries are    ambiguity    In order, one per port cycle, ahead of later    ``+test=skew +seed=6`` (one
+       taken after a lapse, and the stamp of a                      frames, and a RESYNC_X among them is held with  DROPPED per read, in order)
+       RESYNC_X among them, were not said.                          its own stamp (Section 6.2, rule 6).
+RV-26  A set VOTE_STATE bit does not tell a lapse      note         The host reads VOTE_STATE after its padding     ``+test=skew +seed=6`` (bit
+       from an attempt still pending.                               writes and waits 2 x SKEW_LIMIT before a retry  stays set, host procedure
+                                                                    (VMC interface, Section 8), as for RV-7.        rejoins)
+=====  ==============================================  ===========  ==============================================  ===============================
+
+The directed test, ``test_full_buffer`` in ``tb/vmc_eco_tests.svh`` of the
+1.1 bench (``eco/tb.patch``), runs inside ``+test=skew +seed=6``.
+``make eco-bench-on-1.0`` runs it against release 1.0's RTL and passes only
+when 1.0 fails it on an unanswered read.
+
+4 Checks
 ========
 
 The checks other than the testbench runs are listed below, with what each

@@ -500,6 +500,10 @@ X ahead                                                      X's ``RESYNC_X`` wr
                                                              write is voted.
 X's held write with no voted ``RESYNC_X`` within SKEW_LIMIT  The held write is discarded and X stays failed. The frames
                                                              kept behind it are then taken as frames of a failed copy.
+X's buffer full behind its held write                        As above, from the cycle in which the buffer holds DEPTH
+                                                             entries, unless the voted write comes in that cycle
+                                                             (release 1.1; release 1.0 lost the next frame, see the VMC
+                                                             specification, Section 6.3).
 ``RESYNC_X`` for a copy that is not failed                   Nothing happens.
 ===========================================================  ============================================================
 

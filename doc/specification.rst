@@ -510,13 +510,32 @@ The voter decides at most one position per port cycle, by the rules below.
    when it comes, is a failed copy's frame. A lapse at DEPTH positions in the
    cycle in which X's own copy reaches its head discards that copy.
 
-   A held entry with no voted ``RESYNC_X`` write within SKEW_LIMIT of its stamp
-   is discarded, and the entries kept behind it are then taken one by one under
-   this rule. A ``RESYNC_X`` write for a copy that is not failed does nothing,
-   and a second voted ``RESYNC_X`` write while X waits for its own copy is only
-   a position. Rejoining clears X's ``VOTE_STATE`` bit and its DISAGREE
+   A held entry is discarded when no voted ``RESYNC_X`` write has come within
+   SKEW_LIMIT of its stamp, or when X's buffer is full, whichever comes first.
+   A buffer is full when it holds DEPTH entries at the start of a port cycle.
+   A voted ``RESYNC_X`` write in that same cycle wins, and X rejoins. The
+   entries kept behind a discarded held entry are then taken in order, one per
+   port cycle and ahead of X's later frames, as a failed copy's frames, so each
+   read among them is answered DROPPED under rule 7. A ``RESYNC_X`` write among
+   them is held again with its own stamp. X stays failed and its
+   ``VOTE_STATE`` bit stays set. A held entry is not a head of any position. It
+   takes no part in ages, votes or the drops of rule 2, and only this rule
+   removes it.
+
+   A voted ``RESYNC_X`` write that comes after X's held entry was discarded
+   finds X failed with no held entry, so it is taken as a voted write that
+   comes before X's own copy. X's own copy was the discarded entry, so the
+   voted write lapses unless X sends a second ``RESYNC_X`` write, which the
+   host procedure of the VMC interface, Section 8 rules out. With fewer than
+   two active copies no ``RESYNC`` write can be voted, every held entry lapses,
+   and only a port reset or ``rst_n`` restores the voter.
+
+   A ``RESYNC_X`` write for a copy that is not failed does nothing, and a
+   second voted ``RESYNC_X`` write while X waits for its own copy is only a
+   position. Rejoining clears X's ``VOTE_STATE`` bit and its DISAGREE
    history, and raises no LATE flag, even when X owes requests. The limits are
-   read with the SKEW_LIMIT of the current cycle.
+   read with the SKEW_LIMIT of the current cycle, and a voted ``SKEW``
+   value applies from the port cycle after its vote.
 7. Every accepted read ends in one response on its own port. The response of a
    voted read goes to each copy present at the vote with a well-formed read
    entry. The port logic sends a DROPPED response (status 0x08) for every
@@ -530,6 +549,23 @@ are passed to the core as well, where ``RESYNC`` does nothing and ``SKEW`` is
 kept for reads. The voter's events reach the core's ``STATUS`` and
 ``VOTE_STATE`` registers through toggle synchronizers. The outcome of each
 case at the ports is tabled in the VMC interface, Section 8.
+
+6.3 Release 1.0 erratum
+-----------------------
+
+Release 1.0 (IDCODE 0x10564001) discarded a held entry only at SKEW_LIMIT,
+not at a full buffer. When a failed copy sends back-to-back reads behind its
+held ``RESYNC_X`` write, its buffer fills about 60 port cycles after the held
+entry's stamp. At a SKEW_LIMIT above 64, including the reset value of 120, the
+next frame completes while ``pX_rdy`` is high and finds the buffer full, and
+it never enters the buffer. A read among such frames gets no response, against
+rule 7, and that processor copy waits for good. Release 1.1 (IDCODE
+0x20564001) discards the held entry when the buffer is full. On a 1.0 die a
+SKEW_LIMIT below 30 port cycles lets the entry lapse before the buffer can
+fill even with the shortest frames (one byte and an idle cycle), at the cost of
+a shorter wait for a late copy. That bound is derived from the frame timing
+and was not tested. The design review, Section 3 lists the change and its
+review.
 
 7 Ordering
 ==========

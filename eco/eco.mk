@@ -94,12 +94,15 @@ ECO_MODES    = func shift capture mbist jtag
 ECO_TIMING   = $(ECO_FLOW)/timing
 
 eco-rc: eco-route
-	@$(STAGE) eco_rc $(ECO_RC)/parasitics/slow_1p08V_125C.spef $(ECO_FLOW)/5_6_eco.odb -- \
-	    signoff run $(ECO_CONFIG) --only parasitics -D database=5_6_eco.odb -j $(THREADS) --out $(ECO_RC)
+	@$(STAGE) eco_rc $(ECO_FLOW)/eco_rc.txt $(ECO_FLOW)/5_6_eco.odb -- sh -c '\
+	    rm -rf $(ECO_RC) && \
+	    signoff run $(ECO_CONFIG) --only parasitics -D eco=$(ECO_FLOW) -D database=5_6_eco.odb -j $(THREADS) \
+	        --out $(ECO_RC) && \
+	    ls -l $(ECO_CORNERS:%=$(ECO_RC)/parasitics/%.spef) > $(ECO_FLOW)/eco_rc.txt'
 
 eco-timing: eco-rc
 	@$(STAGE) eco_timing $(ECO_TIMING)/summary.txt $(ECO_DIR)/eco_timing.tcl $(ECO_FLOW)/5_6_eco.odb \
-	    $(ECO_RC)/parasitics/slow_1p08V_125C.spef $(wildcard $(ROOT)/constraints/*.sdc) -- \
+	    $(ECO_FLOW)/eco_rc.txt $(wildcard $(ROOT)/constraints/*.sdc) -- \
 	    $(ECO_DIR)/eco_timing.sh $(ECO_FLOW)/5_6_eco.odb $(ECO_RC)/parasitics $(ECO_TIMING) "$(ECO_MODES)" \
 	        "$(ECO_CORNERS)" $(THREADS)
 	@cp $(ECO_FLOW)/5_6_eco.odb $(ECO_FLOW)/5_5_fix.odb

@@ -19,22 +19,38 @@ read_sdc $root_dir/constraints/$mode.sdc
 # =============================================================================
 
 # The patch's cells are named eco_*; paths through them are the ones that
-# the change can have broken.
-set patch_pins [get_pins -hierarchical */eco_*/*]
-if {![llength $patch_pins]} {
+# the change can have broken. Each patched module is reported on its own.
+set block [ord::get_db_block]
+set patch_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)/eco_[^/]*$} [$inst getName] -> module]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict lappend patch_pins $module [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+}
+if {![dict size $patch_pins]} {
     error "eco timing: no pin of a patch cell found"
 }
 
-set worst [sta::worst_slack_cmd $check]
-set patch_paths [find_timing_paths -through $patch_pins -path_delay $check -group_path_count 1]
-if {![llength $patch_paths]} {
-    error "eco timing: no $check path through the patch in $mode at $corner"
+set worst [get_property [lindex [find_timing_paths -path_delay $check] 0] slack]
+set patch_worst {}
+dict for {module pins} $patch_pins {
+    set paths [find_timing_paths -through $pins -path_delay $check]
+    if {![llength $paths]} {
+        error "eco timing: no $check path through the patch in $module ($mode, $corner)"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts "eco timing: $mode $corner $check through $module [format %.3f $slack] ns"
+    report_checks -through $pins -path_delay $check -format full_clock_expanded -fields {slew cap input_pins} \
+        -digits 3
+    if {$patch_worst eq "" || $slack < $patch_worst} {
+        set patch_worst $slack
+    }
 }
-set patch_worst [get_property [lindex $patch_paths 0] slack]
-
 puts "eco timing: $mode $corner $check worst [format %.3f $worst] ns, through the patch [format %.3f $patch_worst] ns"
-report_checks -through $patch_pins -path_delay $check -format full_clock_expanded -fields {slew cap input_pins} \
-    -digits 3
 
 set result [open $::env(VMC_RESULT) w]
 puts $result [list $mode $corner $check $worst $patch_worst]

@@ -39,11 +39,44 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # The ECO copies new gates into release 1.0's final database and routes only
 # their nets. Every 1.0 cell keeps its place, and the clock tree, pins,
 # outline and the grid on the top metals stay as they were.
+# The cells in except are the gates that the patch leaves without a load and
+# sweeps: the old drivers of the voter's pop outputs and of the IDCODE
+# capture of dr_shift[28] and [29], with the gates that fed only them
+# (build/eco/flow/5_6_eco_cells.txt lists them).
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.1 is a functional ECO on release 1.0's routed database"
+except = ["u_core.u_port.u_voter._4535_", "u_core.u_port.u_voter._4536_", "u_core.u_port.u_voter._4537_",
+          "u_core.u_port.u_voter._4538_", "u_core.u_port.u_voter._4539_", "u_core.u_port.u_voter._4540_",
+          "u_core.u_tap._435_", "u_core.u_tap._436_"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed database; the excepted gates are those that the replaced cones of pop[0] to pop[2] and dr_shift[28] and [29] leave dead"
+
+# =============================================================================
+# ECO size
+# =============================================================================
+# From the patch before the run: 22 gates, at most 13 inverters for nets that
+# the patch takes inverted, and a few antenna diodes; the dead cones hold
+# 8 gates; 74 nets change pins, and the router may move some neighbours.
+[[goal]]
+figure = "cells_added"
+max    = 40
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300
 
 # =============================================================================
 # Hand-off views: committed copies against a fresh make eco-views
