@@ -37,7 +37,8 @@ Core supply         1.20 V (VDD, VSS)
 I/O supply          3.3 V (IOVDD, IOVSS)
 Clocks              ``core_clk`` 120 MHz, ``port_clk`` 40 MHz, ``tck`` up to 20 MHz
 Memory              2,048 words of 32 bits in eight SRAM macros
-Test                eight scan chains, March C- MBIST, TAP with IDCODE 0x10564001
+Test                eight scan chains, March C- MBIST, TAP with IDCODE 0x20564001
+                    (release 1.0 dies read 0x10564001)
 ==================  ==================================================================
 
 2 Pads
@@ -170,37 +171,69 @@ In scan shift all three clock pads run at 20 MHz in one phase (Section 8.1).
 The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
-``sg13g2_buf_8``. The last column gives the worst margin over the five modes
-and three corners in run F's sign-off timing.
+``sg13g2_buf_8``. The last column gives the worst margin over the three
+corners of run G's timing models, against the budget and the setup or hold
+uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run F margin
+Pins                Reference     Budget                                    Run G margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   11.18 ns setup,
-``pX_req_frame``    rise                                                    0.438 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.23 ns setup,
-``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF       2.40 ns hold
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   11.85 ns setup,
+``pX_req_frame``    rise                                                    0.61 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  3.05 ns setup
+``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.14 ns setup
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    6.61 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.46 ns setup,
+                                                                            1.18 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.20 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.39 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.08 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
+The timing models are the release 1.0 views in ``views/`` (commit d0adbec),
+which ``make views`` wrote from run G's final database, and
+``scripts/views/pin_timing.py views`` prints the margins above and the figures
+below from them. The models cover the functional mode with the flow's nominal
+wires, and they leave out the board driver and the 5% on-chip variation of the
+constraints, so sign-off's margins are smaller. Run G's sign-off, with its own
+extraction, the board driver and the derate in all five modes, met every
+budget and left 6.61 ns on ``tdo``, 11.18 ns on the scan input
+``pb_req_data[0]`` in shift and 11.39 ns on ``err_irq``
+(``runs/closure_signoff.rst``, Section 5). The models carry only the late delay
+from a clock to an output and give no hold margin for the responses. Run G's
+sign-off met hold everywhere, the response outputs included.
+
+The figures of run G's models at each corner are listed below. Setup and hold
+are those of the worst pin of a group against its clock at the pin, and a
+delay from a clock to a pin is the range over the group and both output edges
+into 10 pF.
+
+==========================================  ============  ============  ============
+Figure (ns)                                 Slow          Typical       Fast
+==========================================  ============  ============  ============
+Request inputs, setup to ``port_clk``       0.65          0.33          0.15
+Request inputs, hold from ``port_clk``      1.34          0.89          0.64
+Responses, ``port_clk`` to pin              6.40 to 8.45  3.80 to 5.31  2.57 to 3.68
+``tms``, ``tdi``, setup to ``tck``          1.54          0.91          0.54
+``tms``, ``tdi``, hold from ``tck``         0.77          0.51          0.37
+``tdo``, ``tck`` fall to pin                6.45 to 6.80  3.81 to 4.22  2.53 to 2.90
+``err_irq``, ``core_clk`` to pin            7.32 to 7.92  4.38 to 4.96  2.95 to 3.42
+``port_clk`` tree, fastest to slowest sink  1.53 to 2.45  1.02 to 1.61  0.71 to 1.13
+==========================================  ============  ============  ============
+
 The 2 ns board hold on the request inputs is the tight side, because the
-``port_clk`` tree has an insertion delay of 2.09 ns on average over its sinks
-(run F, slow corner), and delay cells on the request inputs make up the
+slowest sinks of the ``port_clk`` tree see the clock more than 2 ns after the
+pin at the slow corner, and delay cells on the request inputs make up the
 difference. Skew between the clock at the processors and at the chip counts
 against the 2 ns. The board must keep its own hold time at the processors
 with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run F
-covers the difference many times over. In run F, ``tdo`` reached its pin 7.39
-ns after the falling edge at the slow corner.
+instead of the 20 ns that the constraints assume. The setup margin of run G
+covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``
 or ``IRQ_EN`` within 2 core cycles. It is asynchronous to ``port_clk``, so the
@@ -394,8 +427,10 @@ values in test mode, and the tester masks them. On run F's final netlist
 The TAP instruction table is given in the VMC specification, Section 12.3, and
 the data-register fields in the VMC interface, Section 10.1. The chip has no
 boundary-scan register. In a board scan chain it is a device with a 4-bit
-instruction register, IDCODE 0x10564001 and BYPASS, and its ``tdo`` drives the
-line at all times, high outside Shift-IR and Shift-DR.
+instruction register, IDCODE and BYPASS, and its ``tdo`` drives the line at
+all times, high outside Shift-IR and Shift-DR. The IDCODE is 0x20564001 on a
+release 1.1 die and 0x10564001 on a release 1.0 die, which differ in the
+version field (bits [31:28]).
 
 8.3 MBIST
 ---------
@@ -413,7 +448,7 @@ Step  Action                                     TDI          Expected capture
 ====  =========================================  ===========  ===================================
 1     ``trst_n`` low, then high, then 5 TCK
       with TMS high and 1 with TMS low
-2     DR scan, 32 bits (IDCODE after reset)      00000000     10564001
+2     DR scan, 32 bits (IDCODE after reset)      00000000     20564001 (10564001 on a 1.0 die)
 3     IR scan, 4 bits (MBIST_CTRL)               8            5
 4     DR scan, 16 bits, START                    0001         0000
 5     IR scan, 4 bits (MBIST_STATUS)             9            5
@@ -429,7 +464,8 @@ or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
 is part of sign-off's gate-level simulation (sign-off gatesim, run F). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
-same sequence in SVF is shown below.
+same sequence in SVF for a release 1.1 die is shown below. For a release 1.0
+die the first SDR expects 10564001.
 
 ::
 
@@ -437,7 +473,7 @@ same sequence in SVF is shown below.
    TRST OFF;
    STATE RESET;
    STATE IDLE;
-   SDR 32 TDI (00000000) TDO (10564001) MASK (FFFFFFFF);
+   SDR 32 TDI (00000000) TDO (20564001) MASK (FFFFFFFF);
    SIR 4 TDI (8) TDO (5) MASK (F);
    SDR 16 TDI (0001);
    SIR 4 TDI (9) TDO (5) MASK (F);
@@ -591,7 +627,7 @@ The items below were found while writing this datasheet.
   the next rising edge, which Section 5.2 follows.
 - The constraints assume ``tms`` and ``tdi`` change by 20 ns after the rising
   edge of ``tck``, earlier than a host that drives them on the falling edge.
-  Run F's margin covers it (Section 5.2).
+  Run G's margin covers it (Section 5.2).
 - The VMC specification does not state the I/O supply voltage. The 3.3 V here is
   the typical corner of the pad library used by sign-off.
 - There is no BSDL file and no ATPG pattern set. Scan is checked by

@@ -577,7 +577,8 @@ and Shift-DR it is driven high. The fields are given below.
 ============  =======  ============  ===========================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ===========================================================
-IDCODE        [31:0]   IDCODE        0x10564001, version 1, part 0x0564
+IDCODE        [31:0]   IDCODE        0x20564001 in release 1.1, version 2, part 0x0564
+                                     (release 1.0 dies read 0x10564001, version 1)
 BYPASS        [0]                    captures 0
 MBIST_CTRL    [0]      START         Update-DR with START 1 starts a run, ignored while one runs
 MBIST_CTRL    [1]      INJECT        invert the expected bit 0 on each read of one macro row

@@ -1128,7 +1128,8 @@ fields are given in the VMC interface, Section 10.1.
 ======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
-0001    IDCODE        32         selected after a TAP reset, reads 0x10564001
+0001    IDCODE        32         selected after a TAP reset, reads 0x20564001
+                                 in release 1.1 and 0x10564001 in release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1137,10 +1138,14 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The manufacturer field of the IDCODE (bits [11:1]) is 0, which is no assigned
-JEDEC code. A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk``
-running, ``rst_n`` high and both test pins low, because the engine takes the
-macros only after the port domain has taken the link down (Section 8.2). With
+The two IDCODEs differ in the version field (bits [31:28]), 2 in release 1.1
+and 1 in release 1.0, so a tester or host can tell the releases apart. The
+part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
+is 0, which is no assigned JEDEC code.
+
+A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk`` running,
+``rst_n`` high and both test pins low, because the engine takes the macros
+only after the port domain has taken the link down (Section 8.2). With
 ``port_clk`` stopped the run waits and ``MBIST_STATUS`` reads RUNNING.
 
 13 Targets

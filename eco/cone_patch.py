@@ -494,7 +494,7 @@ def patch_module(old, new, functions):
             return None
         extra, side, delta = best
         delta_source = old_reference(old, delta) if side == "old" else source(delta)
-        gate = f"eco_rectify_{len(new_cells)}"
+        gate = f"rectify_{len(new_cells)}"
         net = f"n{len(net_names)}"
         net_names[("rectify", key)] = net
         new_cells[gate] = {"type": "sg13g2_or2_1" if form == "or" else "sg13g2_and2_1",
