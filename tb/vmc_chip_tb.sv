@@ -847,6 +847,7 @@ module vmc_chip_tb;
   endfunction
 
 `include "vmc_chip_tests.svh"
+`include "vmc_corner_tests.svh"
 
   // ==========================================================================
   // Run

@@ -163,6 +163,7 @@
     wait (test_started);
     if (test_name == "latency") begin
       test_latency();
+      test_read_burst();
       test_finished = 1;
     end
   end
@@ -212,6 +213,7 @@
     wait (test_started);
     if (test_name == "resets") begin
       test_resets();
+      test_mbist_abort();
       test_finished = 1;
     end
   end
