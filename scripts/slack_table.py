@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# slack_table.py : setup and hold per mode and corner, two runs
+# -----------------------------------------------------------------------------
+"""Print an RST table of sign-off's setup and hold slack of two runs.
+
+Each argument is LABEL=REPORT, REPORT being a sign-off report.json whose
+timing checks ran. A mode and corner missing from a report is a failure.
+"""
+
+import json
+import re
+import sys
+
+MODES = ["func", "shift", "capture", "mbist", "jtag"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+
+def slacks(path):
+    report = json.load(open(path))
+    items = report["checks"].get("slack", {}).get("items")
+    if not items:
+        sys.exit(f"slack_table: {path} holds no slack items")
+    found = {}
+    for item in items:
+        match = re.match(r"(setup|hold)/(\w+)/(\w+)$", item["name"])
+        value = re.match(r"(-?[0-9.]+) ns", item.get("text", ""))
+        if match and value:
+            found[match.groups()] = float(value.group(1))
+    return found
+
+
+def main():
+    runs = []
+    for argument in sys.argv[1:]:
+        label, _, path = argument.partition("=")
+        runs.append((label, slacks(path)))
+    if len(runs) != 2:
+        sys.exit("slack_table: give two LABEL=REPORT arguments")
+
+    widths = [8, 16, 12, 12, 12, 12]
+    header = ["Mode", "Corner", f"Setup {runs[0][0]}", f"Setup {runs[1][0]}",
+              f"Hold {runs[0][0]}", f"Hold {runs[1][0]}"]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for mode in MODES:
+        for corner in CORNERS:
+            cells = [mode, corner.split("_")[0]]
+            for check in ("setup", "hold"):
+                for _, found in runs:
+                    key = (check, mode, corner)
+                    if key not in found:
+                        sys.exit(f"slack_table: no {check} slack of {mode} at {corner}")
+                    cells.append(f"{found[key]:+.3f}")
+            print("  ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip())
+    print(rule)
+
+
+if __name__ == "__main__":
+    main()
