@@ -109,6 +109,7 @@ proc resolve {path reference} {
             set net  [new_net "$path/eco_inv_${number}_net"]
             [$cell findITerm A] connect $source
             [$cell findITerm Y] connect $net
+            dict set ::gained [$source getName] [list $source $path]
             dict set ::inverters $key $net
         }
         return [dict get $::inverters $key]
@@ -135,6 +136,7 @@ set patch [json::json2dict [read $patch_file]]
 close $patch_file
 
 set added       {}
+set gained      {}
 set sweep_seeds {}
 set inverters   {}
 set patch_nets {}
@@ -163,7 +165,11 @@ foreach module [dict get $patch modules] {
             if {[[[$inst getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
                 continue
             }
-            [$inst findITerm $pin] connect [resolve $path $reference]
+            set net [resolve $path $reference]
+            [$inst findITerm $pin] connect $net
+            if {![dict exists $reference new]} {
+                dict set gained [$net getName] [list $net $path]
+            }
         }
     }
 
@@ -282,6 +288,59 @@ foreach name $removed {
     puts "eco: removed $name"
 }
 puts "eco: [llength $removed] dead gates removed"
+
+# =============================================================================
+# Fanout of the 1.0 nets that the patch reads
+# =============================================================================
+
+# Liberty allows 8 loads a net here. A 1.0 net that the patch's inputs take
+# over that gets a buffer for the patch's pins, and for as many of its old
+# loads as keep both nets within the limit. Antenna diodes are not loads.
+set max_fanout 8
+
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$::db findMaster sg13g2_antennanp]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set fanout_buffers 0
+dict for {name entry} $gained {
+    lassign $entry net path
+    set loads [signal_loads $net]
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count <= $max_fanout} {
+        continue
+    }
+    set own {}
+    set old {}
+    foreach iterm $loads {
+        if {[lsearch -exact $added [$iterm getInst]] >= 0} {
+            lappend own $iterm
+        } else {
+            lappend old $iterm
+        }
+    }
+    set moving [expr {$count + 1 - $max_fanout}]
+    set moved_old [lrange $old 0 [expr {$moving - [llength $own] - 1}]]
+    set buffer [new_cell sg13g2_buf_2 "$path/eco_fanout_$fanout_buffers"]
+    set branch [new_net "$path/eco_fanout_${fanout_buffers}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm [concat $own $moved_old] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    dict set touched [$net getName] $net
+    dict set touched [$branch getName] $branch
+    puts "eco: [$net getName] had $count loads, [llength $own] patch and [llength $moved_old] old pins behind eco_fanout_$fanout_buffers"
+    incr fanout_buffers
+}
+puts "eco: $fanout_buffers fanout buffers"
 
 # =============================================================================
 # Placement of the new cells

@@ -48,7 +48,7 @@ for job in "${jobs[@]}"; do
     read -r _ _ check worst through < "$result"
     printf '%-8s %-16s %-4s %10.3f %14.3f\n' "$mode" "$corner" "$check" "$worst" "$through" | tee -a "$work/summary.txt"
     if awk -v slack="$through" 'BEGIN { exit !(slack < 0) }'; then
-        echo "eco timing: a path through the patch misses in $mode at $corner" >&2
+        echo "eco timing: the patch misses a slack or electrical limit in $mode at $corner, see $work/$mode.$corner.log" >&2
         status=1
     fi
 done

@@ -52,6 +52,54 @@ dict for {module pins} $patch_pins {
 }
 puts "eco timing: $mode $corner $check worst [format %.3f $worst] ns, through the patch [format %.3f $patch_worst] ns"
 
+# =============================================================================
+# Electrical limits on the patch's nets
+# =============================================================================
+
+# Every net with a patch pin, with all its pins: fanout counted as sign-off
+# counts it (antenna diodes aside), slew and capacitance from the violator
+# report of this mode and corner.
+set patch_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {/eco_[^/]*$} [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set patch_nets [$net getName] $net
+            }
+        }
+    }
+}
+set patch_pin_names {}
+set fanout_misses 0
+dict for {name net} $patch_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        dict set patch_pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    set loads [expr {$loads + [llength [$net getBTerms]]}]
+    if {$loads > 8} {
+        puts "eco timing: net $name has $loads loads (at most 8)"
+        incr fanout_misses
+    }
+}
+tee -variable violators {report_check_types -max_slew -max_capacitance -violators}
+set electrical_misses 0
+foreach line [split $violators \n] {
+    set pin [lindex [string trim $line] 0]
+    if {$pin ne "" && [dict exists $patch_pin_names [string map {\\ ""} $pin]]} {
+        puts "eco timing: patch net pin over its limit: $line"
+        incr electrical_misses
+    }
+}
+puts "eco timing: $mode $corner [dict size $patch_nets] patch nets, $fanout_misses over fanout, $electrical_misses pins over slew or capacitance"
+if {$fanout_misses || $electrical_misses} {
+    set patch_worst -1
+}
+
 set result [open $::env(VMC_RESULT) w]
 puts $result [list $mode $corner $check $worst $patch_worst]
 close $result
