@@ -600,7 +600,7 @@ run F. The limits and open items that remain are listed below.
 - The port clock tree that runs while idle (0.836 of 1.886 mW in run F) is the
   largest idle power term.
 
-Three findings of the review of the changed rejoin rule are open (VMC design
+Two findings of the review of the changed rejoin rule are open (VMC design
 review, Section 2). They are limits that the host has to live with.
 
 - A failed copy aligns on the first well-formed ``RESYNC_X`` write that it
@@ -614,11 +614,26 @@ review, Section 2). They are limits that the host has to live with.
   ``RESYNC_X`` write from one that has lapsed, because no status bit shows it
   (RV-7). It reads ``VOTE_STATE`` after the padding writes, as in step 4 of
   Section 7.3.
-- The frames kept behind a held ``RESYNC_X`` entry can fill the copy's buffer
-  within SKEW_LIMIT when they are back-to-back reads and SKEW_LIMIT exceeds 60
-  (RV-8). A frame that reaches a full buffer is not accepted, so the copy loses
-  frames and stays failed or rejoins shifted, and an accepted read then has no
-  response. The reset SKEW_LIMIT of 120 lies in this range.
+
+The third, frames kept behind a held ``RESYNC_X`` entry filling the copy's
+buffer with back-to-back reads (RV-8), is closed in release 1.1, where the
+held entry also lapses when the buffer is full. On a release 1.0 die
+(IDCODE 0x10564001) a frame that reaches the full buffer is not accepted, and a
+read among such frames gets no response (VMC specification, Section 6.3). The
+review of the 1.1 rule left three more findings open in hardware (VMC design
+review, Section 3).
+
+- An active copy whose buffer is full while the request FIFO toward the core
+  is full loses its next frame (RV-21). It needs the core to stop taking
+  requests while the link is up, which the traffic rules of the VMC interface,
+  Section 1 do not cause.
+- A later ``RESYNC_X`` write among the frames kept behind a lapsed held entry
+  is held again and can re-admit the copy ahead of the others (RV-22). The host
+  procedure of Section 7.3, one ``RESYNC_X`` write an attempt, rules it out.
+- A copy re-admitted in the cycle in which its buffer fills can end one frame
+  ahead through rule 2 (RV-23). Rule 5 fails it again at its next two
+  disagreeing votes, but shifted frames that happen to agree (repeated reads
+  of one address) hide the shift.
 
 The items below were found while writing this datasheet.
 
