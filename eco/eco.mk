@@ -76,10 +76,12 @@ eco-patch: eco-synth $(ECO_PYTHON)
 	    $(ECO_PYTHON) $(ECO_DIR)/cone_patch.py $(ECO_FLOW)/release_1_0.json $(ECO_FLOW)/release_1_1.json \
 	        --liberty $(ECO_LIBERTY) --out $(ECO_FLOW)/eco_patch.json'
 
-# Release 1.0's final database is the start; `make final` builds it.
+# Release 1.0's final database is the start; `make final` builds it. The
+# patch adds no flop, so the scan chains and their list are release 1.0's.
 eco-route: eco-patch final
 	@$(STAGE) 5_6_eco $(ECO_FLOW)/5_6_eco.odb $(ECO_DIR)/eco_route.tcl $(TCL_BASE) $(FLOW_BUILD)/6_final.odb \
 	    $(ECO_FLOW)/eco_patch.json $(FLOW_SDCS) -- $(ECO_OPENROAD) $(ECO_DIR)/eco_route.tcl
+	@cmp -s $(FLOW_BUILD)/scan_chains.tsv $(ECO_FLOW)/scan_chains.tsv || cp $(FLOW_BUILD)/scan_chains.tsv $(ECO_FLOW)/
 
 # =============================================================================
 # Timing on sign-off's parasitics
