@@ -15,12 +15,18 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-The released chip is run G (``runs/release_1_0.rst``). Unless stated
-otherwise, measured figures come from run F, the build of commit d825ad3 in a
-fresh clone, which run G repeats but for the final ECO stage: two clock
-buffers on one ``tck`` leaf and one resized SRAM address driver
-(``runs/closure_signoff.rst``, Section 3). Run G's own sign-off timing met
-every limit.
+This datasheet describes release 1.1 (IDCODE 0x20564001), run H
+(``runs/eco_1_1.rst``). Release 1.1 is release 1.0's layout, run G
+(``runs/release_1_0.rst``), with a functional ECO of 37 cells in the voter and
+the TAP. Its pads, pins, outline, clock tree, grid and placement are those of
+release 1.0, so the pad list, the supplies and the bonding data below hold for
+both releases, and so do the pin timing figures of Section 5.2, which come
+from release 1.0's views (run H's sign-off moved setup by 9 ps and hold by
+less than 1 ps). Unless stated otherwise, other measured figures come from run
+F, the build of commit d825ad3 in a fresh clone, which run G repeats but for
+the final ECO stage: two clock buffers on one ``tck`` leaf and one resized
+SRAM address driver (``runs/closure_signoff.rst``, Section 3). Release 1.0
+dies differ in the erratum of the VMC specification, Section 6.3.
 
 1 Device
 ========

@@ -11,7 +11,10 @@ triplex computer, a register space inside the voted address map, the
 ``err_irq`` pin and an IEEE 1149.1 TAP. This document gives what is seen at
 those points, in enough detail to verify the chip from it. The voter and
 ordering rules that produce these outcomes are in the VMC specification,
-Sections 6 and 7.
+Sections 6 and 7. The document describes release 1.1 (IDCODE 0x20564001).
+Release 1.0 dies (IDCODE 0x10564001) can lose a failed copy's frame behind a
+held ``RESYNC_X`` write, as the erratum of the VMC specification, Section 6.3
+gives (Section 8).
 
 1 Processor ports
 =================

@@ -7,7 +7,8 @@ VMC specification
 =================
 
 Beaumaris-VMC, triple-voted memory controller with Reed-Solomon EDAC and
-scrubbing, IHP SG13G2, 120 MHz.
+scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.1
+(IDCODE 0x20564001). Release 1.0 differs in the one rule of Section 6.3.
 
 1 Function
 ==========
@@ -1153,27 +1154,28 @@ only after the port domain has taken the link down (Section 8.2). With
 
 The targets, the figure derived in this specification and the figure measured
 are listed below, each measurement with the run or check that made it. The
-bench figures are from the sign-off testbench, and run G is release 1.0, the
-routed chip of commit 635f9ff (``runs/closure_signoff.rst``).
+bench figures are from the sign-off testbench of release 1.1, and run H is
+release 1.1, release 1.0's routed chip (run G, commit 635f9ff) with the ECO of
+``runs/eco_1_1.rst``.
 
 ==============  =============================  =============================  ==============================================
 Target          Limit                          Derived here                   Measured (run)
 ==============  =============================  =============================  ==============================================
-Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.377 ns setup, +0.052 ns hold (fast), all
-                                               (4.5)                          modes, sign-off run G
+Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.368 ns setup, +0.052 ns hold (fast), all
+                                               (4.5)                          modes, sign-off run H
 Read latency    12 port cycles, target 10      9 (4.4)                        9, ``read_latency_port_cycles``
                                                                               (``+test=latency +seed=2``)
 Hold-off        0 port cycles                  0 (4.3)                        0, ``holdoff_cycles``
                                                                               (``+test=stream +seed=1``)
 MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,148, ``mbist_core_cycles`` (``+test=mbist``)
-Idle power      15% of full load               56 core, 142 port flops (11)   IDLE_SPEC on the routed chip, run G
-                                                                              (``scripts/idle_power``)
-Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.45% VDD, 0.53% VSS at POWER_SPEC, sign-off
-                                                                              ir, run G
-Scan            8 chains within 2%             782 or 783 flops each (12.1)   782 to 783 flops, 0.13%, run G
+Idle power      15% of full load               56 core, 142 port flops (11)   13.45% (1.887 of 14.028 mW) on the routed
+                                                                              chip, run H (``scripts/idle_power``)
+Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.45% VDD, 0.53% VSS at 32.3 mW, sign-off ir,
+                                                                              run H
+Scan            8 chains within 2%             782 or 783 flops each (12.1)   782 to 783 flops, 0.13%, run H
                                                                               (``scripts/check_scan.tcl``)
 Die             at most 2,380 um, Pad.dR       2,378.53 um (9.1)              2,378.53 x 2,378.53 um, ring DRC clean
                                                                               (``padring-drc``), sign-off placement
-Size            about 30,000 instances         DEPTH 16, top of range (4.1)   26,141 cells at synthesis, run G (sign-off
-                                                                              size)
+Size            about 30,000 instances         DEPTH 16, top of range (4.1)   26,301 cells at synthesis of the patched RTL
+                                                                              (26,141 in release 1.0), sign-off size
 ==============  =============================  =============================  ==============================================

@@ -20,6 +20,7 @@ D      63d6f6a     sign-off     +0.627    0         +0.042    0         0      7
 E      d60b4b5     sign-off     +0.627    0         +0.042    0         0      700,291       first_signoff.rst
 F      d825ad3     sign-off     +0.381    0         +0.052    0         \-     710,486       closure_signoff.rst
 G      635f9ff     sign-off     +0.377    0         +0.052    0         0      710,548       closure_signoff.rst
+H      7fa0e24     sign-off     +0.368    0         +0.052    0         0      710,764       eco_1_1.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -39,3 +40,8 @@ SIGNOFF PASS. Area is sign-off's standard-cell area.
 F and G are the chip at the derived die of 2,378.53 um with the changed rejoin rule, each a fresh clone beside the
 project's checkout. F failed sign-off's clocks and electrical checks on seven pins and was stopped in its DRC,
 and G adds the final ECO stage that fixed them. G is release 1.0 (runs/release_1_0.rst).
+
+H is release 1.1: release 1.0's final database, rebuilt in a fresh clone beside the project's checkout with run
+G's digest, and the functional ECO of ``eco/eco.mk`` on it. Its ECO database of commit 2d4d7fa failed
+sign-off's electrical check on one net over its fanout and was stopped, and the database of commit cf6b000,
+judged at commit 7fa0e24, is release 1.1 (runs/eco_1_1.rst).

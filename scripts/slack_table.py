@@ -4,6 +4,9 @@
 # -----------------------------------------------------------------------------
 """Print an RST table of sign-off's setup and hold slack of two runs.
 
+The figures are sign-off's setup_slack_MODE_CORNER_ns and
+hold_slack_MODE_CORNER_ns.
+
 Each argument is LABEL=REPORT, REPORT being a sign-off report.json whose
 timing checks ran. A mode and corner missing from a report is a failure.
 """
@@ -18,15 +21,13 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 def slacks(path):
     report = json.load(open(path))
-    items = report["checks"].get("slack", {}).get("items")
-    if not items:
-        sys.exit(f"slack_table: {path} holds no slack items")
     found = {}
-    for item in items:
-        match = re.match(r"(setup|hold)/(\w+)/(\w+)$", item["name"])
-        value = re.match(r"(-?[0-9.]+) ns", item.get("text", ""))
-        if match and value:
-            found[match.groups()] = float(value.group(1))
+    for name, value in report.get("figures", {}).items():
+        match = re.match(r"(setup|hold)_slack_([a-z]+)_(\w+)_ns$", name)
+        if match and match.group(3) in CORNERS:
+            found[match.groups()] = float(value)
+    if not found:
+        sys.exit(f"slack_table: {path} holds no per-mode slack figures")
     return found
 
 
