@@ -5,20 +5,22 @@
   // ==========================================================================
   // Reads that do not wait for their responses
   // ==========================================================================
-  localparam int BURST_READS = 16;
+  localparam int          BURST_READS = 16;
+  localparam int          LONG_BURST  = 2 * BURST_READS;
+  localparam logic [15:0] BURST_BASE  = 16'h0700;
 
   logic [31:0] burst_data [BURST_READS];
 
   // Collects the response frames of one port where the agents sample them.
-  task automatic burst_collect(input int copy, input int limit, output int count, output logic [7:0] status [BURST_READS],
-                               output logic [31:0] data [BURST_READS]);
+  task automatic burst_collect(input int copy, input int reads, input int limit, output int count,
+                               output logic [7:0] status [LONG_BURST], output logic [31:0] data [LONG_BURST]);
     logic [7:0] bytes [5];
     logic       frame_pin;
     logic [7:0] data_pins;
     int         run;
     count = 0;
     run   = 0;
-    for (int waited = 0; waited < limit && count < BURST_READS; waited++) begin
+    for (int waited = 0; waited < limit && count < reads; waited++) begin
       @(posedge port_clk);
       #(port_period_ns - 0.1);
       case (copy)
@@ -50,19 +52,19 @@
     end
   endtask
 
-  task automatic burst_check(int copy);
-    logic [7:0]  status [BURST_READS];
-    logic [31:0] data [BURST_READS];
+  task automatic burst_check(int copy, int reads);
+    logic [7:0]  status [LONG_BURST];
+    logic [31:0] data [LONG_BURST];
     int          count;
-    burst_collect(copy, 40 * BURST_READS, count, status, data);
-    if (count != BURST_READS) begin
-      fail($sformatf("port %0d: %0d responses to a burst of %0d reads", copy, count, BURST_READS));
+    burst_collect(copy, reads, 40 * reads, count, status, data);
+    if (count != reads) begin
+      fail($sformatf("port %0d: %0d responses to a burst of %0d reads", copy, count, reads));
       return;
     end
-    for (int i = 0; i < BURST_READS; i++) begin
-      if (status[i] !== RSP_CLEAN || data[i] !== burst_data[i]) begin
+    for (int i = 0; i < reads; i++) begin
+      if (status[i] !== RSP_CLEAN || data[i] !== burst_data[i % BURST_READS]) begin
         fail($sformatf("port %0d: read %0d of a burst answered %02h %08h, expected %02h %08h", copy, i, status[i], data[i],
-                       RSP_CLEAN, burst_data[i]));
+                       RSP_CLEAN, burst_data[i % BURST_READS]));
       end
     end
   endtask
@@ -70,35 +72,47 @@
   // The copies break the one-read rule and send their reads back to back. Responses then take six
   // port cycles each against four for a read, so the response FIFO fills and must hold the core
   // off. Only the order and content of the responses are specified, not their timing.
-  task automatic test_read_burst();
-    logic [15:0] base;
-    int          frame;
-
-    base = 16'h0700;
-    for (int i = 0; i < BURST_READS; i++) begin
-      burst_data[i] = random_word();
-      mem_write(base + 16'(i), burst_data[i]);
-    end
-    wait_quiet();
+  task automatic read_burst(int reads, string what);
+    int frame;
 
     // the agents' monitors expect one read at a time, so they stand aside
     pins_checked = 0;
-    for (int i = 0; i < BURST_READS; i++) begin
-      frame = read_frame(base + 16'(i));
+    for (int i = 0; i < reads; i++) begin
+      frame = read_frame(BURST_BASE + 16'(i % BURST_READS));
       frames[frame].awaits_response = 0;
       push_all(frame);
     end
     fork
-      burst_check(0);
-      burst_check(1);
-      burst_check(2);
+      burst_check(0, reads);
+      burst_check(1, reads);
+      burst_check(2, reads);
     join
     wait_quiet();
     wait_cycles(2);
     pins_checked = 1;
 
-    check_words(base, BURST_READS);
-    status_check("after a read burst");
+    reg_check(REG_VOTE_STATE, 32'h0, {"VOTE_STATE ", what});
+    status_check(what);
+  endtask
+
+  task automatic test_read_burst();
+    for (int i = 0; i < BURST_READS; i++) begin
+      burst_data[i] = random_word();
+      mem_write(BURST_BASE + 16'(i), burst_data[i]);
+    end
+    wait_quiet();
+    read_burst(BURST_READS, "after a read burst");
+
+    // Heads past SKEW_LIMIT while the request FIFO is full must wait for room, not leave unvoted.
+    // Each word is read twice: the response side soaks up the first 16 reads or so, and only from
+    // about the 28th does the request FIFO stay full long enough for a head to reach 8 cycles.
+    reg_write(REG_SKEW, 32'd8);
+    reg_check(REG_SKEW, reg_skew, "SKEW before a long read burst");
+    read_burst(LONG_BURST, "after a long read burst at SKEW 8");
+    reg_write(REG_SKEW, SKEW_RESET);
+
+    check_words(BURST_BASE, BURST_READS);
+    status_check("after the read bursts");
   endtask
 
   // ==========================================================================
