@@ -209,7 +209,11 @@ budget and left 6.61 ns on ``tdo``, 11.18 ns on the scan input
 ``pb_req_data[0]`` in shift and 11.39 ns on ``err_irq``
 (``runs/closure_signoff.rst``, Section 5). The models carry only the late delay
 from a clock to an output and give no hold margin for the responses. Run G's
-sign-off met hold everywhere, the response outputs included.
+sign-off met hold everywhere, the response outputs included. Release 1.1's
+views in ``eco/views/`` (run H, ``scripts/views/pin_timing.py eco/views``) give
+the same figures but for the ``port_clk`` tree's slowest sink, 2.46 ns at the
+slow corner and 1.62 ns at the typical one, and run H's sign-off met every
+budget and hold in all five modes.
 
 The figures of run G's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a

@@ -305,11 +305,36 @@ The ECO's own timing check failed once on a bad input, the first ECO database (S
   so the stage repaired nothing, and a miss would stop it.
 - The patch was timed on sign-off's parasitics for the paths and nets through it only. The 9 ps that setup lost
   elsewhere is sign-off's figure, not the stage's.
-- ``eco/voter_mutants.sh`` runs the 1.1 bench against five mutants of the changed voter line, of which four were
-  caught by ``+test=skew +seed=6`` at commit 54963cd and one (the held entry term dropped) survived (Section 8).
-  Sign-off's own draw took no mutant from that line.
+- Sign-off's own mutant draw took no mutant from the changed voter line. ``eco/voter_mutants.sh`` stands in
+  (Section 8). Run H and the release run judged the bench of commit 54963cd, without the test that Section 8
+  added afterwards.
 - The directed test cannot drive a frame in the very cycle in which the held entry leaves a full buffer,
   because frames come at least two port cycles apart (design review, Section 3).
 - Release 1.0's own scripts were not run again on the rebuilt release 1.0 database. Its figures here are run
   G's, but for its timing, which was run again on the rebuilt database.
 - gatesim simulates without delays, and nothing was measured on silicon.
+
+8 Mutants of the changed voter line
+===================================
+
+Sign-off's ``mutants`` check passed in run H (28 of 30 caught, control 18 of 20). Its four survivors,
+``rtl/mbist.sv:133``, ``rtl/vmc_core.sv:781``, ``rtl/port_link.sv:136`` and ``rtl/arbiter.sv:554``, lie outside the
+voter and are those of release 1.0 that no test at the pins can kill (README, Status). Its draw took no mutant
+from the changed line, so ``eco/voter_mutants.sh`` runs the 1.1 bench against five mutants of it. At commit
+54963cd four were caught by ``+test=skew +seed=6`` and the fifth, the held entry term dropped, survived:
+
+   expire[x] = !resync_voted[x] && (aged[x] || buffer_full[x]);
+
+It differs from the design only while an active copy's head is aged or its buffer full and no vote can be
+taken, which needs the request FIFO toward the core to be full. The latency run's read burst
+(``test_read_burst``, ``tb/vmc_corner_tests.svh``) now repeats at SKEW_LIMIT 8 with 32 back-to-back reads on every
+port, enough that heads reach that age while the FIFO is full. The design answers all 32 in order, and the
+mutant drops two::
+
+   ERROR 179127.7 ns [latency] port 0: 30 responses to a burst of 32 reads
+   BENCH FAIL latency: 3 errors
+
+With that test, ``eco/voter_mutants.sh`` reports ``5 of 5 caught``, and sign-off's ``design``, ``bench``,
+``coverage`` and ``mutants`` checks pass on both configurations (28 of 30 caught, control 18 of 20, the same four
+survivors). A sixth mutant, the ``!resync_voted[x]`` term dropped, is left out of the script because it is
+equivalent: ``expire`` feeds only ``pop``, which a voted resync already raises for a held entry.

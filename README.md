@@ -95,8 +95,8 @@ exited 0 after 65 minutes, 54 of them the sign-off run.
 
 The first ECO database failed sign-off's electrical check on one net that the patch took to nine loads, and
 the first release run failed its inverted-chain fault because the ECO folder lacked release 1.0's scan chain
-list. Both were fixed at their cause in the ECO's make file and layout stage (runs/eco_1_1.rst, Sections 3
-and 6). `signoff/pending` is empty.
+list. Both were fixed at their cause in the ECO's make file and layout stage (runs/eco_1_1.rst, Section 3).
+`signoff/pending` is empty.
 
 CI (`.ci/run`, `make test`) on a clean clone of commit 1801c4b with an empty HOME gave 8 passed, 0 failed in
 559 s, release 1.1's bench on the patched sources among them.
@@ -135,7 +135,10 @@ What the verdicts leave out, and the weak points that remain:
   synchronizers sample together), `rtl/vmc_core.sv:781` and `rtl/arbiter.sv:554` (the root clock gate held
   open, which changes only power under the one-read rule), and `rtl/port_link.sv:136` (`link_down` not reset,
   which it reloads on the next port edge, before the core can see both halves of the handshake).
-- The port clock tree that runs while idle (0.84 of 1.89 mW in release 1.0) is the largest idle term.
+- Sign-off's mutant draw took no mutant from the changed voter line. `eco/voter_mutants.sh` runs five of its
+  own against the 1.1 bench, and all five are caught since the read burst at SKEW_LIMIT 8 was added after the
+  release runs (runs/eco_1_1.rst, Section 8).
+- The port clock tree that runs while idle (0.84 of 1.89 mW) is the largest idle term, as in release 1.0.
 
 ## Use
 
