@@ -304,4 +304,12 @@ Check                            What it holds                                  
 ``make model``                   the ordering rules in the message and cycle models           DR-4, M-1, M-2
 ``scripts/cdc_jitter_sim``       the bench runs with every synchronizer resolving a change    R2-5
                                  one cycle late at random (runs/cdc_jitter.rst)
+``make eco-bench-on-1.0``        the 1.1 bench's full-buffer test fails on release 1.0's RTL  RV-8
+                                 with an unanswered read
+``eco/voter_mutants.sh``         the 1.1 bench catches five mutants of the changed voter      RV-8
+                                 line
+``eco/cone_patch.py``            the ECO patch gives every changed endpoint of release 1.0    RV-8
+                                 its new function, proved by SAT before the layout stage
+``eco/eco_timing.sh``            setup, hold, fanout, slew and capacitance of the patch on    RV-8
+                                 sign-off's parasitics, every mode at slow and fast
 ===============================  ===========================================================  ==============

@@ -26,7 +26,9 @@ from its old one and which 1.0 net equals each new net. It found five changed en
 ``port_side`` and ``scrubber`` unchanged. Each changed cone was walked back to the first nets that 1.0 already
 has, directly or inverted, and the gates on the way are the patch. A 1.0 endpoint net joined with one other net
 by an AND or OR gate was taken where that was cheaper (the capture of ``dr_shift[28]``). Before the layout
-stage the tool proves that 1.0's modules with the patch give every changed endpoint its new function.
+stage the tool proves that 1.0's modules with the patch give every changed endpoint its new function. A one-off probe
+at commit 808ea72 changed one NAND gate of the voter's patch to a NOR before that proof, which then failed with
+``the patched port:pop[1] differs from the new netlist``.
 
 The table below lists what the ECO did to release 1.0's final database.
 

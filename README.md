@@ -98,8 +98,9 @@ the first release run failed its inverted-chain fault because the ECO folder lac
 list. Both were fixed at their cause in the ECO's make file and layout stage (runs/eco_1_1.rst, Section 3).
 `signoff/pending` is empty.
 
-CI (`.ci/run`, `make test`) on a clean clone of commit 1801c4b with an empty HOME gave 8 passed, 0 failed in
-559 s, release 1.1's bench on the patched sources among them.
+CI (`.ci/run`, `make test`) on clean clones with an empty HOME gave 8 passed, 0 failed, release 1.1's bench on
+the patched sources among them: commit 1801c4b in 559 s and commit 808ea72 in 496 s. Later commits change only
+documents.
 
 
 What the verdicts leave out, and the weak points that remain:
