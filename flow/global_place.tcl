@@ -79,6 +79,42 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts "free branch: root gate and [llength $free_cells] cells fixed in [expr {$row_index + 1}] rows above [$core_pad getName]"
 
 # =============================================================================
+# Copy clock gates beside the port_clk pad
+# =============================================================================
+
+# The three copy gates sit side by side on the first row above the port_clk
+# pad, so that the part of the port tree that runs while the links are quiet
+# ends there and at the few free port registers.
+set port_pad    [pad_of_port port_clk]
+set copy_gates  {}
+foreach iterm [[core_side_net $port_pad] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *u_copy_gate_* [$inst getName]]} {
+        lappend copy_gates $inst
+    }
+}
+if {[llength $copy_gates] != 3} {
+    error "[llength $copy_gates] copy gates hang on [[core_side_net $port_pad] getName], three expected"
+}
+
+set copy_rows {}
+set port_centre [dbu [lindex [above_pad $port_pad] 0]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $port_centre - $half_width && [$box xMax] >= $port_centre + $half_width} {
+        lappend copy_rows [list [$box yMin] $row]
+    }
+}
+set copy_row [lindex [lsort -integer -index 0 $copy_rows] 0 1]
+set gate_width [[[lindex $copy_gates 0] getMaster] getWidth]
+set x [expr {$port_centre - 3 * ($gate_width + 2 * $site_width) / 2}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $copy_gates] {
+    fix_in_row $inst $copy_row $x
+    set x [expr {$x + $gate_width + 2 * $site_width}]
+}
+puts "copy gates: [join [lmap inst $copy_gates {$inst getName}] {, }] fixed above [$port_pad getName]"
+
+# =============================================================================
 # Global placement
 # =============================================================================
 

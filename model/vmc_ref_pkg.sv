@@ -81,7 +81,7 @@ package vmc_ref_pkg;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h1056_4001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h3056_4001;
 
   // ==========================================================================
   // GF(16), x^4 + x + 1, alpha = 2
@@ -602,6 +602,40 @@ package vmc_ref_pkg;
   function automatic int rejoin_owed(int age, int positions, int skew_limit, int depth = DEPTH);
     if (age > skew_limit || positions >= depth) return REJOIN_LAPSED;
     return positions;
+  endfunction
+
+  // ==========================================================================
+  // Held RESYNC_X entry of a failed copy
+  // ==========================================================================
+  typedef enum int {HELD_REJOINED, HELD_AGED, HELD_FULL} held_end_t;
+
+  typedef struct packed {
+    held_end_t how;
+    int        cycle;
+  } held_t;
+
+  // How and in which cycle failed copy X's own RESYNC_X, held at its head with the given stamp,
+  // leaves it. arrivals lists the cycle from which each entry behind it is in the buffer, which is
+  // the cycle after its last byte, or two after for a malformed frame. voted is the cycle of the
+  // others' voted RESYNC_X, or -1 for none, and wins over a lapse in the same cycle. When the age and
+  // a full buffer lapse it together, the age is named.
+  function automatic held_t held_resync(int stamp, int arrivals [], int skew_limit, int voted, int depth = DEPTH);
+    /* verilator no_inline_task */
+    held_t held;
+    int    count;
+    held.how   = HELD_AGED;
+    held.cycle = stamp + skew_limit;
+    for (int cycle = stamp + 1; cycle < stamp + skew_limit; cycle++) begin
+      count = 1;
+      foreach (arrivals[i]) if (arrivals[i] <= cycle) count++;
+      if (cycle == voted || count >= depth) begin
+        held.how   = (cycle == voted) ? HELD_REJOINED : HELD_FULL;
+        held.cycle = cycle;
+        return held;
+      end
+    end
+    if (held.cycle == voted) held.how = HELD_REJOINED;
+    return held;
   endfunction
 
 endpackage

@@ -88,6 +88,9 @@ module port_side #(
   logic [2:0]                 response_mask;
   logic [2:0]                 load_response;
 
+  logic [2:0]                 copy_active;
+  logic [2:0]                 copy_clk;
+
   // ----------------------------------------------------------------------------
   // Link
   // ----------------------------------------------------------------------------
@@ -116,11 +119,47 @@ module port_side #(
   assign pc_rdy = ready;
 
   // ----------------------------------------------------------------------------
+  // Copy clock gates
+  // ----------------------------------------------------------------------------
+
+  // Each copy's receiver, alignment buffer and transmitter run behind a gate
+  // of their own, so that the clock tree out to a quiet port stops. The gate
+  // opens on the frame strobe straight from its pin, which lets the pin
+  // registers take the first byte of a frame on the edge that sees it.
+  assign copy_active[0] = pa_req_frame || frame_busy[0] || pop[0] || flush[0] || port_clear || load_response[0] ||
+                          error_pending[0] || !tx_free[0];
+  assign copy_active[1] = pb_req_frame || frame_busy[1] || pop[1] || flush[1] || port_clear || load_response[1] ||
+                          error_pending[1] || !tx_free[1];
+  assign copy_active[2] = pc_req_frame || frame_busy[2] || pop[2] || flush[2] || port_clear || load_response[2] ||
+                          error_pending[2] || !tx_free[2];
+
+  clock_gate u_copy_gate_a (
+    .clk         (port_clk),
+    .enable      (copy_active[0]),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk[0])
+  );
+
+  clock_gate u_copy_gate_b (
+    .clk         (port_clk),
+    .enable      (copy_active[1]),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk[1])
+  );
+
+  clock_gate u_copy_gate_c (
+    .clk         (port_clk),
+    .enable      (copy_active[2]),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk[2])
+  );
+
+  // ----------------------------------------------------------------------------
   // Receivers
   // ----------------------------------------------------------------------------
 
   port_rx u_rx_a (
-    .clk             (port_clk),
+    .clk             (copy_clk[0]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .ready           (ready_seen),
@@ -139,7 +178,7 @@ module port_side #(
   );
 
   port_rx u_rx_b (
-    .clk             (port_clk),
+    .clk             (copy_clk[1]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .ready           (ready_seen),
@@ -158,7 +197,7 @@ module port_side #(
   );
 
   port_rx u_rx_c (
-    .clk             (port_clk),
+    .clk             (copy_clk[2]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .ready           (ready_seen),
@@ -183,7 +222,7 @@ module port_side #(
   align_buffer #(
     .DEPTH (DEPTH)
   ) u_align_a (
-    .clk             (port_clk),
+    .clk             (copy_clk[0]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),
@@ -212,7 +251,7 @@ module port_side #(
   align_buffer #(
     .DEPTH (DEPTH)
   ) u_align_b (
-    .clk             (port_clk),
+    .clk             (copy_clk[1]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),
@@ -241,7 +280,7 @@ module port_side #(
   align_buffer #(
     .DEPTH (DEPTH)
   ) u_align_c (
-    .clk             (port_clk),
+    .clk             (copy_clk[2]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),
@@ -314,7 +353,7 @@ module port_side #(
   assign load_response = response_read ? response_mask : 3'b000;
 
   port_tx u_tx_a (
-    .clk             (port_clk),
+    .clk             (copy_clk[0]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),
@@ -329,7 +368,7 @@ module port_side #(
   );
 
   port_tx u_tx_b (
-    .clk             (port_clk),
+    .clk             (copy_clk[1]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),
@@ -344,7 +383,7 @@ module port_side #(
   );
 
   port_tx u_tx_c (
-    .clk             (port_clk),
+    .clk             (copy_clk[2]),
     .rst_n           (port_rst_n),
     .test_enable     (test_enable),
     .clear           (port_clear),

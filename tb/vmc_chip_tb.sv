@@ -880,6 +880,7 @@ module vmc_chip_tb;
     $display("bench: test %s seed %0d core period %0.3f ns drive delay %0.2f ns", test_name, seed, core_period_ns, drive_delay_ns);
     test_started = 1;
     wait (test_finished);
+    run_release_tests();
     wait_cycles(4);
     $display("bench: %s done at %0.1f us, %0d port cycles", test_name, $realtime / 1000.0, port_cycle);
     $display("bench: frames accepted %0d %0d %0d, refused %0d %0d %0d, responses %0d %0d %0d",
@@ -901,5 +902,7 @@ module vmc_chip_tb;
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
     finish_failed();
   end
+
+`include "vmc_eco_tests.svh"
 
 endmodule

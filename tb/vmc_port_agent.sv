@@ -34,6 +34,11 @@ module vmc_port_agent #(
   longint      outstanding_cycle = 0;
   int          response_timeout  = 400;
 
+  // With read_pipeline set, reads sent while one is outstanding wait here in order.
+  bit          read_pipeline     = 0;
+  frame_t      reads_behind [$];
+  longint      reads_behind_cycle [$];
+
   bit          ready_seen        = 0;
   bit          ready_sampled     = 0;
   bit          ready_at_drive    = 0;
@@ -76,10 +81,19 @@ module vmc_port_agent #(
   task automatic flush();
     pending.delete();
     outstanding = 0;
+    reads_behind.delete();
+    reads_behind_cycle.delete();
   endtask
 
   function automatic bit quiet();
-    return pending.size() == 0 && !sending && !outstanding;
+    return pending.size() == 0 && !sending && !outstanding && reads_behind.size() == 0;
+  endfunction
+
+  function automatic void next_read();
+    if (reads_behind.size() == 0) return;
+    outstanding       = 1;
+    outstanding_frame = reads_behind.pop_front();
+    outstanding_cycle = reads_behind_cycle.pop_front();
   endfunction
 
   function automatic bit has_response(int tag);
@@ -120,7 +134,10 @@ module vmc_port_agent #(
       frames_refused++;
     end else begin
       frames_accepted++;
-      if (current.awaits_response) begin
+      if (current.awaits_response && outstanding) begin
+        reads_behind.push_back(current);
+        reads_behind_cycle.push_back(port_cycle);
+      end else if (current.awaits_response) begin
         outstanding       = 1;
         outstanding_frame = current;
         outstanding_cycle = port_cycle;
@@ -139,7 +156,7 @@ module vmc_port_agent #(
   function automatic bit eligible(slot_t slot);
     if (port_cycle - last_byte_cycle - 1 < longint'(frames[slot.tag].gap)) return 0;
     if (port_cycle < slot.not_before) return 0;
-    if (frames[slot.tag].awaits_response && outstanding) return 0;
+    if (frames[slot.tag].awaits_response && outstanding && !read_pipeline) return 0;
     return 1;
   endfunction
 
@@ -195,6 +212,7 @@ module vmc_port_agent #(
                      outstanding_frame.bytes[1], outstanding_frame.bytes[2], item.status, item.data,
                      outstanding_frame.expect_status[0], outstanding_frame.expect_data[0], outstanding_frame.expect_count));
     end
+    next_read();
   endfunction
 
   initial begin
@@ -215,6 +233,8 @@ module vmc_port_agent #(
           ready_fall_cycle = port_cycle;
           if (!ready_fall_allowed) fail($sformatf("port %s: rdy fell with no reset or MBIST cause", NAME));
           outstanding = 0;
+          reads_behind.delete();
+          reads_behind_cycle.delete();
         end
         ready_sampled = rdy;
 
@@ -238,6 +258,7 @@ module vmc_port_agent #(
           fail($sformatf("port %s: no response to the read of %02h%02h after %0d port cycles", NAME,
                          outstanding_frame.bytes[1], outstanding_frame.bytes[2], response_timeout));
           outstanding = 0;
+          next_read();
         end
       end else begin
         ready_sampled = rdy;

@@ -296,6 +296,8 @@ proc accumulate {group cells internal switching leakage} {
 
 set scene [sta::cmd_scene]
 set sums  [dict create]
+set group_of [dict create]
+set details_cells [dict create]
 foreach pair $stdcells {
     lassign $pair inst cell
     set master [[$inst getMaster] getName]
@@ -321,9 +323,110 @@ foreach pair $stdcells {
     } elseif {$group eq ""} {
         set group "top-level buffers and ties"
     }
+    dict set group_of $inst $group
     lassign [sta::instance_power $cell $scene] internal switching leakage
     accumulate $group 1 $internal $switching $leakage
 }
+
+# =============================================================================
+# Breakdown by clock tree and unit
+# =============================================================================
+# A clock buffer is named by the units of the registers and gates that it
+# clocks. A buffer whose sinks all lie in one port's receiver and transmitter
+# is that port's branch, a port buffer with sinks in several units is the
+# trunk. Registers and clock gates are named by their unit, free or gated.
+proc unit_of {name} {
+    if {[regexp {^u_core/u_port/u_(rx|tx)_([abc])} $name -> kind port]} {
+        return "port [string toupper $port] $kind"
+    }
+    if {[regexp {^u_core/u_port/u_([a-z_]+?)(_[abc])?[./]} $name -> unit port]} {
+        return "port $unit"
+    }
+    if {[regexp {^u_core/u_port[./]} $name]} {
+        return "port side"
+    }
+    if {[regexp {^u_core/u_(bank_\d|[a-z_]+?)[./]} $name -> unit]} {
+        return "core $unit"
+    }
+    if {[regexp {^scan_chain_} $name]} {
+        return "scan lockup latches"
+    }
+    return "top level"
+}
+
+proc clock_leaves {net} {
+    global leaves_of
+    if {[dict exists $leaves_of $net]} {
+        return [dict get $leaves_of $net]
+    }
+    set units {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend units {*}[clock_leaves [$output getNet]]
+            }
+        } else {
+            lappend units [unit_of [$inst getName]]
+        }
+    }
+    set units [lsort -unique $units]
+    dict set leaves_of $net $units
+    return $units
+}
+
+proc tree_branch {units} {
+    set ports [lsort -unique [lmap unit $units {
+        expr {[regexp {^port ([ABC]) (rx|tx)$} $unit -> port] ? $port : "-"}
+    }]]
+    if {[llength $ports] == 1 && $ports ne "-"} {
+        return "port $ports branch"
+    }
+    return "trunk"
+}
+
+set leaves_of [dict create]
+set details   [dict create]
+foreach pair $stdcells {
+    lassign $pair inst cell
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    set group  [dict get $group_of $inst]
+    set detail ""
+    if {[regexp {^(core|port) (un)?gated clock buffers$} $group -> domain free]} {
+        set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+        set units  [expr {[$output getNet] eq "NULL" ? {} : [clock_leaves [$output getNet]]}]
+        set state  [expr {$free eq "un" ? "free" : "gated"}]
+        if {$domain eq "port" && $state eq "free"} {
+            set detail "clock tree, port free [tree_branch $units]"
+        } else {
+            set detail "clock tree, $domain $state"
+        }
+    } elseif {[regexp {^(core|port) ungated branch$} $group -> domain]} {
+        set detail "free registers, [unit_of $name]"
+    } elseif {[regexp {^(core|port) gated logic$} $group -> domain]} {
+        set detail "gated registers, [unit_of $name]"
+    } elseif {$group eq "tck"} {
+        set detail "tck clock and registers"
+    } else {
+        set detail "other cells"
+    }
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    dict incr details_cells $detail
+    dict set details $detail [expr {([dict exists $details $detail] ? [dict get $details $detail] : 0.0) + $internal + $switching + $leakage}]
+}
+
+set table [open $work/$run.breakdown.tsv w]
+puts $table "part\tcells\ttotal_mw"
+foreach detail [lsort [dict keys $details]] {
+    puts $table [format "%s\t%d\t%.5f" $detail [dict get $details_cells $detail] [expr {[dict get $details $detail] * 1e3}]]
+}
+close $table
 
 # An input pad drives its net into the core, so the switching power of that
 # net, which is the charge of core wire and cell pins, counts with the cells.
