@@ -14,9 +14,8 @@ include flow/flow.mk
 include model/ordering/model.mk
 include scripts/scripts.mk
 include scripts/views.mk
-include eco/eco.mk
 
-.PHONY: all bench mutants placed-timing early test ci signoff signoff-1.0 clean
+.PHONY: all bench mutants placed-timing early test ci signoff clean
 
 all: place
 
@@ -54,32 +53,26 @@ ci:
 # =============================================================================
 # The sign-off command first, then the project's own checks of what it does
 # not measure. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. `make signoff` judges
-# release 1.1, the ECO chip; `make signoff-1.0` judges release 1.0.
-signoff: eco-views
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/vmc_eco $(SIGNOFF_FLAGS) || status=1; \
-	scripts/scan_shift_sim $(ECO_FLOW)/6_final.odb || status=1; \
-	scripts/xprop_sim --files $(ECO_SRC)/rtl/files.f --netlist $(ECO_FLOW)/6_final.odb \
-	    --work $(ECO_BUILD)/xprop || status=1; \
-	scripts/idle_power --database $(ECO_FLOW)/6_final.odb --spef $(ECO_FLOW)/6_final.spef --design $(ECO_SRC)/design.json \
-	    --work $(ECO_BUILD)/idle_power || status=1; \
-	$(MAKE) eco-views-check || status=1; \
-	for check in check_floorplan check_scan check_routing_layers; do \
-	    openroad -no_init -no_splash -threads $(THREADS) -db $(ECO_FLOW)/6_final.odb -exit scripts/$$check.tcl || status=1; \
-	done; \
-	exit $$status
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Release 1.2's power targets
+# are 1.40 mW idle and release 1.1's 14.03 mW at full load.
+IDLE_TARGET_MW = 1.40
+FULL_TARGET_MW = 14.03
 
-signoff-1.0: final picture-final views
+signoff: final picture-final views
 	status=0; \
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift_sim $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/xprop_sim --netlist $(FLOW_BUILD)/6_final.odb || status=1; \
-	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef || status=1; \
+	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef \
+	    --idle-limit-mw $(IDLE_TARGET_MW) --full-limit-mw $(FULL_TARGET_MW) || status=1; \
 	$(MAKE) views-check || status=1; \
+	scripts/views/pin_timing.py $(VIEWS) || status=1; \
 	for check in check_floorplan check_scan check_routing_layers; do \
 	    openroad -no_init -no_splash -threads $(THREADS) -db $(FLOW_BUILD)/6_final.odb -exit scripts/$$check.tcl || status=1; \
 	done; \
+	CLOCK_TREES_DB=$(FLOW_BUILD)/6_final.odb CLOCK_TREES_SPEF_SLOW=$(FLOW_BUILD)/6_final_slow.spef \
+	    CLOCK_TREES_SPEF_FAST=$(FLOW_BUILD)/6_final_fast.spef \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_trees.tcl || status=1; \
 	exit $$status
 
 clean:

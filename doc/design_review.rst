@@ -183,7 +183,8 @@ RV-7   The host cannot tell a rejoin that waits for    ambiguity    ``VOTE_STATE
                                                                     interface, Section 8).
 RV-8   Frames kept behind a held entry can fill the    defect       Closed in release 1.1. The held entry also      ``+test=skew +seed=6`` (1.1
        buffer within SKEW_LIMIT when they are                       lapses when the copy's buffer is full (Section  bench), which fails on release
-       back-to-back reads and SKEW_LIMIT exceeds 60,                6.2, rule 6, and Section 3 below). Release 1.0  1.0 (``make eco-bench-on-1.0``)
+       back-to-back reads and SKEW_LIMIT exceeds 60,                6.2, rule 6, and Section 3 below). Release 1.0  1.0 (``make eco-bench-on-1.0``
+                                                                                                                    at commit 5655d2f)
        and an accepted read then has no response.                   lost the frame, which is its erratum (Section
                                                                     6.3).
 RV-9   The DEPTH bound binds only with reads and a     note         Tested with one-byte malformed frames: 15       ``+test=skew +seed=6``
@@ -280,16 +281,17 @@ RV-26  A set VOTE_STATE bit does not tell a lapse      note         The host rea
                                                                     (VMC interface, Section 8), as for RV-7.        rejoins)
 =====  ==============================================  ===========  ==============================================  ===============================
 
-The directed test, ``test_full_buffer`` in ``tb/vmc_eco_tests.svh`` of the
-1.1 bench (``eco/tb.patch``), runs inside ``+test=skew +seed=6``.
-``make eco-bench-on-1.0`` runs it against release 1.0's RTL and passes only
-when 1.0 fails it on an unanswered read.
+The directed test, ``test_full_buffer`` in ``tb/vmc_eco_tests.svh``, runs
+inside ``+test=skew +seed=6``. At commit 5655d2f, where the 1.1 bench was
+still a patch, ``make eco-bench-on-1.0`` ran it against release 1.0's RTL and
+passed only when 1.0 failed it on an unanswered read.
 
 4 Checks
 ========
 
 The checks other than the testbench runs are listed below, with what each
-holds and the rows it covers.
+holds and the rows it covers. Release 1.1's ECO checks (``eco/``) are in
+commit 5655d2f.
 
 ===============================  ===========================================================  ==============
 Check                            What it holds                                                Rows
@@ -298,18 +300,12 @@ Check                            What it holds                                  
                                  sides and the grid layers of the placed database
 ``scripts/check_scan.tcl``       chain balance, lockup latches, chain ends and every flop on  none
                                  a chain (VMC specification, Section 12.1)
-``scripts/idle_power``           idle to full-load standard-cell power ratio on the final     DR-6
-                                 netlist
+``scripts/idle_power``           idle to full-load standard-cell power ratio on the final     DR-6, RV-27 to
+                                 netlist, idle and full-load targets of release 1.2           RV-40
 ``runs/first_synthesis.rst``     cell count of the first synthesis and the size decision      DR-11
 ``make model``                   the ordering rules in the message and cycle models           DR-4, M-1, M-2
 ``scripts/cdc_jitter_sim``       the bench runs with every synchronizer resolving a change    R2-5
                                  one cycle late at random (runs/cdc_jitter.rst)
-``make eco-bench-on-1.0``        the 1.1 bench's full-buffer test fails on release 1.0's RTL  RV-8
-                                 with an unanswered read
-``eco/voter_mutants.sh``         the 1.1 bench catches five mutants of the changed voter      RV-8
-                                 line
-``eco/cone_patch.py``            the ECO patch gives every changed endpoint of release 1.0    RV-8
-                                 its new function, proved by SAT before the layout stage
-``eco/eco_timing.sh``            setup, hold, fanout, slew and capacitance of the patch on    RV-8
-                                 sign-off's parasitics, every mode at slow and fast
+``scripts/clock_trees.tcl``       buffers, levels, insertion delay and skew of each clock      RV-27 to
+                                 tree on the routed chip, slow and fast                       RV-40
 ===============================  ===========================================================  ==============

@@ -11,8 +11,9 @@ triplex computer, a register space inside the voted address map, the
 ``err_irq`` pin and an IEEE 1149.1 TAP. This document gives what is seen at
 those points, in enough detail to verify the chip from it. The voter and
 ordering rules that produce these outcomes are in the VMC specification,
-Sections 6 and 7. The document describes release 1.1 (IDCODE 0x20564001).
-Release 1.0 dies (IDCODE 0x10564001) can lose a failed copy's frame behind a
+Sections 6 and 7. The document describes release 1.2 (IDCODE 0x30564001),
+which behaves at the pins as release 1.1 (IDCODE 0x20564001) does and differs
+from it only in the IDCODE. Release 1.0 dies (IDCODE 0x10564001) can lose a failed copy's frame behind a
 held ``RESYNC_X`` write, as the erratum of the VMC specification, Section 6.3
 gives (Section 8).
 
@@ -580,8 +581,9 @@ and Shift-DR it is driven high. The fields are given below.
 ============  =======  ============  ===========================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ===========================================================
-IDCODE        [31:0]   IDCODE        0x20564001 in release 1.1, version 2, part 0x0564
-                                     (release 1.0 dies read 0x10564001, version 1)
+IDCODE        [31:0]   IDCODE        0x30564001 in release 1.2, version 3, part 0x0564
+                                     (release 1.1 dies read 0x20564001, release 1.0 dies
+                                     0x10564001)
 BYPASS        [0]                    captures 0
 MBIST_CTRL    [0]      START         Update-DR with START 1 starts a run, ignored while one runs
 MBIST_CTRL    [1]      INJECT        invert the expected bit 0 on each read of one macro row

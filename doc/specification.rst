@@ -7,8 +7,10 @@ VMC specification
 =================
 
 Beaumaris-VMC, triple-voted memory controller with Reed-Solomon EDAC and
-scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.1
-(IDCODE 0x20564001). Release 1.0 differs in the one rule of Section 6.3.
+scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.2
+(IDCODE 0x30564001). Release 1.2 has release 1.1's function with a new port
+clock structure (Section 3.2) for lower idle power (Section 11). Release 1.0
+differs in the one rule of Section 6.3.
 
 1 Function
 ==========
@@ -127,13 +129,41 @@ pending flag clears in the cycle in which the gated logic takes it, which is a
 cycle in which the gate is open. An event that arrives while the core is idle
 is therefore never lost.
 
-In the port domain the pin registers, frame detection, the transmitter byte
-counters, the link state machine, the FIFO pointers with their synchronizers
-and the source flops of the voter-event synchronizers run on the ungated
+In the port domain each processor copy has a clock gate of its own, a copy
+gate beside the ``port_clk`` pad (``u_copy_gate_a`` to ``u_copy_gate_c``).
+Behind it run that copy's receiver (pin registers, frame detection and
+deserializer), its alignment buffer and its transmitter (byte counter,
+serializer and pin registers). The link state machine with the ``pX_rdy``
+register, the voter's own gate, the FIFO pointers with their synchronizers and
+the source flops of the voter-event synchronizers stay on the ungated
 ``port_clk``. The deserializers, the alignment-buffer entries (one gate per
 entry write) and their pointers and flags, the voter, the serializer data and
-the FIFO storage sit behind clock gates opened by frame activity. ``tck``
-clocks only the TAP.
+the FIFO storage sit behind further gates opened by frame activity, the first
+three of them behind the copy gate. ``tck`` clocks only the TAP.
+
+The copy gate of copy X is enabled by the OR of the terms below. Each term
+is a level that holds until the logic behind the gate has acted on it, so the
+logic always sees the edge that it needs.
+
+==========================  ===============================================================
+Term                        Why the copy needs the edge
+==========================  ===============================================================
+``pX_req_frame`` pin        the pin registers take the first byte of a frame on the edge
+                            that sees the strobe high, straight from the pad
+frame busy                  frame strobe in the pin register or one cycle after it, for the
+                            byte count, the push, a retraction and a malformed frame's end
+``pop`` or ``flush`` of X   the voter removes the head or empties the buffer
+link clear                  ``pX_rdy`` low clears the buffer and the transmitter
+response load of X          a response word for X leaves the response FIFO
+error pending for X         the voter has a DROPPED status to send on X
+transmitter busy            a response frame is under way
+==========================  ===============================================================
+
+When none of them holds, the receiver, buffer and transmitter are at rest: the
+frame registers are at their idle values, the buffer's flags change only on a
+push, pop, flush or clear, and the response pins are low. Only the data pin
+register then holds a stale byte, which no logic reads outside a frame. In
+scan shift the gate is held open by ``scan_en``, as every gate is.
 
 3.3 Clock-domain crossings
 --------------------------
@@ -926,61 +956,91 @@ calculation puts well under a millivolt. It leaves about half of the budget.
 11 Idle power
 =============
 
+11.1 Workloads and limit
+------------------------
+
 Idle means no frames on any port, the scrubber enabled at its slowest rate
 (k = 15), and ``core_clk`` and ``port_clk`` running. ``tck`` is stopped in both
 the idle and the full-load run. Full load means all three ports streaming writes
 in step, one voted request per 24 core cycles, with the scrubber at its fastest
 rate, one step per 16 core cycles. The limit is an idle standard-cell power of
-at most 15% of full load.
+at most 15% of full load. Release 1.2 also aims at an idle standard-cell power
+of at most 1.40 mW, with full load no higher than release 1.1's 14.03 mW.
 
 At idle the root gate opens only for a scrub step, about 7 edges per 524,288
 cycles, and for an interval end, so the gated core logic is still. What keeps
 toggling is the ungated core branch, the ungated port logic, the clock pins of
-the port clock gates and the clock tree that feeds them. The ungated flops of
-the netlist synthesized from commit 2991602 are listed below.
+the clock gates on those branches and the clock trees that feed them.
 
-==============================================================  =====
-Ungated flops                                                   Count
-==============================================================  =====
-Core reset synchronizer                                         2
-Request FIFO read pointers and write-pointer synchronizers      12
-``link_down`` synchronizer and MBIST activity flop              3
-Low bits of the scrub rate timer and interval prescaler         8
-Event wake and MBIST start synchronizers                        12
-Pending flags and event hold count                              19
-Core total                                                      56
-Port total (pin registers, frame detection, link, pointers)     142
-==============================================================  =====
+The ratio is measured by ``scripts/idle_power`` on the routed chip with the
+flow's extracted parasitics and the activity of the ``+test=idle`` and
+``+test=stream +seed=1`` runs on its netlist, at the typical corner, without
+pads and SRAM macros.
 
-The timers' upper bits (39 flops) and the 13 event synchronizers (42 flops)
-hang on three small gates of the ungated branch, which open once in sixteen
-cycles and for eight cycles after an event. The layout keeps the ungated core
-branch short: the root gate and every cell on the free ``core_clk`` net are
-fixed in a 120 um wide block of rows directly above the ``core_clk`` pad
-before global placement (``flow/global_place.tcl``). The clock trees use
-``sg13g2_buf_16`` only at their roots, since its internal power alone is about
-17 uW at 120 MHz, twice that of a ``sg13g2_buf_8``.
+11.2 Release 1.1
+----------------
 
-The ratio is measured by ``scripts/idle_power`` on a netlist with its clock
-trees, with the activity of the ``+test=idle`` and ``+test=stream +seed=1``
-runs. The table below gives the main groups after the clock tree of the
-current flow (``runs/idle_power.rst``, run C2).
+The table below breaks down release 1.1's routed chip (run H's database,
+``scripts/idle_power`` of release 1.2, run P0 of ``runs/release_1_2.rst``).
+Registers count clock gates too.
 
-==========================================  =========  =========
-Group                                       Idle (mW)  Full (mW)
-==========================================  =========  =========
-Core ungated branch, 56 cells               0.307      0.300
-Core ungated clock buffers, 31 cells        0.387      0.387
-Port ungated branch, 205 cells              0.285      0.331
-Port ungated clock buffers, 162 cells       0.846      0.846
-Gated logic and gated clock buffers         0.036      11.10
-Other cells                                 0.022      0.88
-Standard cells                              1.883      13.845
-==========================================  =========  =========
+=================================================  =====  =========  =========
+Part                                               Cells  Idle (mW)  Full (mW)
+=================================================  =====  =========  =========
+Port tree, ungated trunk                           119    0.668      0.668
+Port tree, ungated branches of copies A, B, C      40     0.169      0.169
+Core tree, ungated branch                          33     0.404      0.404
+Core ungated registers and gates                   98     0.376      0.362
+Port ungated registers and gates, copies           141    0.179      0.232
+Port ungated registers, link and voter gate        22     0.037      0.038
+Gated logic and gated clock trees                  8172   0.034      11.25
+Other cells                                        181170 0.013      0.666
+TAP                                                126    0.000      0.201
+Core nets driven by input pads                     0      0.008      0.033
+Standard cells                                     189921 1.887      14.03
+=================================================  =====  =========  =========
 
-The ratio is 13.6%, under the 15% limit. The port clock tree that runs while
-idle is now the largest term, because the port pin registers lie along three
-sides of the die.
+Two thirds of the idle power is clock buffers on ungated branches. The port
+tree runs out to all three copies, because every copy's pin registers and the
+17 gates of its alignment buffer hang on the ungated ``port_clk``. The core's
+ungated branch is only 56 registers in a block above the pad, but its tree has
+13 ``sg13g2_buf_16``, which the tree builder puts at the top and at every
+fan-out level (22 to 48 uW each at 120 MHz while driving six registers at a
+slew of 33 ps), and a chain of 20 ``sg13g2_buf_2`` (0.091 mW) that lifts the
+branch to the gated branch's insertion delay.
+
+11.3 Changes in release 1.2
+---------------------------
+
+The table below gives the changes of release 1.2 with the saving expected of
+each from the breakdown above. The measured figures are in Section 13.
+
+===  ============================================================  ==========
+No.  Change                                                        Expected
+===  ============================================================  ==========
+1    Copy gates (Section 3.2): each copy's receiver, alignment     0.80 mW
+     buffer and transmitter behind a gate at the ``port_clk``
+     pad, so that only a short trunk to the three gates and the
+     link, voter gate and FIFO halves runs while the links are
+     quiet. Of the 0.837 mW port tree about 0.15 mW is expected
+     to remain, and the copies' 141 ungated registers and gates
+     become gated.
+2    Ungated clock buffers sized by slew: after the tree is built,  0.20 mW
+     each buffer of an ungated branch takes the smallest of
+     ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps the slew at
+     its loads within 120 ps at the slow corner.
+3    Delay cells for the core branch's lift: ``sg13g2_dlygate4sd3_1`` 0.05 mW
+     cells in place of most of the ``sg13g2_buf_2`` chain.
+===  ============================================================  ==========
+
+The sum is 1.05 mW, for an expected idle power of about 0.84 mW. Two other
+candidates were weighed and not taken. Gathering each copy's pin registers near
+the middle of its edge would shorten the tree behind the copy gate, which
+runs only under traffic, so it saves power at full load only, while it adds
+wire inside the 12 ns input, 13 ns output and 2 ns hold budgets. The request
+pins already sit in the middle of each side (Section 9.2). Fewer ungated core
+registers would need a change of function or of the wake-up scheme of
+Section 3.2, whose flops must see every edge.
 
 12 Test
 =======
@@ -1129,8 +1189,9 @@ fields are given in the VMC interface, Section 10.1.
 ======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
-0001    IDCODE        32         selected after a TAP reset, reads 0x20564001
-                                 in release 1.1 and 0x10564001 in release 1.0
+0001    IDCODE        32         selected after a TAP reset, reads 0x30564001
+                                 in release 1.2, 0x20564001 in release 1.1 and
+                                 0x10564001 in release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1139,8 +1200,9 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The two IDCODEs differ in the version field (bits [31:28]), 2 in release 1.1
-and 1 in release 1.0, so a tester or host can tell the releases apart. The
+The IDCODEs differ only in the version field (bits [31:28]), 3 in release
+1.2, 2 in release 1.1 and 1 in release 1.0, so a tester or host can tell the
+releases apart. The
 part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
 is 0, which is no assigned JEDEC code.
 

@@ -190,11 +190,172 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$root_gate findITerm GCLK] getN
 insert_buffer -buffer_cell sg13g2_buf_16 -net [[core_side_net $port_pad] getName] \
     -location [above_pad $port_pad] -buffer_name port_clk_root -net_name port_clk_root
 
+set copy_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {u_copy_gate_([abc])} [$inst getName] -> copy]} {
+        dict set copy_gates $copy $inst
+    }
+}
+if {[dict size $copy_gates] != 3} {
+    error "[dict size $copy_gates] copy gates found, three expected"
+}
+dict for {copy gate} $copy_gates {
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$gate findITerm GCLK] getNet] getName] \
+        -location [list [um $x] [expr {[um $y] + 8.0}]] -buffer_name copy_${copy}_root_buffer -net_name copy_${copy}_clk_root
+}
+
+# =============================================================================
+# Ungated branch buffer sizes
+# =============================================================================
+
+# The tree builder puts sg13g2_buf_16 at every root and fan-out level, and on
+# the ungated branches these drive a few registers at 30 ps of slew while
+# burning 20 to 50 uW each at 120 MHz. Each buffer between a clock pad and the
+# first clock gate takes the smallest size that keeps the slew at its loads
+# within 120 ps at the slow corner, working down from the pad so that every
+# buffer sees its final input slew.
+proc ungated_buffers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend found [list $depth $inst]
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+            lappend found {*}[ungated_buffers $output [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+proc load_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slew_target 0.120
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized [dict create]
+foreach pad [list $core_pad $port_pad] {
+    set branch [lsort -integer -index 0 [ungated_buffers [core_side_net $pad] 0]]
+    foreach entry $branch {
+        set inst     [lindex $entry 1]
+        set original [[$inst getMaster] getName]
+        foreach master $sizes {
+            replace_cell [$inst getName] $master
+            if {[load_slew $inst] <= $slew_target || $master eq $original} {
+                break
+            }
+        }
+        if {$master ne $original} {
+            dict lappend resized "$original -> $master" [$inst getName]
+        }
+    }
+    set worst 0.0
+    foreach entry $branch {
+        set worst [expr {max($worst, [load_slew [lindex $entry 1]])}]
+    }
+    puts [format "ungated branch of %s: %d buffers, worst load slew %.3f ns" [$pad getName] [llength $branch] $worst]
+}
+dict for {change names} $resized {
+    puts "  $change: [llength $names]"
+}
+
+# =============================================================================
+# Port register balance
+# =============================================================================
+
+# Sign-off holds every port register within 0.5 ns of their mean. The three
+# copy trees start at their gates by the pad and end on three sides of the
+# die, and the pX_rdy register sits on the short ungated trunk, so each group
+# of port registers is lifted to the latest group's mean at the slow corner.
+# A copy is lifted right behind its gate, the ready register in front of its
+# clock pin.
+proc port_groups {} {
+    set groups [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] port_clk] {
+        set name [get_full_name [$pin instance]]
+        if {[regexp {u_port/u_(rx|tx)_([abc])[./](data_pin|frame_pin|rsp_data|rsp_frame)} $name -> kind copy]} {
+            dict lappend groups $copy [dict get $corners slow]
+        } elseif {[regexp {u_port/u_link[./]ready\$} $name]} {
+            dict lappend groups ready [dict get $corners slow]
+        }
+    }
+    if {[lsort [dict keys $groups]] ne {a b c ready}} {
+        error "port register groups [dict keys $groups] found, a, b, c and ready expected"
+    }
+    dict for {group times} $groups {
+        dict set groups $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $groups
+}
+
+proc lift_point {group} {
+    global copy_gates block
+    if {$group eq "ready"} {
+        foreach inst [$block getInsts] {
+            if {[regexp {u_port/u_link[./]ready\$} [$inst getName]]} {
+                return [list [get_pins [$inst getName]/CLK] [$inst getLocation]]
+            }
+        }
+        error "no ready register"
+    }
+    set gate [dict get $copy_gates $group]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] [$gate getLocation]]
+        }
+    }
+    error "copy gate [$gate getName] drives nothing"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups [port_groups]
+puts "port register means at the slow corner: [join [lmap {group mean} $groups {format "%s %.3f" $group [expr {$mean * 1e9}]}] {, }] ns"
+set lifts 0
+while {$lifts < 40} {
+    set target [tcl::mathfunc::max {*}[dict values $groups]]
+    set early ""
+    dict for {group mean} $groups {
+        if {$target - $mean > 0.1e-9 && ($early eq "" || $mean < [dict get $groups $early])} {
+            set early $group
+        }
+    }
+    if {$early eq ""} {
+        break
+    }
+    incr lifts
+    lassign [lift_point $early] load location
+    lassign $location x y
+    set missing [expr {$target - [dict get $groups $early]}]
+    set lift_cell [expr {$missing > 0.6e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $lift_cell -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+        -location [list [expr {[um $x] - 4.0 * $lifts}] [expr {[um $y] + 4.0}]] \
+        -buffer_name port_lift_$early -net_name port_lift_${early}_clk
+    estimate_parasitics -placement
+    set groups [port_groups]
+}
+puts "port register means after $lifts lift cells: [join [lmap {group mean} $groups {format "%s %.3f" $group [expr {$mean * 1e9}]}] {, }] ns"
+
 # The tree builder balances the free registers among themselves only, so they
 # see the clock about 2 ns before the gated ones, which costs hold buffers on
-# every free-to-gated path and scan hop. Buffers at the pad lift the free
-# branch to the gated mean at the slow corner. The free branch's top is found
-# by walking up from one of its registers to the pad's net.
+# every free-to-gated path and scan hop. Cells at the pad lift the free
+# branch to the gated mean at the slow corner, delay cells while more than
+# 0.6 ns is missing, since one gives the delay of five sg13g2_buf_2 for a
+# fraction of their power, and buffers for the rest. The free branch's top is
+# found by walking up from one of its registers to the pad's net.
 set free_input [lindex $free_pins 0]
 while {[get_full_name [get_nets -of_objects $free_input]] ne [$core_net getName]} {
     set driver [get_pins -of_objects [get_nets -of_objects $free_input] -filter "direction == output"]
@@ -225,7 +386,8 @@ puts [format "free branch %.3f ns, gated %.3f ns at the slow corner" [expr {$fre
 while {$gated_mean - $free_mean > 0.1e-9 && $step < 40} {
     incr step
     set driver [get_full_name [get_nets -of_objects [get_pins $free_input]]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $driver -load_pins [get_pins $free_input] \
+    set lift_cell [expr {$gated_mean - $free_mean > 0.6e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $lift_cell -net $driver -load_pins [get_pins $free_input] \
         -location [above_pad $core_pad [expr {-8.0 - 4.0 * $step}]] \
         -buffer_name core_clk_free_delay -net_name core_clk_free
     estimate_parasitics -placement

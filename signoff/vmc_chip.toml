@@ -32,6 +32,15 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # =============================================================================
+# Release 1.2 goals
+# =============================================================================
+# Sign-off's power of the MBIST workload stays at or below release 1.1's
+# 32.33 mW (run H, the release run of commit 54963cd).
+[[goal]]
+figure = "power_mw"
+max    = 32.33
+
+# =============================================================================
 # Hand-off views: committed copies against a fresh make views
 # =============================================================================
 # The models may differ by 1% or 0.5 ps; the abstract must match word for word.

@@ -2,7 +2,6 @@
 # vmc_common.toml : macros, modes, pin budgets and crossings of vmc_chip
 # -----------------------------------------------------------------------------
 
-# Shared by release 1.0 (vmc_chip.toml) and release 1.1 (vmc_eco.toml).
 # =============================================================================
 # Macros
 # =============================================================================

@@ -1,1 +1,0 @@
-python-sat==1.9.dev24
