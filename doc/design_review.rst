@@ -300,12 +300,67 @@ Check                            What it holds                                  
                                  sides and the grid layers of the placed database
 ``scripts/check_scan.tcl``       chain balance, lockup latches, chain ends and every flop on  none
                                  a chain (VMC specification, Section 12.1)
-``scripts/idle_power``           idle to full-load standard-cell power ratio on the final     DR-6, RV-27 to
-                                 netlist, idle and full-load targets of release 1.2           RV-40
+``scripts/idle_power``           idle to full-load standard-cell power ratio on the final     DR-6, RV-30,
+                                 netlist, idle and full-load targets of release 1.2           RV-36
 ``runs/first_synthesis.rst``     cell count of the first synthesis and the size decision      DR-11
 ``make model``                   the ordering rules in the message and cycle models           DR-4, M-1, M-2
 ``scripts/cdc_jitter_sim``       the bench runs with every synchronizer resolving a change    R2-5
                                  one cycle late at random (runs/cdc_jitter.rst)
-``scripts/clock_trees.tcl``       buffers, levels, insertion delay and skew of each clock      RV-27 to
-                                 tree on the routed chip, slow and fast                       RV-40
+``scripts/clock_trees.tcl``      buffers, levels, insertion delay and skew of each clock      RV-32, RV-35,
+                                 tree on the routed chip, slow and fast                       RV-36
 ===============================  ===========================================================  ==============
+
+5 Review of the release 1.2 copy gates
+======================================
+
+Release 1.2 puts each processor copy's receiver, alignment buffer and
+transmitter behind a copy gate at the ``port_clk`` pad (VMC specification,
+Section 3.2) and sizes the ungated clock buffers by slew (Section 11.3). The
+function is release 1.1's. The change was reviewed from the requirements and
+the changed Sections 3.2 and 11 alone, with no part in the change. The cases
+worked were the first byte of a frame in the cycle in which a gate opens, a
+frame in the first cycle after a port and a core reset, each reset in
+mid-frame and with the gate closed, link-down and link-up with the gate
+closed, scan shift and capture, the MBIST and JTAG modes, the idle workload
+at the slowest scrub rate and the clock-domain handshakes behind a closed
+gate. Rows that hold are listed with the term or rule that makes them hold.
+Rows RV-33 and RV-34 concern the unchanged event crossings, which the
+sections given did not describe.
+
+=====  ==============================================  ===========  ==============================================  ===============================
+ID     Finding                                         Severity     Disposition                                     Covered by
+=====  ==============================================  ===========  ==============================================  ===============================
+RV-27  First byte of a frame in the cycle in which     holds        The raw strobe reaches the latch while the      sign-off slack (gating checks
+       the copy gate opens.                                         clock is low, at least 12.5 ns less pad and     on ``u_copy_gate_*``), every
+                                                                    wire before the edge on which the pin           bench run on the final netlist
+                                                                    registers take it. Its earliest change (2 ns)   (sign-off gatesim)
+                                                                    falls in the high phase.
+RV-28  Frame in the first cycle after a port reset,    holds        The link clear holds the gates open while       ``+test=resets +seed=8``,
+       and after a core reset.                                      ``pX_rdy`` is low, and frames are ignored       ``+test=scrub +seed=5``
+                                                                    whole until it rises (Section 8.2).
+RV-29  Each reset in mid-frame or with the gate        holds        Every flop behind a copy gate has an            ``+test=resets +seed=8``,
+       closed.                                                      asynchronous reset or holds data only.          ``scripts/xprop_sim``
+RV-30  Link clear holds the gates open; read as a      note         The clear is common to the three copies and     ``+test=idle`` in
+       per-copy fault, a failed copy would keep its                 holds only while ``pX_rdy`` is low (reset,      ``scripts/idle_power``
+       gate open for good.                                          handshake, MBIST). A failed copy does not
+                                                                    take the link down.
+RV-31  Scan shift and capture through the new gates.   holds        ``scan_en`` holds every gate open in shift. No  ``scripts/scan_shift_sim``,
+                                                                    clock domain is added, so chains and lockup     ``scripts/check_scan.tcl``,
+                                                                    latches are unchanged. Shift hold between       sign-off slack in ``shift``
+                                                                    gated and ungated flops rests on the tree.
+RV-32  The ungated ``pX_rdy`` register and the gated   defect       The flow lifts each group of port registers to  sign-off clocks (port skew),
+       pin registers see the clock about 1 ns apart.                the latest group's mean at the slow corner      ``flow/cts.tcl`` log
+                                                                    (``flow/cts.tcl``, port register balance).
+RV-33  A domain reset alone against the voter-event    note         Unchanged from release 1.0. The event toggles   ``+test=resets +seed=8``,
+       toggles could lose or invent an event.                       and their synchronizers are reset by ``rst_n``  ``+test=scrub +seed=5``
+                                                                    alone, so a core or port reset leaves both
+                                                                    ends as they are (crossing reasons in
+                                                                    ``signoff/vmc_common.toml``).
+RV-34  Two events of one source one port cycle apart   note         Unchanged from release 1.0. Each source flags   not tested at one cycle apart
+       could cancel in the toggle crossing.                         a copy state change, which cannot repeat
+                                                                    within two port cycles.
+RV-35  Ungated buffers sized down and delay cells in   note         Timing repair runs after both steps, and the    sign-off slack (hold at fast),
+       the lift change the ungated branch's delay.                  lift is measured after the sizing.              ``scripts/scan_shift_sim``
+RV-36  The 0.15 mW left for the port trunk had no      note         Measured on the routed chip (Section 13).       ``scripts/idle_power``,
+       sink list behind it.                                                                                         ``scripts/clock_trees.tcl``
+=====  ==============================================  ===========  ==============================================  ===============================

@@ -136,10 +136,11 @@ deserializer), its alignment buffer and its transmitter (byte counter,
 serializer and pin registers). The link state machine with the ``pX_rdy``
 register, the voter's own gate, the FIFO pointers with their synchronizers and
 the source flops of the voter-event synchronizers stay on the ungated
-``port_clk``. The deserializers, the alignment-buffer entries (one gate per
-entry write) and their pointers and flags, the voter, the serializer data and
-the FIFO storage sit behind further gates opened by frame activity, the first
-three of them behind the copy gate. ``tck`` clocks only the TAP.
+``port_clk``. Further gates opened by frame activity sit behind the copy gate
+for a copy's deserializer, its alignment-buffer entries (one gate per entry
+write), its buffer pointers and flags and its serializer data, and on the
+ungated ``port_clk`` for the voter and the FIFO storage. ``tck`` clocks only
+the TAP.
 
 The copy gate of copy X is enabled by the OR of the terms below. Each term
 is a level that holds until the logic behind the gate has acted on it, so the
@@ -161,7 +162,12 @@ transmitter busy            a response frame is under way
 
 When none of them holds, the receiver, buffer and transmitter are at rest: the
 frame registers are at their idle values, the buffer's flags change only on a
-push, pop, flush or clear, and the response pins are low. Only the data pin
+push, pop, flush or clear, and the response pins are low, since the last edge
+of a response frame, on which the byte counter reaches zero, drives them low.
+Every flop behind a copy gate has an asynchronous reset or holds data only,
+so a reset needs no edge through the gate. While ``pX_rdy`` is low the link
+clear holds all three copy gates open, which happens only in a reset, a link
+handshake or an MBIST run. Only the data pin
 register then holds a stale byte, which no logic reads outside a frame. In
 scan shift the gate is held open by ``scan_en``, as every gate is.
 
@@ -994,7 +1000,7 @@ Core ungated registers and gates                   98     0.376      0.362
 Port ungated registers and gates, copies           141    0.179      0.232
 Port ungated registers, link and voter gate        22     0.037      0.038
 Gated logic and gated clock trees                  8172   0.034      11.25
-Other cells                                        181170 0.013      0.666
+Other cells, filler and tap cells included         181170 0.013      0.666
 TAP                                                126    0.000      0.201
 Core nets driven by input pads                     0      0.008      0.033
 Standard cells                                     189921 1.887      14.03

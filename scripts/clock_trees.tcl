@@ -83,9 +83,9 @@ proc clock_gate {pattern} {
     return $found
 }
 
-# Cells and sinks below a net. Depth counts the buffers, inverters and gates
-# from the root, and parent is the driving cell. With through, the walk
-# passes clock gates, else they end it as sinks.
+# Cells and sinks below a net. Delay cells count as buffers. Depth counts
+# the buffers, inverters and gates from the root, and parent is the driving
+# cell. With through, the walk passes clock gates, else they end it as sinks.
 proc walk {root through} {
     set cells {}
     set sinks {}
@@ -108,10 +108,11 @@ proc walk {root through} {
             }
             set pin [[$iterm getMTerm] getName]
             switch -glob -- [$master getName] {
-                sg13g2_buf_*   { set kind buffer }
-                sg13g2_inv_*   { set kind inverter }
-                sg13g2_slgcp_* { set kind [expr {$through && $pin eq "CLK" ? "gate" : "sink"}] }
-                default        { set kind sink }
+                sg13g2_buf_*     -
+                sg13g2_dlygate*  { set kind buffer }
+                sg13g2_inv_*     { set kind inverter }
+                sg13g2_slgcp_*   { set kind [expr {$through && $pin eq "CLK" ? "gate" : "sink"}] }
+                default          { set kind sink }
             }
             if {$kind eq "sink"} {
                 dict set sinks [$iterm getName] [list $depth $parent [$master getName]]
