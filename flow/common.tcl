@@ -26,7 +26,29 @@ proc read_libraries {} {
         read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
         read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
     }
-    source $platform_dir/setRC.tcl
+    set_corner_rc
+}
+
+# The platform's setRC.tcl is nominal. Its commands are run once for each
+# corner, with that corner's capacitance factor, so that the estimates scale
+# as sign-off's extraction does.
+proc set_corner_rc {} {
+    set handle [open $::platform_dir/setRC.tcl]
+    set commands [regexp -all -inline -line {^\s*set_(?:layer|wire)_rc\s.*$} [read $handle]]
+    close $handle
+    if {![llength $commands]} {
+        error "no set_layer_rc or set_wire_rc in $::platform_dir/setRC.tcl"
+    }
+    foreach corner {slow fast} {
+        set scale [dict get $::wire_cap_scale $corner]
+        foreach command $commands {
+            set index [lsearch -exact $command -capacitance]
+            if {$index >= 0} {
+                lset command $index+1 [expr {[lindex $command $index+1] * $scale}]
+            }
+            {*}$command -corner $corner
+        }
+    }
 }
 
 # Reads the project's own SDC, not the copy that synthesis rewrote, because
@@ -59,6 +81,35 @@ proc open_stage {odb} {
 
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
+}
+
+# =============================================================================
+# Extracted wires
+# =============================================================================
+
+# One extraction with the kit's nominal rules, then a SPEF for each corner
+# with its capacitance factor, and the nominal one as well where asked for.
+# write_spef here has no corner option, and a second process corner on the
+# rules' single model is skipped (RCX-0433), so adjust_rc scales the stored
+# values before each file. Its factors are taken from the nominal extraction,
+# not from the last call.
+proc extract_wires {stage {nominal 0}} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    if {$nominal} {
+        write_spef $::build_dir/$stage.spef
+    }
+    foreach corner {slow fast} {
+        set scale [dict get $::wire_cap_scale $corner]
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        write_spef $::build_dir/${stage}_$corner.spef
+    }
+}
+
+proc read_wires {stage} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+    }
 }
 
 # =============================================================================

@@ -62,6 +62,4 @@ save_stage 5_2_route
 
 # Extraction comes after the save, because it leaves wires that the router
 # can no longer read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+extract_wires 5_2_route

@@ -17,11 +17,6 @@ open_stage $source_stage.odb
 set ::clock_tree_built 1
 read_constraints
 
-proc read_wires {spef} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-
 proc violations {side margin} {
     return [llength [find_timing_paths -path_delay $side -slack_max $margin \
                          -group_path_count 100000 -endpoint_path_count 1]]
@@ -33,12 +28,12 @@ proc violations {side margin} {
 
 # Sign-off extracts its own wires at both corners, so the ECO keeps a margin
 # on each side that the router's estimates do not need. The wires come from
-# the routing stage, since an extraction here would leave wires that the
+# the previous stage, since an extraction here would leave wires that the
 # router can no longer read.
 set setup_margin 0.02
 set hold_margin  0.05
 
-read_wires $build_dir/$source_stage.spef
+read_wires $source_stage
 set setup_misses [violations max $setup_margin]
 set hold_misses  [violations min $hold_margin]
 report_worst_slack -max
@@ -72,7 +67,7 @@ if {$eco_round == 1} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 20 -cap_margin 20
 }
-read_wires $build_dir/$source_stage.spef
+read_wires $source_stage
 if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -228,10 +223,8 @@ save_stage $target_stage
 # =============================================================================
 
 # Extracted every round, so that the next round reads its own wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$target_stage.spef
-read_wires $build_dir/$target_stage.spef
+extract_wires $target_stage
+read_wires $target_stage
 report_all_clock_arrivals
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 3 -format end

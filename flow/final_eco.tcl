@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 open_stage 5_4_eco.odb
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $build_dir/5_4_eco.spef
-read_spef -corner fast $build_dir/5_4_eco.spef
+read_wires 5_4_eco
 
 # Only new and resized cells and their nets are placed and routed again.
 set block [ord::get_db_block]
@@ -22,35 +21,9 @@ foreach inst [$block getInsts] {
 # SRAM input slew
 # =============================================================================
 
-# Sign-off extracts the slow corner with 12% more wire capacitance than the
-# flow's rules, and two BIST address pins of bank 1 came out 0.62 ns against
-# the macro's limit of 0.5952. The slow corner is read here once more with
-# its capacitance scaled by 1.15, and the driver of every SRAM input that then
-# misses the macro's own slew limit is sized up, or gets a buffer beside the
-# pins where it is not a buffer.
-proc scale_spef {source target scale} {
-    set in  [open $source]
-    set out [open $target w]
-    set section ""
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*(D_NET|CAP|RES|CONN|END)} $line -> section]} {
-            if {$section eq "D_NET"} {
-                set fields [split $line]
-                set line [join [lreplace $fields end end [expr {[lindex $fields end] * $scale}]]]
-            }
-        } elseif {$section eq "CAP" && [llength [split [string trim $line]]] >= 3} {
-            set fields [split [string trim $line]]
-            set line [join [lreplace $fields end end [expr {[lindex $fields end] * $scale}]]]
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
-scale_spef $build_dir/5_4_eco.spef $build_dir/5_5_fix_scaled.spef 1.15
-read_spef -corner slow $build_dir/5_5_fix_scaled.spef
-
+# The driver of every SRAM input that misses the macro's own slew limit on
+# the extracted wires is sized up, or gets a buffer beside the pins where it
+# is not a buffer.
 set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
 set slow_drivers {}
 tee -variable slew_report {report_check_types -max_slew -violators}
@@ -68,7 +41,6 @@ foreach line [split $slew_report \n] {
     dict set slow_drivers [get_full_name $driver] [list $driver [get_full_name $net]]
     puts "sram eco: $line"
 }
-read_spef -corner slow $build_dir/5_4_eco.spef
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_route -start_incremental
@@ -258,11 +230,8 @@ save_stage 5_5_fix
 # Reports
 # =============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_5_fix.spef
-read_spef -corner slow $build_dir/5_5_fix.spef
-read_spef -corner fast $build_dir/5_5_fix.spef
+extract_wires 5_5_fix
+read_wires 5_5_fix
 report_all_clock_arrivals
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 3 -format end

@@ -144,13 +144,13 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 bondpad_70x70} $build_d
 # Timing on extracted wires
 # =============================================================================
 
+# 6_final.spef holds the nominal wires, which the typical corner of the
+# idle power report reads, and 6_final_slow.spef and 6_final_fast.spef
+# those of the two timing corners.
 set ::clock_tree_built 1
 read_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+extract_wires 6_final 1
+read_wires 6_final
 
 source [file join [file dirname [info script]] clock_report.tcl]
 report_all_clock_arrivals

@@ -47,6 +47,9 @@ OPENROAD       = env VMC_BUILD=$(FLOW_BUILD) VMC_SDC=$(FLOW_SDC) \
                  VMC_SCAN_TCL=$(FLOW_SCAN_TCL) VMC_STITCH_TCL=$(FLOW_STITCH_TCL) \
                  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Extracted wires of a routed stage at the slow and the fast corner
+corner_spefs = $(FLOW_BUILD)/$(1)_slow.spef $(FLOW_BUILD)/$(1)_fast.spef
+
 # stage NAME, script, inputs beyond the script and the shared Tcl
 run_stage = $(STAGE) $(1) $(FLOW_BUILD)/$(1).odb $(FLOW_DIR)/$(2) $(TCL_BASE) $(3) -- \
             $(OPENROAD) $(FLOW_DIR)/$(2)
@@ -93,15 +96,15 @@ route: cts
 
 # Two ECO rounds: the second repairs timing on the first round's own wires.
 eco: route
-	@$(call run_stage,5_3_eco,eco.tcl,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_SDCS) \
+	@$(call run_stage,5_3_eco,eco.tcl,$(FLOW_BUILD)/5_2_route.odb $(call corner_spefs,5_2_route) $(FLOW_SDCS) \
 	    $(FLOW_DIR)/clock_report.tcl)
 	@$(STAGE) 5_4_eco $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/eco.tcl $(TCL_BASE) $(FLOW_BUILD)/5_3_eco.odb \
-	    $(FLOW_BUILD)/5_3_eco.spef $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
+	    $(call corner_spefs,5_3_eco) $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
 	    env VMC_ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
 # Latch clock leaves and SRAM input slew, on the routed chip
 final-eco: eco
-	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef $(FLOW_SDCS) \
+	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(call corner_spefs,5_4_eco) $(FLOW_SDCS) \
 	    $(FLOW_DIR)/clock_report.tcl)
 
 # =============================================================================
@@ -193,5 +196,5 @@ padring-drc: floorplan
 	    python3 $(FLOW_DIR)/drc_summary.py $(PADRING)/drc $(PADRING)/drc_summary.txt'
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/6_final_merged.gds $(FLOW_BUILD)/*.sha256 $(FLOW_BUILD)/*.log $(FLOW_BUILD)/runtimes.txt \
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.spef $(FLOW_BUILD)/6_final.* $(FLOW_BUILD)/6_final_merged.gds $(FLOW_BUILD)/*.sha256 $(FLOW_BUILD)/*.log $(FLOW_BUILD)/runtimes.txt \
 	       $(FLOW_BUILD)/synth.sdc $(FLOW_BUILD)/picture $(ORFS_WORK) $(PADRING)

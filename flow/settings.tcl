@@ -60,3 +60,15 @@ set free_block_width    120.0
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
 set grid_layers        {TopMetal1 TopMetal2}
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# Capacitance factors on the kit's nominal extraction rules and on the
+# platform's setRC.tcl, as sign-off applies them. Resistance stays nominal.
+set wire_cap_scale {
+    slow      1.12
+    typical   1.00
+    fast      0.88
+}

@@ -11,8 +11,7 @@ set stage $::env(VMC_STAGE)
 open_stage $stage.odb
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $build_dir/$stage.spef
-read_spef -corner fast $build_dir/$stage.spef
+read_wires $stage
 
 puts "limits: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limits missed"
 report_check_types -max_slew -max_capacitance -violators
