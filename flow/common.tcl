@@ -143,6 +143,126 @@ proc bank_of {inst} {
 }
 
 # =============================================================================
+# ECO placement and routing
+# =============================================================================
+
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Only new and resized cells may move, so the routed rest stays as it is.
+# Nets on a new, resized or moved cell then lose their wires and go to the
+# incremental global route, which global_route -start_incremental opened.
+# Returns those nets by name.
+proc place_changes {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    return $touched
+}
+
+# Detailed route with up to three rounds of antenna diodes, each routed
+# again. A run that has not converged after its last iteration leaves
+# markers in the DRC report, and the stage stops on them.
+proc route_and_check {drc_report args} {
+    set options [list -output_drc $drc_report {*}$args]
+    detailed_route {*}$options
+    set round 0
+    while {[check_antennas] && $round < 3} {
+        incr round
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route {*}$options
+    }
+    if {![design_is_routed]} {
+        error "unrouted nets remain"
+    }
+    set report [open $drc_report]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    if {$markers} {
+        error "$markers routing violations remain, see [file tail $drc_report]"
+    }
+}
+
+proc route_changes {touched stage} {
+    if {![dict size $touched]} {
+        return
+    }
+    global_connect
+    check_supplies
+    check_placement -verbose
+    route_and_check $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    global_connect
+    check_supplies
+}
+
+# =============================================================================
+# Timing reports
+# =============================================================================
+
+# With corners named, each gets its own endpoint lists and worst slacks,
+# printed as "slack: CORNER setup S ns, hold H ns".
+proc report_stage_timing {args} {
+    report_all_clock_arrivals
+    if {![llength $args]} {
+        report_checks -path_delay max -group_path_count 3 -format end
+        report_checks -path_delay min -group_path_count 3 -format end
+    }
+    foreach corner $args {
+        report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+        report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    foreach corner $args {
+        set slacks {}
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            lappend slacks [expr {[get_property $path slack]}]
+        }
+        puts [format "slack: %s setup %.3f ns, hold %.3f ns" $corner {*}$slacks]
+    }
+}
+
+# =============================================================================
 # Supplies
 # =============================================================================
 

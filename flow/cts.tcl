@@ -268,11 +268,6 @@ check_supplies
 check_macros
 
 estimate_parasitics -placement
-report_all_clock_arrivals
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing slow fast
 
 save_stage 4_1_cts

@@ -19,35 +19,12 @@ if {![grt::have_routes]} {
 # Metal1 stays closed to the detailed router. The SRAM abstracts leave part
 # of their Metal1 unobstructed at the pin edge, and wires there touched it.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set route_options [list \
-    -output_drc             $build_dir/5_2_route_drc.rpt \
+route_and_check $build_dir/5_2_route_drc.rpt \
     -output_maze            $build_dir/5_2_maze.log \
     -droute_end_iter        64 \
     -drc_report_iter_step   8 \
-    -verbose                1]
-
-detailed_route {*}$route_options
-
-# Each diode round reroutes the nets it touched.
-set round 0
-while {[check_antennas] && $round < 3} {
-    incr round
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_options
-}
+    -verbose                1
 check_antennas -report_file $build_dir/5_2_antennas.rpt
-
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
-
-# A run that has not converged after its last iteration leaves markers.
-set report [open $build_dir/5_2_route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-if {$markers} {
-    error "$markers routing violations remain, see 5_2_route_drc.rpt"
-}
 
 global_connect
 check_supplies

@@ -44,11 +44,7 @@ puts "eco: round $eco_round, $setup_misses setup and $hold_misses hold endpoints
 # Repair and incremental route
 # =============================================================================
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_snapshot]
 
 # Slew and load are repaired with the margins of the global route stage,
 # which cover the typical corner's tighter SRAM limits. The resizer reads no
@@ -115,43 +111,7 @@ foreach pin $scan_in_pins {
 }
 puts "eco: [llength $scan_in_pins] scan inputs delayed"
 
-# Only new and resized cells may move, so the routed rest stays as it is.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+set touched [place_changes $before]
 
 # A net that the resizer reconnects without leaving a new, resized or moved
 # cell (a hold buffer tried and taken out again) loses its wires in the
@@ -183,31 +143,7 @@ foreach net [unwired_nets] {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-if {[dict size $touched]} {
-    global_connect
-    check_supplies
-    check_placement -verbose
-
-    set route_options [list -output_drc $build_dir/${target_stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-    detailed_route {*}$route_options
-    set round 0
-    while {[check_antennas] && $round < 3} {
-        incr round
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route {*}$route_options
-    }
-    if {![design_is_routed]} {
-        error "unrouted nets remain after the ECO"
-    }
-    set report [open $build_dir/${target_stage}_drc.rpt]
-    set markers [regexp -all {violation type} [read $report]]
-    close $report
-    if {$markers} {
-        error "$markers routing violations remain after the ECO, see ${target_stage}_drc.rpt"
-    }
-    global_connect
-    check_supplies
-}
+route_changes $touched $target_stage
 
 if {[llength [unwired_nets]]} {
     error "[llength [unwired_nets]] signal nets have no wires after the ECO"
@@ -225,14 +161,7 @@ save_stage $target_stage
 # Extracted every round, so that the next round reads its own wires
 extract_wires $target_stage
 read_wires $target_stage
-report_all_clock_arrivals
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing slow fast
 puts "eco: [violations max 0] setup and [violations min 0] hold endpoints fail"
 # The fanout count is left out: with no change in the round it crashed
 # OpenSTA (CheckFanouts, signal 11). Sign-off counts fanout itself.

@@ -10,12 +10,8 @@ set ::clock_tree_built 1
 read_constraints
 read_wires 5_4_eco
 
-# Only new and resized cells and their nets are placed and routed again.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set block  [ord::get_db_block]
+set before [cell_snapshot]
 
 # =============================================================================
 # SRAM input slew
@@ -156,70 +152,14 @@ foreach entry $leaf_nets {
 }
 puts "clock eco: $added far latch leaf groups get a buffer"
 
-# Only new and resized cells may move, so the routed rest stays as it is.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# =============================================================================
+# Placement and routing of the changes
+# =============================================================================
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+set touched [place_changes $before]
 puts "final eco: [dict size $touched] nets to route again"
 
-if {[dict size $touched]} {
-    global_connect
-    check_supplies
-    check_placement -verbose
-
-    set route_options [list -output_drc $build_dir/5_5_fix_drc.rpt -droute_end_iter 64 -verbose 1]
-    detailed_route {*}$route_options
-    set round 0
-    while {[check_antennas] && $round < 3} {
-        incr round
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route {*}$route_options
-    }
-    if {![design_is_routed]} {
-        error "unrouted nets remain after the final ECO"
-    }
-    set report [open $build_dir/5_5_fix_drc.rpt]
-    set markers [regexp -all {violation type} [read $report]]
-    close $report
-    if {$markers} {
-        error "$markers routing violations remain after the final ECO, see 5_5_fix_drc.rpt"
-    }
-    global_connect
-    check_supplies
-}
+route_changes $touched 5_5_fix
 check_antennas -report_file $build_dir/5_5_fix_antennas.rpt
 
 # The database goes out before its extraction, which drops the router's
@@ -232,11 +172,4 @@ save_stage 5_5_fix
 
 extract_wires 5_5_fix
 read_wires 5_5_fix
-report_all_clock_arrivals
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing slow fast

@@ -153,12 +153,5 @@ extract_wires 6_final 1
 read_wires 6_final
 
 source [file join [file dirname [info script]] clock_report.tcl]
-report_all_clock_arrivals
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing slow fast
 report_design_area

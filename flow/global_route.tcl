@@ -80,12 +80,7 @@ check_macros
 # =============================================================================
 
 estimate_parasitics -global_routing
-report_all_clock_arrivals
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing slow fast
 report_design_area
 
 save_stage 5_1_grt
