@@ -7,10 +7,10 @@ VIEWS          = $(BUILD)/views
 VIEWS_WORK     = $(BUILD)/views_work
 VIEWS_DB       = $(FLOW_BUILD)/6_final.odb
 VIEWS_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_WIRES    = slow_1p08V_125C fast_1p32V_m40C
+VIEWS_WIRES    = $(VIEWS_CORNERS)
 VIEWS_MODES    = func shift capture mbist jtag
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
-VIEWS_TCL      = $(VIEWS_SCRIPTS)/common.tcl
+VIEWS_TCL      = $(VIEWS_SCRIPTS)/common.tcl $(ROOT)/flow/settings.tcl
 
 VIEWS_FILES = $(VIEWS)/vmc_chip.gds $(VIEWS)/vmc_chip.lef \
               $(VIEWS_CORNERS:%=$(VIEWS)/vmc_chip_%.lib) \
@@ -79,13 +79,9 @@ $(VIEWS_WORK)/func_undriven.sdc: $(VIEWS)/vmc_chip_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-# The wires are nominal at every corner, so the typical model reads the
-# slow corner's file.
-$(VIEWS)/vmc_chip_slow_1p08V_125C.lib: $(VIEWS)/vmc_chip_slow_1p08V_125C.spef
-$(VIEWS)/vmc_chip_typ_1p20V_25C.lib:   $(VIEWS)/vmc_chip_slow_1p08V_125C.spef
-$(VIEWS)/vmc_chip_fast_1p32V_m40C.lib: $(VIEWS)/vmc_chip_fast_1p32V_m40C.spef
-
-$(VIEWS)/vmc_chip_%.lib: $(VIEWS_DB) $(VIEWS_WORK)/func_undriven.sdc $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_TCL)
+# Each model reads the wires of its own corner.
+$(VIEWS)/vmc_chip_%.lib: $(VIEWS_DB) $(VIEWS)/vmc_chip_%.spef $(VIEWS_WORK)/func_undriven.sdc \
+                         $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_TCL)
 	$(call run_view,lib_$*,$@,env VMC_DB=$(VIEWS_DB) VMC_CORNER=$* VMC_SDC=$(VIEWS_WORK)/func_undriven.sdc \
 	    VMC_SPEF=$(filter %.spef,$^) VMC_VIEW=$@ $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/liberty.tcl)
 

@@ -8,17 +8,23 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set io_lib_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+source $root_dir/flow/settings.tcl
 
 # =============================================================================
 # Corners
 # =============================================================================
 
 # Cells and SRAMs as the flow reads them, pads as sign-off's [[corner]] list
-# gives them. The SRAMs have no -40 C view; their fast one is at -55 C.
+# gives them. The SRAMs have no -40 C view; their fast one is at -55 C. The
+# wires are those of the flow's settings for the corner's role.
 set corner_libs {
-    slow_1p08V_125C {cells slow_1p08V_125C  pads slow_1p08V_3p0V_125C  sram slow_1p08V_125C}
-    typ_1p20V_25C   {cells typ_1p20V_25C    pads typ_1p2V_3p3V_25C     sram typ_1p20V_25C}
-    fast_1p32V_m40C {cells fast_1p32V_m40C  pads fast_1p32V_3p6V_m40C  sram fast_1p32V_m55C}
+    slow_1p08V_125C {cells slow_1p08V_125C  pads slow_1p08V_3p0V_125C  sram slow_1p08V_125C  wires slow}
+    typ_1p20V_25C   {cells typ_1p20V_25C    pads typ_1p2V_3p3V_25C     sram typ_1p20V_25C    wires typical}
+    fast_1p32V_m40C {cells fast_1p32V_m40C  pads fast_1p32V_3p6V_m40C  sram fast_1p32V_m55C  wires fast}
+}
+
+proc wire_scale {corner} {
+    return [dict get $::wire_cap_scale [dict get $::corner_libs $corner wires]]
 }
 
 # One corner per session: with two loaded, write_timing_model gave the fast

@@ -14,7 +14,7 @@ root=$(cd "$here/../.." && pwd)
 threads=${VMC_THREADS:-4}
 
 corners=(slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
-wires=(slow_1p08V_125C fast_1p32V_m40C)
+wires=("${corners[@]}")
 modes=(func shift capture mbist jtag)
 
 # Pad nets join their bond pads without wires: 36 input ports and 32 output
@@ -115,6 +115,23 @@ for corner in "${wires[@]}"; do
     partial=$(sed -n 's/^Found \([0-9]*\) partially unannotated drivers\.$/\1/p' "$log")
     [[ -n $unannotated && -n $partial ]] && (( unannotated <= unannotated_limit && partial == 0 ))
     item $? "spef_$corner: ${unannotated:-no count of} unannotated drivers (at most $unannotated_limit), ${partial:-no count of} partially annotated"
+done
+
+# Each corner's wire capacitance stands to the typical one's as the flow's
+# capacitance factors do, within 0.1%.
+spef_value() {
+    sed -n "s/^read back: $2 \([0-9.]*\)\( pF\)\?$/\1/p" "$work/spef_$1.log" | tail -n 1
+}
+typical=typ_1p20V_25C
+for corner in "${wires[@]}"; do
+    [[ $corner == "$typical" ]] && continue
+    ratios=$(awk -v cap="$(spef_value "$corner" "wire capacitance")" -v base="$(spef_value $typical "wire capacitance")" \
+                 -v factor="$(spef_value "$corner" "capacitance factor")" -v nominal="$(spef_value $typical "capacitance factor")" \
+        'BEGIN { if (cap == "" || base == "" || factor == "" || nominal == "" || base == 0 || nominal == 0) exit 1
+                 printf "%.4f %.4f", cap / base, factor / nominal }') || ratios=""
+    read -r found wanted <<< "$ratios"
+    awk -v found="${found:-0}" -v wanted="${wanted:-0}" 'BEGIN { exit !(wanted > 0 && (found / wanted - 1) ^ 2 < 1e-6) }'
+    item $? "spef_$corner: wire capacitance ${found:-unknown} times the typical corner's (factor ${wanted:-unknown})"
 done
 
 # The mode's own SDC, read beside each written one, shows what check_setup

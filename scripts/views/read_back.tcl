@@ -75,6 +75,21 @@ switch $check {
         read_netlist $corner vmc_chip.v
         read_spef -corner $corner $views/vmc_chip_$corner.spef
         report_parasitic_annotation -report_unannotated
+
+        # Total of the nets' capacitance in pF, for the corners' ratios
+        set handle [open $views/vmc_chip_$corner.spef]
+        set unit  1.0
+        set total 0.0
+        while {[gets $handle line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                set total [expr {$total + [lindex $line 2]}]
+            } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(PF|FF)} $line -> unit prefix]} {
+                set unit [expr {$unit * ($prefix eq "FF" ? 1e-3 : 1.0)}]
+            }
+        }
+        close $handle
+        puts [format "read back: wire capacitance %.4f pF" [expr {$total * $unit}]]
+        puts "read back: capacitance factor [wire_scale $corner]"
     }
     sdc {
         set mode $::env(VMC_MODE)
