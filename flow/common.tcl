@@ -143,6 +143,78 @@ proc bank_of {inst} {
 }
 
 # =============================================================================
+# Clock leaves
+# =============================================================================
+
+# Loads of clock leaf nets that lie far from their driver, in groups of pins
+# within 60 um of each other, each group more than 120 um from the driver
+# at its centre. A leaf drives register clock pins and lockup latch gates
+# (GATE_N) alone. Antenna diodes beside a group's centre go with the group.
+# Each entry is {net x y pins}, pins being {x y iterm} lists.
+proc far_leaf_groups {} {
+    set groups {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend groups {*}[far_groups_of $net]
+        }
+    }
+    return $groups
+}
+
+proc far_groups_of {net} {
+    set leaf_reach  [dbu 120.0]
+    set group_reach [dbu 60.0]
+    set driver ""
+    set loads  {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes [list $x $y $iterm]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+            lappend loads [list $x $y $iterm]
+        } else {
+            return {}
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+
+    lassign [$driver getLocation] driver_x driver_y
+    set loads [lsort -integer -index 1 $loads]
+    set groups {}
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] first_x first_y
+        set group {}
+        set rest  {}
+        foreach load $loads {
+            if {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y) <= $group_reach} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set loads $rest
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
+            continue
+        }
+        foreach diode $diodes {
+            if {abs([lindex $diode 0] - $x) + abs([lindex $diode 1] - $y) <= $group_reach} {
+                lappend group $diode
+            }
+        }
+        lappend groups [list $net $x $y $group]
+    }
+    return $groups
+}
+
+# =============================================================================
 # ECO placement and routing
 # =============================================================================
 

@@ -123,54 +123,22 @@ foreach net [$block getNets] {
 puts "clock fanout: $split buffers added"
 
 # Some leaf nets reach their registers over 350 um of wire, which leaves
-# 180 ps of slew at the typical corner against a limit of 150. The registers
-# of such a leaf are grouped by distance, and each group that lies far from
-# the driver gets a buffer at its centre.
-set leaf_reach  [dbu 120.0]
-set group_reach [dbu 60.0]
+# 180 ps of slew at the typical corner against a limit of 150. The loads of
+# such a leaf are grouped by distance, and each group that lies far from the
+# driver gets a buffer at its centre. Leaves that also clock a scan lockup
+# latch are included (one tck leaf reached its latch over 650 um, 181 ps).
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved_ends  0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+set latch_ends  0
+foreach group [far_leaf_groups] {
+    lassign $group net x y pins
+    incr moved_ends
+    if {"GATE_N" in [lmap pin $pins {[[lindex $pin 2] getMTerm] getName}]} {
+        incr latch_ends
     }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {$driver eq "" || ![llength $loads] || [llength $loads] != [llength [$net getITerms]] - 1} {
-        continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set loads [lsort -integer -index 1 $loads]
-    while {[llength $loads]} {
-        lassign [lindex $loads 0] first_x first_y
-        set group {}
-        set rest {}
-        foreach load $loads {
-            if {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y) <= $group_reach} {
-                lappend group $load
-            } else {
-                lappend rest $load
-            }
-        }
-        set loads $rest
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
-            continue
-        }
-        incr moved_ends
-        buffer_loads $block $leaf_master $net $group leaf_$moved_ends
-    }
+    buffer_loads $block $leaf_master $net $pins leaf_$moved_ends
 }
-puts "clock leaves: $moved_ends far register groups get a buffer beside them"
+puts "clock leaves: $moved_ends far groups get a buffer beside them, $latch_ends of them with a lockup latch"
 global_connect
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

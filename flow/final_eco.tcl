@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# final_eco.tcl : latch clock leaves and SRAM input slew, routed chip
+# final_eco.tcl : SRAM input slew and clock leaf check, routed chip
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -12,6 +12,22 @@ read_wires 5_4_eco
 
 set block  [ord::get_db_block]
 set before [cell_snapshot]
+
+# =============================================================================
+# Far clock leaves
+# =============================================================================
+
+# The clock tree stage buffers every far group of a leaf net, lockup latch
+# gates included, so none may be left on the routed chip.
+set far_groups [far_leaf_groups]
+foreach group $far_groups {
+    lassign $group net x y pins
+    puts "clock leaves: [llength $pins] pins of [$net getName] far from their driver"
+}
+puts "clock leaves: [llength $far_groups] far groups on the routed chip"
+if {[llength $far_groups]} {
+    error "[llength $far_groups] clock leaf groups lie far from their driver, which the clock tree stage should have buffered"
+}
 
 # =============================================================================
 # SRAM input slew
@@ -61,104 +77,11 @@ dict for {name entry} $slow_drivers {
 puts "sram eco: [dict size $slow_drivers] SRAM input drivers strengthened"
 
 # =============================================================================
-# Far clock leaves of lockup latches
-# =============================================================================
-
-# The far-leaf step of the clock tree stage buffers register groups that lie
-# far from their leaf driver, but it passes over leaf nets that also drive a
-# lockup latch's GATE_N. One such tck leaf reached its registers and latch
-# over 650 um of wire, with 181 ps of slew at the typical corner against a
-# limit of 150. The same rule is applied here to those nets.
-set leaf_reach  [dbu 120.0]
-set group_reach [dbu 60.0]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-
-
-# Leaf nets whose loads are register clock pins, latch gates and their
-# antenna diodes, with at least one latch gate
-set leaf_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver  ""
-    set loads   {}
-    set diodes  {}
-    set latches 0
-    set leaf    1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        lassign [$inst getLocation] x y
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-        } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-            lappend diodes [list $x $y $iterm]
-        } elseif {$pin in {CLK GATE_N}} {
-            lappend loads [list $x $y $iterm]
-            incr latches [expr {$pin eq "GATE_N"}]
-        } else {
-            set leaf 0
-        }
-    }
-    if {$driver ne "" && $leaf && $latches} {
-        lappend leaf_nets [list $net $driver $loads $diodes]
-    }
-}
-
-set added 0
-foreach entry $leaf_nets {
-    lassign $entry net driver loads diodes
-    lassign [$driver getLocation] driver_x driver_y
-    set loads [lsort -integer -index 1 $loads]
-    while {[llength $loads]} {
-        lassign [lindex $loads 0] first_x first_y
-        set group {}
-        set rest {}
-        foreach load $loads {
-            if {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y) <= $group_reach} {
-                lappend group $load
-            } else {
-                lappend rest $load
-            }
-        }
-        set loads $rest
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
-            continue
-        }
-
-        # The antenna diodes beside the group's pins follow them
-        foreach diode $diodes {
-            if {abs([lindex $diode 0] - $x) + abs([lindex $diode 1] - $y) <= $group_reach} {
-                lappend group $diode
-            }
-        }
-        incr added
-        set buffer [odb::dbInst_create $block $leaf_master clock_latch_leaf_$added]
-        set branch [odb::dbNet_create $block clock_latch_leaf_${added}_net]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach load $group {
-            [lindex $load 2] disconnect
-            [lindex $load 2] connect $branch
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts "clock eco: [llength $group] pins of [$net getName] behind clock_latch_leaf_$added"
-    }
-}
-puts "clock eco: $added far latch leaf groups get a buffer"
-
-# =============================================================================
 # Placement and routing of the changes
 # =============================================================================
 
 set touched [place_changes $before]
 puts "final eco: [dict size $touched] nets to route again"
-
 route_changes $touched 5_5_fix
 check_antennas -report_file $build_dir/5_5_fix_antennas.rpt
 
