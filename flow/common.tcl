@@ -147,22 +147,23 @@ proc bank_of {inst} {
 # =============================================================================
 
 # Loads of clock leaf nets that lie far from their driver, in groups of pins
-# within 60 um of each other, each group more than 120 um from the driver
-# at its centre. A leaf drives register clock pins and lockup latch gates
-# (GATE_N) alone. Antenna diodes beside a group's centre go with the group.
-# Each entry is {net x y pins}, pins being {x y iterm} lists.
-proc far_leaf_groups {} {
+# within 60 um of each other, each group's centre more than the reach (120
+# um unless given) from the driver. A leaf drives register clock pins and
+# lockup latch gates (GATE_N) alone. Antenna diodes beside a group's centre
+# go with the group. Each entry is {net x y pins}, pins being {x y iterm}
+# lists.
+proc far_leaf_groups {{reach 120.0}} {
     set groups {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "CLOCK"} {
-            lappend groups {*}[far_groups_of $net]
+            lappend groups {*}[far_groups_of $net $reach]
         }
     }
     return $groups
 }
 
-proc far_groups_of {net} {
-    set leaf_reach  [dbu 120.0]
+proc far_groups_of {net {reach 120.0}} {
+    set leaf_reach  [dbu $reach]
     set group_reach [dbu 60.0]
     set driver ""
     set loads  {}

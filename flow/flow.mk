@@ -102,9 +102,9 @@ eco: route
 	    $(call corner_spefs,5_3_eco) $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
 	    env VMC_ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
-# SRAM input slew and the clock leaf check, on the routed chip
+# Clock leaf check on the routed chip
 final-eco: eco
-	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(call corner_spefs,5_4_eco) $(FLOW_SDCS) \
+	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_SDCS) \
 	    $(FLOW_DIR)/clock_report.tcl)
 
 # =============================================================================
