@@ -26,7 +26,29 @@ proc read_libraries {} {
         read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
         read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
     }
-    source $platform_dir/setRC.tcl
+    set_corner_rc
+}
+
+# The platform's setRC.tcl is nominal. Its commands are run once for each
+# corner, with that corner's capacitance factor, so that the estimates scale
+# as sign-off's extraction does.
+proc set_corner_rc {} {
+    set handle [open $::platform_dir/setRC.tcl]
+    set commands [regexp -all -inline -line {^\s*set_(?:layer|wire)_rc\s.*$} [read $handle]]
+    close $handle
+    if {![llength $commands]} {
+        error "no set_layer_rc or set_wire_rc in $::platform_dir/setRC.tcl"
+    }
+    foreach corner {slow fast} {
+        set scale [dict get $::wire_cap_scale $corner]
+        foreach command $commands {
+            set index [lsearch -exact $command -capacitance]
+            if {$index >= 0} {
+                lset command $index+1 [expr {[lindex $command $index+1] * $scale}]
+            }
+            {*}$command -corner $corner
+        }
+    }
 }
 
 # Reads the project's own SDC, not the copy that synthesis rewrote, because
@@ -62,6 +84,35 @@ proc save_stage {name} {
 }
 
 # =============================================================================
+# Extracted wires
+# =============================================================================
+
+# One extraction with the kit's nominal rules, then a SPEF for each corner
+# with its capacitance factor, and the nominal one as well where asked for.
+# write_spef here has no corner option, and a second process corner on the
+# rules' single model is skipped (RCX-0433), so adjust_rc scales the stored
+# values before each file. Its factors are taken from the nominal extraction,
+# not from the last call.
+proc extract_wires {stage {nominal 0}} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    if {$nominal} {
+        write_spef $::build_dir/$stage.spef
+    }
+    foreach corner {slow fast} {
+        set scale [dict get $::wire_cap_scale $corner]
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        write_spef $::build_dir/${stage}_$corner.spef
+    }
+}
+
+proc read_wires {stage} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+    }
+}
+
+# =============================================================================
 # Queries
 # =============================================================================
 
@@ -89,6 +140,199 @@ proc bank_of {inst} {
         error "SRAM [$inst getName] has no bank number in its name"
     }
     return $bank
+}
+
+# =============================================================================
+# Clock leaves
+# =============================================================================
+
+# Loads of clock leaf nets that lie far from their driver, in groups of pins
+# within 60 um of each other, each group's centre more than the reach (120
+# um unless given) from the driver. A leaf drives register clock pins and
+# lockup latch gates (GATE_N) alone. Antenna diodes beside a group's centre
+# go with the group. Each entry is {net x y pins}, pins being {x y iterm}
+# lists.
+proc far_leaf_groups {{reach 120.0}} {
+    set groups {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend groups {*}[far_groups_of $net $reach]
+        }
+    }
+    return $groups
+}
+
+proc far_groups_of {net {reach 120.0}} {
+    set leaf_reach  [dbu $reach]
+    set group_reach [dbu 60.0]
+    set driver ""
+    set loads  {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes [list $x $y $iterm]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+            lappend loads [list $x $y $iterm]
+        } else {
+            return {}
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+
+    lassign [$driver getLocation] driver_x driver_y
+    set loads [lsort -integer -index 1 $loads]
+    set groups {}
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] first_x first_y
+        set group {}
+        set rest  {}
+        foreach load $loads {
+            if {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y) <= $group_reach} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set loads $rest
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
+            continue
+        }
+        foreach diode $diodes {
+            if {abs([lindex $diode 0] - $x) + abs([lindex $diode 1] - $y) <= $group_reach} {
+                lappend group $diode
+            }
+        }
+        lappend groups [list $net $x $y $group]
+    }
+    return $groups
+}
+
+# =============================================================================
+# ECO placement and routing
+# =============================================================================
+
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Only new and resized cells may move, so the routed rest stays as it is.
+# Nets on a new, resized or moved cell then lose their wires and go to the
+# incremental global route, which global_route -start_incremental opened.
+# Returns those nets by name.
+proc place_changes {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    return $touched
+}
+
+# Detailed route with up to three rounds of antenna diodes, each routed
+# again. A run that has not converged after its last iteration leaves
+# markers in the DRC report, and the stage stops on them.
+proc route_and_check {drc_report args} {
+    set options [list -output_drc $drc_report {*}$args]
+    detailed_route {*}$options
+    set round 0
+    while {[check_antennas] && $round < 3} {
+        incr round
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route {*}$options
+    }
+    if {![design_is_routed]} {
+        error "unrouted nets remain"
+    }
+    set report [open $drc_report]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    if {$markers} {
+        error "$markers routing violations remain, see [file tail $drc_report]"
+    }
+}
+
+proc route_changes {touched stage} {
+    if {![dict size $touched]} {
+        return
+    }
+    global_connect
+    check_supplies
+    check_placement -verbose
+    route_and_check $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    global_connect
+    check_supplies
+}
+
+# =============================================================================
+# Timing reports
+# =============================================================================
+
+# With corners named, each gets its own endpoint lists and worst slacks,
+# printed as "slack: CORNER setup S ns, hold H ns".
+proc report_stage_timing {args} {
+    report_all_clock_arrivals
+    if {![llength $args]} {
+        report_checks -path_delay max -group_path_count 3 -format end
+        report_checks -path_delay min -group_path_count 3 -format end
+    }
+    foreach corner $args {
+        report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+        report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    foreach corner $args {
+        set slacks {}
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            lappend slacks [expr {[get_property $path slack]}]
+        }
+        puts [format "slack: %s setup %.3f ns, hold %.3f ns" $corner {*}$slacks]
+    }
 }
 
 # =============================================================================
