@@ -381,7 +381,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.30 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 
 # Hold delay cells are weak drivers, and some end on long wires into the

@@ -27,10 +27,11 @@ proc violations {side margin} {
 # =============================================================================
 
 # Sign-off extracts its own wires at both corners, so the ECO keeps a margin
-# on each side that the router's estimates do not need. The wires come from
+# on each side that the router's estimates do not need. The setup margin
+# holds the specification's 0.25 ns of slow-corner slack with 50 ps to spare. The wires come from
 # the previous stage, since an extraction here would leave wires that the
 # router can no longer read.
-set setup_margin 0.02
+set setup_margin 0.30
 set hold_margin  0.05
 
 read_wires $source_stage

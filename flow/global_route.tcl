@@ -56,7 +56,7 @@ proc reroute_moved {} {
 repair_design -slew_margin 20 -cap_margin 20
 reroute_moved
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.30 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 reroute_moved
 

@@ -4,7 +4,7 @@
 
 SCRIPTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: idle-power xprop cdc-jitter
+.PHONY: idle-power xprop cdc-jitter flow-slack
 
 # Both read the routed database once it exists, else the placed one.
 idle-power: place
@@ -18,3 +18,16 @@ xprop: place
 cdc-jitter:
 	$(SCRIPTS_DIR)/cdc_jitter_sim
 	$(SCRIPTS_DIR)/cdc_jitter_sim --rounds 1 --bad trst-late --work $(BUILD)/cdc_jitter_bad
+
+# The flow's own slack on the final database, mode by mode, against the
+# sign-off report of the same database.
+SLACK_MODES  = func shift capture mbist jtag
+SLACK_REPORT ?= $(BUILD)/signoff/vmc_chip/report.json
+
+flow-slack:
+	for mode in $(SLACK_MODES); do \
+	    VMC_BUILD=$(FLOW_BUILD) VMC_MODE=$$mode VMC_SLACK_JSON=$(FLOW_BUILD)/slack_$$mode.json \
+	        openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS_DIR)/flow_slack.tcl || exit 1; \
+	done
+	python3 $(SCRIPTS_DIR)/slack_table.py --corners=slow_1p08V_125C,fast_1p32V_m40C --difference \
+	    flow=$$(echo $(SLACK_MODES:%=$(FLOW_BUILD)/slack_%.json) | tr ' ' ,) sign-off=$(SLACK_REPORT)
