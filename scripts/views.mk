@@ -95,7 +95,9 @@ views-check:
 	VMC_THREADS=$(THREADS) $(VIEWS_SCRIPTS)/read_back.sh $(VIEWS) $(VIEWS_WORK)/read_back
 
 # The rebuilt check of sign-off compares these copies with a fresh build.
-views-update: $(VIEWS)/vmc_chip.lef $(VIEWS_CORNERS:%=$(VIEWS)/vmc_chip_%.lib)
+# Netlists, SPEF and GDS are built, never committed.
+views-update: $(VIEWS)/vmc_chip.lef $(VIEWS_CORNERS:%=$(VIEWS)/vmc_chip_%.lib) \
+              $(VIEWS_MODES:%=$(VIEWS)/vmc_chip_%.sdc) $(VIEWS)/vmc_chip_pads.csv
 	@mkdir -p $(ROOT)/views
 	cp $^ $(ROOT)/views/
 

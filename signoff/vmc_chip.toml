@@ -52,6 +52,14 @@ built     = "build/views/*.lib"
 committed = "views/vmc_chip.lef"
 built     = "build/views/vmc_chip.lef"
 
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/vmc_chip_pads.csv"
+built     = "build/views/vmc_chip_pads.csv"
+
 # =============================================================================
 # Faults for the own checks
 # =============================================================================
