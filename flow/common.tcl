@@ -310,22 +310,18 @@ proc route_changes {touched stage} {
 # Timing reports
 # =============================================================================
 
-# With corners named, each gets its own endpoint lists and worst slacks,
-# printed as "slack: CORNER setup S ns, hold H ns".
-proc report_stage_timing {args} {
+# Endpoints and worst slacks of each corner, with the line
+# "slack: CORNER setup S ns, hold H ns" at the end
+proc report_stage_timing {} {
     report_all_clock_arrivals
-    if {![llength $args]} {
-        report_checks -path_delay max -group_path_count 3 -format end
-        report_checks -path_delay min -group_path_count 3 -format end
-    }
-    foreach corner $args {
+    foreach corner {slow fast} {
         report_checks -path_delay max -corner $corner -group_path_count 3 -format end
         report_checks -path_delay min -corner $corner -group_path_count 3 -format end
     }
     report_worst_slack -max
     report_worst_slack -min
     report_tns
-    foreach corner $args {
+    foreach corner {slow fast} {
         set slacks {}
         foreach side {max min} {
             set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]

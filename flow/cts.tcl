@@ -236,6 +236,6 @@ check_supplies
 check_macros
 
 estimate_parasitics -placement
-report_stage_timing slow fast
+report_stage_timing
 
 save_stage 4_1_cts

@@ -161,7 +161,7 @@ save_stage $target_stage
 # Extracted every round, so that the next round reads its own wires
 extract_wires $target_stage
 read_wires $target_stage
-report_stage_timing slow fast
+report_stage_timing
 puts "eco: [violations max 0] setup and [violations min 0] hold endpoints fail"
 # The fanout count is left out: with no change in the round it crashed
 # OpenSTA (CheckFanouts, signal 11). Sign-off counts fanout itself.

@@ -35,4 +35,4 @@ save_stage 5_5_fix
 
 extract_wires 5_5_fix
 read_wires 5_5_fix
-report_stage_timing slow fast
+report_stage_timing

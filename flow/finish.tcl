@@ -153,5 +153,5 @@ extract_wires 6_final 1
 read_wires 6_final
 
 source [file join [file dirname [info script]] clock_report.tcl]
-report_stage_timing slow fast
+report_stage_timing
 report_design_area

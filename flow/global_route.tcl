@@ -80,7 +80,7 @@ check_macros
 # =============================================================================
 
 estimate_parasitics -global_routing
-report_stage_timing slow fast
+report_stage_timing
 report_design_area
 
 save_stage 5_1_grt
