@@ -146,11 +146,13 @@ proc bank_of {inst} {
 # Clock leaves
 # =============================================================================
 
-# Loads of clock leaf nets that lie far from their driver, in groups of pins
-# within 60 um of each other, each group's centre more than the reach (120
-# um unless given) from the driver. A leaf drives register clock pins and
-# lockup latch gates (GATE_N) alone. Antenna diodes beside a group's centre
-# go with the group. Each entry is {net x y pins}, pins being {x y iterm}
+# Register clock pins and lockup latch gates (GATE_N) that lie far from the
+# driver of their clock net, in groups of pins within 60 um of each other,
+# each group's centre more than the reach (120 um unless given) from the
+# driver. Branch nets count as well as leaves, because the tree builder hangs
+# a few registers on a branch net that runs on to further buffers (a
+# scrubber register 490 um down such a net saw 179 ps of slew at typical).
+# Antenna diodes beside a group's centre go with the group. Each entry is {net x y pins}, pins being {x y iterm}
 # lists.
 proc far_leaf_groups {{reach 120.0}} {
     set groups {}
@@ -177,8 +179,6 @@ proc far_groups_of {net {reach 120.0}} {
             lappend diodes [list $x $y $iterm]
         } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
             lappend loads [list $x $y $iterm]
-        } else {
-            return {}
         }
     }
     if {$driver eq ""} {
