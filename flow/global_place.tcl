@@ -133,4 +133,37 @@ if {[info exists ::env(VMC_STITCH_TCL)] && $::env(VMC_STITCH_TCL) ne ""} {
     source $::env(VMC_STITCH_TCL)
 }
 
+# =============================================================================
+# Buffers left without loads
+# =============================================================================
+
+# Stitching moves scan inputs off the nets that placement's repair had
+# buffered, which can leave a buffer driving nothing. Such buffers go, and
+# so does any buffer that only fed one of them.
+set removed 0
+while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+            lappend unloaded [list $inst $output]
+        }
+    }
+    if {![llength $unloaded]} {
+        break
+    }
+    foreach entry $unloaded {
+        lassign $entry inst output
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+}
+puts "unloaded buffers removed: $removed"
+
 save_stage 3_1_global

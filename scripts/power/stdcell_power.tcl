@@ -307,7 +307,7 @@ foreach pair $stdcells {
         set group [clock_group $inst CLK]
     } elseif {[$inst findITerm GATE_N] ne "NULL"} {
         set group [clock_group $inst GATE_N]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         lassign [clock_source [[$inst findITerm A] getNet]] pad gates
         set branch [expr {$gates == 0 ? "ungated" : "gated"}]
         switch $pad {
@@ -366,8 +366,8 @@ proc clock_leaves {net} {
         }
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
             if {[$output getNet] ne "NULL"} {
                 lappend units {*}[clock_leaves [$output getNet]]
             }
@@ -399,13 +399,16 @@ foreach pair $stdcells {
     set group  [dict get $group_of $inst]
     set detail ""
     if {[regexp {^(core|port) (un)?gated clock buffers$} $group -> domain free]} {
-        set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
         set units  [expr {[$output getNet] eq "NULL" ? {} : [clock_leaves [$output getNet]]}]
         set state  [expr {$free eq "un" ? "free" : "gated"}]
         if {$domain eq "port" && $state eq "free"} {
             set detail "clock tree, port free [tree_branch $units]"
         } else {
             set detail "clock tree, $domain $state"
+        }
+        if {[string match sg13g2_dlygate* $master]} {
+            append detail ", delay cells"
         }
     } elseif {[regexp {^(core|port) ungated branch$} $group -> domain]} {
         set detail "free registers, [unit_of $name]"
