@@ -551,8 +551,10 @@ TMS and TDI                changed 2 ns after the falling edge of ``tck``, later
 
 ``make views`` builds the views below from the final database into
 ``build/views/``, and ``make views-check`` reads each one back with the tool
-that uses it. The abstract and the timing models are also committed under
-``views/``. Their sizes in release 1.0 are given in ``runs/release_1_0.rst``.
+that uses it. The abstract, the timing models, the constraints of each mode
+and the pad list are also committed under ``views/``. The netlists, the SPEF
+and the GDS are built only, since the repository holds no netlist, parasitics
+or layout. Their sizes in release 1.0 are given in ``runs/release_1_0.rst``.
 
 ==================================  ================================================================
 View                                Contents
@@ -562,7 +564,7 @@ View                                Contents
 ``vmc_chip_<corner>.lib``           timing model in the functional mode at the slow, typical and
                                     fast corners, each written with only its own corner loaded
 ``vmc_chip.v``, ``vmc_chip_pg.v``   final netlist, and the same with supply connections for LVS
-``vmc_chip_<corner>.spef``          extracted wires at the slow and fast corners
+``vmc_chip_<corner>.spef``          extracted wires at the slow, typical and fast corners
 ``vmc_chip_<mode>.sdc``             constraints of each mode with its case settings, as the final
                                     netlist reads them
 ``vmc_chip_pads.csv``               the pad list of Section 2.1
@@ -570,23 +572,26 @@ View                                Contents
 
 The timing models leave out the board driver that the chip's own constraints
 assume on every input (``set_driving_cell``), so that each arc starts at the
-pin. The SPEF views come from the flow's extraction, which differs from the
-one that sign-off makes for itself as listed below. Integration that needs
-sign-off's slow and fast wires scales the capacitance of these views by the
-same factors.
+pin. From release 1.2 the SPEF views carry the same corner scaling as
+sign-off's own extraction, so they can be read as they are. The table below
+compares the two.
 
 ==================  ===========================================  ============================================
 Item                Views (flow extraction)                      Sign-off extraction
 ==================  ===========================================  ============================================
 Rules               the platform's ``rcx_patterns.rules``        the kit's ``IHP_rcx_patterns.rules``, the
                                                                  same content
-Corners             one nominal extraction, written for slow     one extraction, capacitance scaled by 1.12
-                    and fast alike                               at slow, 1.0 at typical and 0.88 at fast
+Corners             one extraction, capacitance scaled by 1.12   one extraction, capacitance scaled by 1.12
+                    at slow, 1.0 at typical and 0.88 at fast,    at slow, 1.0 at typical and 0.88 at fast
+                    a file for each corner
 Resistance          not scaled                                   not scaled
 Via resistance      the platform's values, which gave the same   the technology LEF's values
                     wires as the LEF's on this database
 Names               ``/`` as hierarchy divider, escaped          ``|`` as divider
 ==================  ===========================================  ============================================
+
+Release 1.1's SPEF views and those of release 1.0 were one nominal extraction
+written for both corners.
 
 10 Known limits and open items
 ==============================
@@ -607,8 +612,10 @@ run F. The limits and open items that remain are listed below.
   few ns of an edge, the TAP needs one clock more, which the 5 TCK with TMS high
   of Section 8.3 cover.
 - Two Murphi counterexamples rest on the model.
-- The port clock tree that runs while idle (0.836 of 1.886 mW in run F) is the
-  largest idle power term.
+- Release 1.2 runs each copy's receiver, alignment buffer and transmitter
+  behind a copy gate (VMC specification, Section 3.2). A mutant of the bench's
+  draw that holds copy C's gate open changes only power and survives the
+  locked bench, which measures no power (``signoff/pending``).
 
 Two findings of the review of the changed rejoin rule are open (VMC design
 review, Section 2). They are limits that the host has to live with.
