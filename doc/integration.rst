@@ -15,18 +15,14 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.1 (IDCODE 0x20564001), run H
-(``runs/eco_1_1.rst``). Release 1.1 is release 1.0's layout, run G
-(``runs/release_1_0.rst``), with a functional ECO of 37 cells in the voter and
-the TAP. Its pads, pins, outline, clock tree, grid and placement are those of
-release 1.0, so the pad list, the supplies and the bonding data below hold for
-both releases, and so do the pin timing figures of Section 5.2, which come
-from release 1.0's views (run H's sign-off moved setup by 9 ps and hold by
-less than 1 ps). Unless stated otherwise, other measured figures come from run
-F, the build of commit d825ad3 in a fresh clone, which run G repeats but for
-the final ECO stage: two clock buffers on one ``tck`` leaf and one resized
-SRAM address driver (``runs/closure_signoff.rst``, Section 3). Release 1.0
-dies differ in the erratum of the VMC specification, Section 6.3.
+This datasheet describes release 1.2 (IDCODE 0x30564001), run K
+(``runs/release_1_2.rst``). Release 1.2 has the function of release 1.1 and a
+new port clock structure for lower idle power, and it is a new layout with
+release 1.1's die, pads, pad order and pin sides. The pad list, the supplies
+and the bonding data below hold for all three releases. The pin timing of
+Section 5.2 comes from release 1.2's views. Unless stated otherwise, other
+measured figures come from run K. Release 1.0 dies differ in the erratum of
+the VMC specification, Section 6.3.
 
 1 Device
 ========
@@ -178,44 +174,42 @@ The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
 ``sg13g2_buf_8``. The last column gives the worst margin over the three
-corners of run G's timing models, against the budget and the setup or hold
+corners of run K's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run G margin
+Pins                Reference     Budget                                    Run K margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   11.85 ns setup,
-``pX_req_frame``    rise                                                    0.61 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  3.05 ns setup
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   9.37 ns setup,
+``pX_req_frame``    rise                                                    0.88 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.17 ns setup
 ``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.46 ns setup,
-                                                                            1.18 ns hold
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.20 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.92 ns setup,
+                                                                            1.66 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.24 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.08 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.01 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.0 views in ``views/`` (commit d0adbec),
-which ``make views`` wrote from run G's final database, and
+The timing models are the release 1.2 views in ``views/`` (commit a36178f),
+which ``make views`` wrote from run K's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
-below from them. The models cover the functional mode with the flow's nominal
-wires, and they leave out the board driver and the 5% on-chip variation of the
-constraints, so sign-off's margins are smaller. Run G's sign-off, with its own
-extraction, the board driver and the derate in all five modes, met every
-budget and left 6.61 ns on ``tdo``, 11.18 ns on the scan input
-``pb_req_data[0]`` in shift and 11.39 ns on ``err_irq``
-(``runs/closure_signoff.rst``, Section 5). The models carry only the late delay
-from a clock to an output and give no hold margin for the responses. Run G's
-sign-off met hold everywhere, the response outputs included. Release 1.1's
-views in ``eco/views/`` (run H, ``scripts/views/pin_timing.py eco/views``) give
-the same figures but for the ``port_clk`` tree's slowest sink, 2.46 ns at the
-slow corner and 1.62 ns at the typical one, and run H's sign-off met every
-budget and hold in all five modes.
+below from them. The models cover the functional mode with the flow's wires
+of each corner, and they leave out the board driver and the 5% on-chip
+variation of the constraints, so sign-off's margins are smaller. Run K's
+sign-off, with its own extraction, the board driver and the derate in all five
+modes, met every budget. The models carry only the late delay from a clock to
+an output and give no hold margin for the responses, and run K's sign-off met
+hold everywhere, the response outputs included. Against release 1.1 the
+response margin is 0.88 ns smaller and the request setup margin 2.48 ns
+smaller, because the pin registers now see the clock through the copy gates
+and the port register balance, 0.4 to 0.9 ns later, and the request inputs
+carry more delay cells for the 2 ns board hold.
 
-The figures of run G's models at each corner are listed below. Setup and hold
+The figures of run K's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -223,14 +217,14 @@ into 10 pF.
 ==========================================  ============  ============  ============
 Figure (ns)                                 Slow          Typical       Fast
 ==========================================  ============  ============  ============
-Request inputs, setup to ``port_clk``       0.65          0.33          0.15
-Request inputs, hold from ``port_clk``      1.34          0.89          0.64
-Responses, ``port_clk`` to pin              6.40 to 8.45  3.80 to 5.31  2.57 to 3.68
-``tms``, ``tdi``, setup to ``tck``          1.54          0.91          0.54
-``tms``, ``tdi``, hold from ``tck``         0.77          0.51          0.37
-``tdo``, ``tck`` fall to pin                6.45 to 6.80  3.81 to 4.22  2.53 to 2.90
-``err_irq``, ``core_clk`` to pin            7.32 to 7.92  4.38 to 4.96  2.95 to 3.42
-``port_clk`` tree, fastest to slowest sink  1.53 to 2.45  1.02 to 1.61  0.71 to 1.13
+Request inputs, setup to ``port_clk``       3.13          1.78          1.05
+Request inputs, hold from ``port_clk``      1.07          0.75          0.59
+Responses, ``port_clk`` to pin              7.26 to 9.33  4.30 to 5.69  2.87 to 3.82
+``tms``, ``tdi``, setup to ``tck``          1.08          0.64          0.37
+``tms``, ``tdi``, hold from ``tck``         0.29          0.18          0.13
+``tdo``, ``tck`` fall to pin                6.44 to 6.76  3.76 to 4.16  2.46 to 2.83
+``err_irq``, ``core_clk`` to pin            7.39 to 7.99  4.37 to 4.93  2.91 to 3.36
+``port_clk`` tree, fastest to slowest sink  1.37 to 3.46  0.85 to 2.21  0.56 to 1.48
 ==========================================  ============  ============  ============
 
 The 2 ns board hold on the request inputs is the tight side, because the
@@ -242,7 +236,7 @@ with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run G
+instead of the 20 ns that the constraints assume. The setup margin of run K
 covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``

@@ -1048,6 +1048,37 @@ pins already sit in the middle of each side (Section 9.2). Fewer ungated core
 registers would need a change of function or of the wake-up scheme of
 Section 3.2, whose flops must see every edge.
 
+11.4 Release 1.2
+----------------
+
+The table below gives release 1.2's routed chip (run K of
+``runs/release_1_2.rst``) beside release 1.1, with the same
+``scripts/idle_power`` and the parts of Section 11.2.
+
+=================================================  ======  =========  =========  =========
+Part                                               Cells   Idle 1.1   Idle 1.2   Full 1.2
+=================================================  ======  =========  =========  =========
+Port tree, ungated trunk and copy branches         59      0.837      0.234      0.234
+Core tree, ungated branch                          18      0.404      0.136      0.136
+Core ungated registers and gates                   98      0.376      0.369      0.355
+Port ungated registers and gates, copies           0       0.179      0.000      0.000
+Port ungated link, voter gate and copy gates       25      0.037      0.039      0.044
+Gated logic and gated clock trees                  8423    0.034      0.034      11.86
+Other cells, filler and tap cells included         186407  0.013      0.015      0.728
+TAP                                                116     0.000      0.000      0.165
+Core nets driven by input pads                     0       0.008      0.004      0.019
+Standard cells                                     195146  1.887      0.831      13.54
+=================================================  ======  =========  =========  =========
+
+The copy gates and the sizing of the port trunk's buffers together saved
+0.780 mW (0.80 mW expected), and the core branch's sizing and delay cells
+0.268 mW (0.25 mW expected). The port trunk still reaches the link, the voter
+gate and the FIFO halves over the centre of the die, which leaves 0.234 mW,
+more than the 0.15 mW expected. Idle power is 0.831 mW against the target of
+1.40 mW. Full load fell by 0.49 mW, mostly through the core branch's smaller
+buffers. Under streaming load the copy gates are open nearly all the time, so
+there the copy trees' power only moves from the ungated to the gated part.
+
 12 Test
 =======
 
@@ -1222,28 +1253,25 @@ only after the port domain has taken the link down (Section 8.2). With
 
 The targets, the figure derived in this specification and the figure measured
 are listed below, each measurement with the run or check that made it. The
-bench figures are from the sign-off testbench of release 1.1, and run H is
-release 1.1, release 1.0's routed chip (run G, commit 635f9ff) with the ECO of
-``runs/eco_1_1.rst``.
+bench figures are from the locked bench of release 1.1, and run K is release
+1.2, built in a fresh clone (``runs/release_1_2.rst``).
 
 ==============  =============================  =============================  ==============================================
 Target          Limit                          Derived here                   Measured (run)
 ==============  =============================  =============================  ==============================================
-Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +0.368 ns setup, +0.052 ns hold (fast), all
-                                               (4.5)                          modes, sign-off run H
+Core clock      8.333 ns, slow corner, 5% OCV  SRAM path 1.36 ns before wire  +1.012 ns setup, +0.050 ns hold (fast), all
+                at least +0.25 ns in 1.2       (4.5)                          modes, sign-off run K (release 1.1: +0.368)
 Read latency    12 port cycles, target 10      9 (4.4)                        9, ``read_latency_port_cycles``
                                                                               (``+test=latency +seed=2``)
 Hold-off        0 port cycles                  0 (4.3)                        0, ``holdoff_cycles``
                                                                               (``+test=stream +seed=1``)
 MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,148, ``mbist_core_cycles`` (``+test=mbist``)
-Idle power      15% of full load               56 core, 142 port flops (11)   13.45% (1.887 of 14.028 mW) on the routed
-                                                                              chip, run H (``scripts/idle_power``)
-Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.45% VDD, 0.53% VSS at 32.3 mW, sign-off ir,
-                                                                              run H
-Scan            8 chains within 2%             782 or 783 flops each (12.1)   782 to 783 flops, 0.13%, run H
-                                                                              (``scripts/check_scan.tcl``)
+Idle power      15% of full load, and in 1.2   0.84 mW, estimate (11.3)       0.831 of 13.538 mW (6.14%) on the routed chip,
+                1.40 mW idle and 14.03 mW                                     run K (``scripts/idle_power``); release 1.1
+                full load                                                     1.887 of 14.028 mW
+Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         @IR@
+Scan            8 chains within 2%             782 or 783 flops each (12.1)   @SCAN@
 Die             at most 2,380 um, Pad.dR       2,378.53 um (9.1)              2,378.53 x 2,378.53 um, ring DRC clean
                                                                               (``padring-drc``), sign-off placement
-Size            about 30,000 instances         DEPTH 16, top of range (4.1)   26,301 cells at synthesis of the patched RTL
-                                                                              (26,141 in release 1.0), sign-off size
+Size            about 30,000 instances         DEPTH 16, top of range (4.1)   @SIZE@
 ==============  =============================  =============================  ==============================================

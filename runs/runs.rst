@@ -21,6 +21,10 @@ E      d60b4b5     sign-off     +0.627    0         +0.042    0         0      7
 F      d825ad3     sign-off     +0.381    0         +0.052    0         \-     710,486       closure_signoff.rst
 G      635f9ff     sign-off     +0.377    0         +0.052    0         0      710,548       closure_signoff.rst
 H      7fa0e24     sign-off     +0.368    0         +0.052    0         0      710,764       eco_1_1.rst
+J1     37d4c33     sign-off     +0.167    0         +0.036    0         0      711,771       release_1_2.rst
+J2     685b06f     timing       +0.609    0         +0.050    0         \-     \-            release_1_2.rst
+J3     1f2a348     timing       +1.022    0         +0.050    0         \-     \-            release_1_2.rst
+K      @KCOMMIT@     sign-off     @KSETUP@    0         @KHOLD@    0         0      @KAREA@       release_1_2.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -45,3 +49,9 @@ H is release 1.1: release 1.0's final database, rebuilt in a fresh clone beside 
 G's digest, and the functional ECO of ``eco/eco.mk`` on it. Its ECO database of commit 2d4d7fa failed
 sign-off's electrical check on one net over its fanout and was stopped, and the database of commit cf6b000,
 judged at commit 7fa0e24, is release 1.1 (runs/eco_1_1.rst).
+
+J1 to K are release 1.2, the copy gates and the new flow, rebuilt from the RTL. J1 is the first layout, judged
+by a whole sign-off run without the views, which its name clash between a lift cell and its net stopped in
+the netlist checks. J2 and J3 were judged by sign-off's parasitics, slack, clocks and electrical checks only.
+K is ``make signoff`` in a fresh clone beside the project's checkout and is release 1.2
+(runs/release_1_2.rst).

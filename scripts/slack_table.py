@@ -58,6 +58,7 @@ def main():
     if difference:
         widths = [8, 16, 12, 12, 10, 12, 12, 10]
         header = header[:4] + ["Difference"] + header[4:] + ["Difference"]
+    widths = [max(width, len(text)) for width, text in zip(widths, header)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
