@@ -208,7 +208,7 @@ RV-14  (From the testbench.) The voter's clock gate    defect       The gate sta
 =====  ==============================================  ===========  ==============================================  ===============================
 
 3 Review of the release 1.1 held-entry rule
-==========================================
+===========================================
 
 Release 1.1 closes row RV-8 with one change to rule 6: a failed copy's held
 ``RESYNC_X`` entry also lapses when the copy's buffer is full, as it lapses at

@@ -32,7 +32,7 @@ The main figures of the device are listed below.
 ==================  ==================================================================
 Item                Value
 ==================  ==================================================================
-Die                 2,378.53 x 2,378.53 um in run F
+Die                 2,378.53 x 2,378.53 um, the outline of runs F to K
 Pads                86: 57 port pins, 11 control and test pins, 18 supply pads
 Pad ring            22 pad slots of 80 um a side, two spare on the south side
 Core supply         1.20 V (VDD, VSS)
@@ -54,7 +54,8 @@ The pad list is generated from the final database by
 against the VMC specification, Section 9.2, and stops on any difference. The
 same list, with instance names, is the hand-off view
 ``build/views/vmc_chip_pads.csv`` of ``make views``. The table below comes
-from run F's database.
+from run L's database, release 1.2's final database, and its rows
+match those of run G's database (release 1.0).
 
 .. include:: integration_pads.rst
 
@@ -100,21 +101,21 @@ pads of one net are joined on chip. The core grid is fed from the five VDD and
 five VSS pads (VMC specification, Section 10). The north side carries no VDD
 pad and the west and east sides no VSS pad.
 
-The core power measured on run F is listed below. No analysis of the I/O
-supply current or of simultaneous output switching has been made.
+The core power measured on run K is listed below, with release 1.1's (run H)
+beside it. No analysis of the I/O supply current or of simultaneous output
+switching has been made.
 
-================================================  ===========================  ==========================
-Item                                              Value                        Check
-================================================  ===========================  ==========================
-Power during MBIST, the largest draw              32.3 mW, typical corner      signoff power
-Standard-cell power, full load                    14.02 mW                     ``scripts/idle_power``
-Standard-cell power, idle                         1.886 mW (13.45%)            ``scripts/idle_power``
-================================================  ===========================  ==========================
+================================================  ===================  ===================  ======================
+Item                                              Release 1.2          Release 1.1          Check
+================================================  ===================  ===================  ======================
+Power during MBIST, the largest draw, typical     31.74 mW             32.33 mW             signoff power
+Standard-cell power, full load                    13.54 mW             14.03 mW             ``scripts/idle_power``
+Standard-cell power, idle                         0.831 mW (6.14%)     1.887 mW (13.45%)    ``scripts/idle_power``
+Static IR drop at the MBIST power, VDD / VSS      0.41% / 0.48%        0.45% / 0.53%        signoff ir
+================================================  ===================  ===================  ======================
 
-The static IR drop at the MBIST power is checked by signoff ir against a limit
-of 1.6%. The figure of run F is not yet available.
-
-IR drop: see runs/closure_signoff.rst
+The static IR drop is checked by signoff ir against a limit of 1.6% of the
+supply. The release 1.2 figure is run L's, the rebuild of run K.
 
 4 Bonding
 =========
@@ -142,7 +143,7 @@ margin. The kit's DRC deck found no Pad.dR marker, and no marker of a mandatory
 rule, on the pad ring with its seal ring (``make padring-drc``, VMC
 specification, Section 9.1). The pad list script measures the offset in the
 database, repeats this sum and fails below 25 um, and the sentence above the
-pad table gives the values of the database it read. On run F's database
+pad table gives the values of the database it read. On run K's database
 ``scripts/check_floorplan.tcl`` found the nearest of the 86 openings 25.000 um
 from the seal ring.
 
@@ -419,9 +420,9 @@ specification, Section 12.1. ``test_mode`` high selects scan test, with
 ``pa_req_data[3:0]`` and ``pb_req_data[3:0]`` and the outputs
 ``pa_rsp_data[3:0]`` and ``pb_rsp_data[3:0]``. The tester shifts at 20 MHz on
 ``core_clk``, ``port_clk`` and ``tck`` in one phase, captures with the
-functional clocks, and releases ``rst_n`` with the clocks stopped. In run F the
+functional clocks, and releases ``rst_n`` with the clocks stopped. In run K the
 longest load is 783 shift cycles, 39.15 us. The other outputs carry functional
-values in test mode, and the tester masks them. On run F's final netlist
+values in test mode, and the tester masks them. On run K's final netlist
 ``scripts/scan_shift_sim`` passed all eight chains, and
 ``scripts/check_scan.tcl`` found no miss on its database.
 
@@ -464,8 +465,8 @@ Step  Action                                     TDI          Expected capture
 
 The wait of step 7 is the MBIST limit of the specification, 50 us at 120 MHz
 or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
-5,148 core cycles (``+test=mbist``, run F). The same run on the final netlist
-is part of sign-off's gate-level simulation (sign-off gatesim, run F). If step
+5,148 core cycles (``+test=mbist``, run K). The same run on the final netlist
+is part of sign-off's gate-level simulation (sign-off gatesim, run K). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
 same sequence in SVF for a release 1.2 die is shown below. For a release 1.1

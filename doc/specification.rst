@@ -429,6 +429,13 @@ registers see the clock about 2.6 ns after the pin. The input pad gives at
 least 0.13 ns, so about 0.5 ns of delay cells is added on the request inputs at
 the slow corner. The outputs close with about 3.4 ns to spare.
 
+In release 1.2 the pin registers see the clock through the copy gates and the
+port register balance of the clock tree stage, 2.3 to 2.8 ns after the pin at
+the slow corner in run K (``scripts/clock_trees.tcl``). The request inputs
+then carry more delay cells for the board hold, and the request setup margin
+of the timing models fell from 11.85 to 9.37 ns. The output margin of the
+models is 2.17 ns. Sign-off met every port budget in all five modes.
+
 5 Memory and scrubbing
 ======================
 
@@ -990,21 +997,21 @@ The table below breaks down release 1.1's routed chip (run H's database,
 ``scripts/idle_power`` of release 1.2, run P0 of ``runs/release_1_2.rst``).
 Registers count clock gates too.
 
-=================================================  =====  =========  =========
-Part                                               Cells  Idle (mW)  Full (mW)
-=================================================  =====  =========  =========
-Port tree, ungated trunk                           119    0.668      0.668
-Port tree, ungated branches of copies A, B, C      40     0.169      0.169
-Core tree, ungated branch                          33     0.404      0.404
-Core ungated registers and gates                   98     0.376      0.362
-Port ungated registers and gates, copies           141    0.179      0.232
-Port ungated registers, link and voter gate        22     0.037      0.038
-Gated logic and gated clock trees                  8172   0.034      11.25
-Other cells, filler and tap cells included         181170 0.013      0.666
-TAP                                                126    0.000      0.201
-Core nets driven by input pads                     0      0.008      0.033
-Standard cells                                     189921 1.887      14.03
-=================================================  =====  =========  =========
+=================================================  ======  =========  =========
+Part                                               Cells   Idle (mW)  Full (mW)
+=================================================  ======  =========  =========
+Port tree, ungated trunk                           119     0.668      0.668
+Port tree, ungated branches of copies A, B, C      40      0.169      0.169
+Core tree, ungated branch                          33      0.404      0.404
+Core ungated registers and gates                   98      0.376      0.362
+Port ungated registers and gates, copies           141     0.179      0.232
+Port ungated registers, link and voter gate        22      0.037      0.038
+Gated logic and gated clock trees                  8172    0.034      11.25
+Other cells, filler and tap cells included         181170  0.013      0.666
+TAP                                                126     0.000      0.201
+Core nets driven by input pads                     0       0.008      0.033
+Standard cells                                     189921  1.887      14.03
+=================================================  ======  =========  =========
 
 Two thirds of the idle power is clock buffers on ungated branches. The port
 tree runs out to all three copies, because every copy's pin registers and the
@@ -1019,7 +1026,7 @@ branch to the gated branch's insertion delay.
 ---------------------------
 
 The table below gives the changes of release 1.2 with the saving expected of
-each from the breakdown above. The measured figures are in Section 13.
+each from the breakdown above. The measured figures are in Section 11.4.
 
 ===  ============================================================  ==========
 No.  Change                                                        Expected
@@ -1031,12 +1038,13 @@ No.  Change                                                        Expected
      quiet. Of the 0.837 mW port tree about 0.15 mW is expected
      to remain, and the copies' 141 ungated registers and gates
      become gated.
-2    Ungated clock buffers sized by slew: after the tree is built,  0.20 mW
-     each buffer of an ungated branch takes the smallest of
-     ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps the slew at
-     its loads within 120 ps at the slow corner.
-3    Delay cells for the core branch's lift: ``sg13g2_dlygate4sd3_1`` 0.05 mW
-     cells in place of most of the ``sg13g2_buf_2`` chain.
+2    Ungated clock buffers sized by slew: after the tree is         0.20 mW
+     built, each buffer of an ungated branch takes the smallest
+     of ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps the slew
+     at its loads within 120 ps at the slow corner.
+3    Delay cells for the core branch's lift:                       0.05 mW
+     ``sg13g2_dlygate4sd3_1`` cells in place of most of the
+     ``sg13g2_buf_2`` chain.
 ===  ============================================================  ==========
 
 The sum is 1.05 mW, for an expected idle power of about 0.84 mW. Two other
@@ -1051,8 +1059,8 @@ Section 3.2, whose flops must see every edge.
 11.4 Release 1.2
 ----------------
 
-The table below gives release 1.2's routed chip (run K of
-``runs/release_1_2.rst``) beside release 1.1, with the same
+The table below gives release 1.2's routed chip (runs K and L of
+``runs/release_1_2.rst``, which measured the same) beside release 1.1, with the same
 ``scripts/idle_power`` and the parts of Section 11.2.
 
 =================================================  ======  =========  =========  =========
@@ -1108,30 +1116,30 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of run F (``runs/closure_signoff.rst``) are
-listed below, as ``scripts/scan_stitch.tcl`` wrote them to ``scan_chains.tsv``
-in the flow's build folder. Chain lengths and the places of the lockup latches
-follow the placement.
+The test-pin map and the chains of release 1.2 (run L, ``runs/release_1_2.rst``)
+are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
+``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places of
+the lockup latches follow the placement.
 
 =====  ==================  ==================  =====  =======  =====  ============================
 Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock domains along the chain
 =====  ==================  ==================  =====  =======  =====  ============================
-0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  783    0        783    ``core_clk``
-1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  782    0        782    ``port_clk``
-2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    0        783    ``port_clk``
+0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  782    0        782    ``port_clk``
+1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  783    0        783    ``port_clk``
+2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    1        783    ``core_clk``, ``port_clk``
 3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  782    0        782    ``port_clk``
 4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  783    1        782    ``tck`` fall, ``tck``,
                                                                       ``core_clk``
 5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  782    0        782    ``port_clk``
-6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  783    1        783    ``core_clk``, ``port_clk``
-7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  782    0        782    ``port_clk``
+6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  782    0        782    ``port_clk``
+7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  783    0        783    ``core_clk``
 =====  ==================  ==================  =====  =======  =====  ============================
 
 The chains hold 6,260 flops and are 0.13% apart. Shift is the number of shift
 cycles of one load. Chain 4 starts with the falling-edge flop that drives
 ``tdo``, which adds no shift cycle, so the longest load is 783 cycles, 39.15 us
 at 20 MHz. The two lockup latches sit where chain 4 passes from ``tck`` to
-``core_clk`` and where chain 6 passes from ``core_clk`` to ``port_clk``. The
+``core_clk`` and where chain 2 passes from ``core_clk`` to ``port_clk``. The
 rules of the chains are listed below.
 
 - The longest chain is within 2% of the shortest.
@@ -1152,7 +1160,7 @@ with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
 global-placement stage of the flow. ``scripts/check_scan.tcl`` checks these
 rules on a database, and ``scripts/scan_shift_sim`` shifts 128 random bits
 through every chain of the final netlist with the kit's cell models. Both are
-run by ``make signoff`` (results in ``runs/closure_signoff.rst``).
+run by ``make signoff`` (release 1.2 results in ``runs/release_1_2.rst``).
 
 12.2 MBIST
 ----------
@@ -1269,9 +1277,12 @@ MBIST run       6,000 core cycles              5,182, estimate (12.2)         5,
 Idle power      15% of full load, and in 1.2   0.84 mW, estimate (11.3)       0.831 of 13.538 mW (6.14%) on the routed chip,
                 1.40 mW idle and 14.03 mW                                     run K (``scripts/idle_power``); release 1.1
                 full load                                                     1.887 of 14.028 mW
-Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         @IR@
-Scan            8 chains within 2%             782 or 783 flops each (12.1)   @SCAN@
+Static IR drop  1.6% at MBIST power            0.73%, estimate (10.2)         0.41% VDD, 0.48% VSS (5.8 mV) at 31.7 mW,
+                                                                              run L (signoff ir)
+Scan            8 chains within 2%             782 or 783 flops each (12.1)   782 to 783 flops, 0.13%, 2 lockup latches, all
+                                                                              8 shift clean on the final netlist, run K
 Die             at most 2,380 um, Pad.dR       2,378.53 um (9.1)              2,378.53 x 2,378.53 um, ring DRC clean
                                                                               (``padring-drc``), sign-off placement
-Size            about 30,000 instances         DEPTH 16, top of range (4.1)   @SIZE@
+Size            about 30,000 instances         DEPTH 16, top of range (4.1)   26,778 cells at synthesis (26,301 in release
+                                                                              1.1), 36,777 placed cells without fill, run K
 ==============  =============================  =============================  ==============================================

@@ -24,7 +24,8 @@ H      7fa0e24     sign-off     +0.368    0         +0.052    0         0      7
 J1     37d4c33     sign-off     +0.167    0         +0.036    0         0      711,771       release_1_2.rst
 J2     685b06f     timing       +0.609    0         +0.050    0         \-     \-            release_1_2.rst
 J3     1f2a348     timing       +1.022    0         +0.050    0         \-     \-            release_1_2.rst
-K      @KCOMMIT@     sign-off     @KSETUP@    0         @KHOLD@    0         0      @KAREA@       release_1_2.rst
+K      a36178f     sign-off     +1.012    0         +0.050    0         0      714,828       release_1_2.rst
+L      24d90ee     sign-off     +1.012    0         +0.050    0         0      714,828       release_1_2.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -46,12 +47,14 @@ project's checkout. F failed sign-off's clocks and electrical checks on seven pi
 and G adds the final ECO stage that fixed them. G is release 1.0 (runs/release_1_0.rst).
 
 H is release 1.1: release 1.0's final database, rebuilt in a fresh clone beside the project's checkout with run
-G's digest, and the functional ECO of ``eco/eco.mk`` on it. Its ECO database of commit 2d4d7fa failed
+G's digest, and the functional ECO of ``eco/eco.mk`` on it (the ECO tools are in commit 5655d2f). Its ECO
+database of commit 2d4d7fa failed
 sign-off's electrical check on one net over its fanout and was stopped, and the database of commit cf6b000,
 judged at commit 7fa0e24, is release 1.1 (runs/eco_1_1.rst).
 
 J1 to K are release 1.2, the copy gates and the new flow, rebuilt from the RTL. J1 is the first layout, judged
 by a whole sign-off run without the views, which its name clash between a lift cell and its net stopped in
 the netlist checks. J2 and J3 were judged by sign-off's parasitics, slack, clocks and electrical checks only.
-K is ``make signoff`` in a fresh clone beside the project's checkout and is release 1.2
-(runs/release_1_2.rst).
+K is ``make signoff`` in a fresh clone beside the project's checkout. L repeated it in a new fresh clone
+at commit 24d90ee, with run K's views, picture and recorded figures, and its clone holds the release run of
+release 1.2 (runs/release_1_2.rst).
