@@ -83,6 +83,9 @@ of release 1.1 (``git checkout 5655d2f``, then ``make final`` and ``make eco-fin
 a fresh clone with an empty build folder). Its release 1.0 database came out with run G's digest (sha256
 958998a0), its ECO database's worst setup and hold slack equal run H's, and its idle and full-load power are
 the 1.887 and 14.028 mW of the first P0. Release 1.1's figures in Sections 3 to 5 come from that rebuild.
+``make eco-final`` alone, the first try, stopped at once with ``eco_patch: input build/flow/1_synth.v is
+missing``: commit 5655d2f's ECO step reads release 1.0's synthesis netlist, which only ``make final`` writes,
+so from an empty build folder release 1.1 needs ``make final`` ahead of ``make signoff``, as the README says.
 
 3 Power
 =======

@@ -43,11 +43,14 @@ The previous releases are:
 
 | Release | Commit | Record | How to rebuild it |
 |---|---|---|---|
-| 1.1, the ECO of RV-8 on release 1.0 (IDCODE 0x20564001) | 5655d2f | runs/eco_1_1.rst, run H | `git checkout 5655d2f && make signoff` |
+| 1.1, the ECO of RV-8 on release 1.0 (IDCODE 0x20564001) | 5655d2f | runs/eco_1_1.rst, run H | `git checkout 5655d2f && make final && make signoff` |
 | 1.0 (IDCODE 0x10564001) | 491a679 | runs/release_1_0.rst, run G | `git checkout 491a679 && make signoff` |
 
-Release 1.1's `make signoff` first builds release 1.0's database, then the ECO (`eco/eco.mk` of that commit),
-and judges the ECO's database with `signoff/vmc_eco.toml` of that commit.
+Release 1.1's `make signoff` builds the ECO (`eco/eco.mk` of that commit) on release 1.0's database and judges
+it with `signoff/vmc_eco.toml` of that commit. From an empty build folder its ECO step reads release 1.0's
+synthesis netlist before `make final` has written it and stops (`eco_patch: input build/flow/1_synth.v is
+missing`), so `make final` goes first. Run P0's rebuild did so (`make final`, then `make eco-final`) and came
+out with run G's release 1.0 database (sha256 958998a0) and run H's slack (runs/release_1_2.rst, Section 2).
 
 ## Targets and results
 
@@ -80,12 +83,14 @@ doc/integration.rst, Section 5.2.
 
 ## Status
 
-Release 1.2 is signed off. Issue 16's four conditions are met: idle power 0.831 mW of the 1.40 mW target with
-full-load (13.538 mW) and sign-off power (31.74 mW) below release 1.1's; the changed clocking reviewed (design
-review, Section 5, RV-27 to RV-36); `make signoff` in a fresh clone with SIGNOFF PASS at `vmc_chip`, `lock`
-passed and every own script passing (runs K and L), and the release run passing; and the release recorded.
+Release 1.2 is signed off by runs K and L. Issue 16's conditions stand as follows: idle power 0.831 mW of the
+1.40 mW target with full-load (13.538 mW) and sign-off power (31.74 mW) below release 1.1's; the changed
+clocking reviewed (design review, Section 5, RV-27 to RV-36); `make signoff` in a fresh clone with SIGNOFF PASS
+at `vmc_chip`, `lock` passed and every own script passing (runs K and L); the release run as given above; and
+the release recorded (runs/release_1_2.rst).
 
-`make signoff` runs these own scripts after `signoff run` on the final database, and in run K each passed:
+`make signoff` runs these own scripts after `signoff run` on the final database, and in runs K and L each
+passed:
 the flow's slack per mode and corner against sign-off's (`make flow-slack`, within 1 ps), scan shift through all
 8 chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check (53 of 53),
 the integration notes' pin timing from the views, the floorplan, scan and routing-layer checks, and the clock
