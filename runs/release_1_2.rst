@@ -74,7 +74,8 @@ L           24d90ee     ``make signoff FLOW_THREADS=8 THREADS=8`` in a new fresh
                         picture came out byte for byte as committed from run K, and its figures equal
                         run K's record; SIGNOFF PASS, every own script passing
 Release     24d90ee     ``signoff run signoff/vmc_chip.toml --release -j 8`` in run L's clone on run L's
-                        database; running when this was committed
+                        database; SIGNOFF PASS, 36 min, with the seven own-check faults
+                        planted and caught and the record equal to run K's
 ==========  ==========  =================================================================================
 
 Run K's release run was started in its clone at commit 24d90ee, and its outcome was lost with the machine
@@ -482,7 +483,15 @@ Run L (``make signoff FLOW_THREADS=8 THREADS=8``, which compared its figures wit
 
 The release run (``signoff run signoff/vmc_chip.toml --release -j 8`` in run L's clone)::
 
-   (running when this was committed; its verdict follows in a later commit)
+   SIGNOFF PASS vmc_chip: 32 passed; not applicable: frozen, levels
+
+The release run took 36 minutes on the same database at commit 24d90ee. Its ``faults`` check planted the
+seven own-check faults of the configuration and saw each caught, and its ``record`` check found the 22
+recorded figures equal to run K's. Its DRC ran 591 rules in 713 s, against 863 rules in 4,202 s in run L's
+own run; both passed with no counted marker. The release run's DRC folder holds the front-end, back-end,
+wells and density decks, and run L's also the six extra decks (``extra0`` to ``extra5``). The report does not
+say why the release run left them out, and the tool was not looked into; the extra decks passed on the same
+GDS in run L's own run.
 
 10 Not run and open
 ===================

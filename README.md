@@ -37,7 +37,7 @@ commit 24d90ee with an empty build folder, which rebuilt run K's views and layou
 The release run `signoff run signoff/vmc_chip.toml --release -j 8` in run L's clone, at commit 24d90ee on
 the same database, ended with:
 
-    (running when this was committed; its verdict follows in a later commit)
+    SIGNOFF PASS vmc_chip: 32 passed; not applicable: frozen, levels
 
 The previous releases are:
 
@@ -83,11 +83,12 @@ doc/integration.rst, Section 5.2.
 
 ## Status
 
-Release 1.2 is signed off by runs K and L. Issue 16's conditions stand as follows: idle power 0.831 mW of the
+Release 1.2 is signed off by runs K and L and the release run. Issue 16's conditions are met: idle power 0.831 mW of the
 1.40 mW target with full-load (13.538 mW) and sign-off power (31.74 mW) below release 1.1's; the changed
 clocking reviewed (design review, Section 5, RV-27 to RV-36); `make signoff` in a fresh clone with SIGNOFF PASS
-at `vmc_chip`, `lock` passed and every own script passing (runs K and L); the release run as given above; and
-the release recorded (runs/release_1_2.rst).
+at `vmc_chip`, `lock` passed and every own script passing (runs K and L); the release run passing in run L's
+clone, its seven own-check faults caught and its record equal to run K's; and the release recorded
+(runs/release_1_2.rst).
 
 `make signoff` runs these own scripts after `signoff run` on the final database, and in runs K and L each
 passed:
