@@ -131,10 +131,11 @@ No.  Change                                                  Expected  Measured
                                                                        copy gates 0.037 to 0.039
 2    Ungated core clock buffers sized by slew                0.20 mW   0.194 mW: the core branch's buffers without
                                                                        the lift chain
-3    Delay cells in the core branch's lift                   0.05 mW   0.074 mW: the ``sg13g2_buf_2`` lift chain of
-                                                                       release 1.1 (0.091 mW) against three
-                                                                       ``sg13g2_dlygate4sd3_1`` and two
-                                                                       ``sg13g2_buf_2`` (0.017 mW)
+3    Delay cells in the core branch's lift                   0.05 mW   0.074 mW: release 1.1's lift chain of 20
+                                                                       ``sg13g2_buf_2`` (0.091 mW) against the three
+                                                                       ``sg13g2_dlygate4sd3_1`` now in it
+                                                                       (0.017 mW); the two ``sg13g2_buf_2`` left in
+                                                                       the lift count with item 2
 ===  ======================================================  ========  ===============================================
 
 The copy gates saved what was expected, less the 0.234 mW that the port trunk still draws: it reaches the

@@ -97,8 +97,8 @@ the flow's slack per mode and corner against sign-off's (`make flow-slack`, with
 the integration notes' pin timing from the views, the floorplan, scan and routing-layer checks, and the clock
 tree table (`scripts/clock_trees.tcl`).
 
-CI (`.ci/run`, `make test`) on a clean clone with an empty HOME gave 7 passed, 0 failed in 474 s at commit
-d4ed2d9. Later commits change documents and the record only.
+CI (`.ci/run`, `make test`) on clean clones with an empty HOME gave 7 passed, 0 failed: commit d4ed2d9 in
+474 s and commit c2f5a1f in 584 s. Later commits change documents only.
 
 What the verdicts leave out, and the weak points that remain:
 
