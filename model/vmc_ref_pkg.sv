@@ -81,7 +81,7 @@ package vmc_ref_pkg;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h3056_4001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h4056_4001;
 
   // ==========================================================================
   // GF(16), x^4 + x + 1, alpha = 2
@@ -517,6 +517,10 @@ package vmc_ref_pkg;
     logic [2:0] refused;
   } vote_t;
 
+  function automatic entry_t entry_majority(entry_t heads [3]);
+    return (heads[0] & heads[1]) | (heads[0] & heads[2]) | (heads[1] & heads[2]);
+  endfunction
+
   // Vote of the heads of copies A, B, C (index 0, 1, 2), with present and active as masks. With
   // all active copies present this is rule 1 (or the two-copy vote), otherwise the vote at the skew
   // limit. answered lists the copies that get the voted read's data, refused those answered 0x08.
@@ -540,10 +544,7 @@ package vmc_ref_pkg;
       vote.vote_fail = 1;
     end else if (active_count == 3 && present_count == 3) begin
       if (valid_count == 3) begin
-        for (int bit_index = 0; bit_index < $bits(entry_t); bit_index++) begin
-          majority[bit_index] = (heads[0][bit_index] & heads[1][bit_index]) | (heads[0][bit_index] & heads[2][bit_index]) |
-                                (heads[1][bit_index] & heads[2][bit_index]);
-        end
+        majority = entry_majority(heads);
         // copies that match none of the others are out of step, which flags no single copy
         if (majority == heads[0] || majority == heads[1] || majority == heads[2]) begin
           vote.voted  = 1;
@@ -563,8 +564,12 @@ package vmc_ref_pkg;
         end
         vote.disagree = ~valid_mask;
       end else begin
+        // fewer than two valid entries: dropped, flags as the majority of the whole entries
+        majority = entry_majority(heads);
         vote.vote_fail = 1;
-        vote.disagree  = ~valid_mask;
+        if (majority == heads[0] || majority == heads[1] || majority == heads[2]) begin
+          for (int x = 0; x < 3; x++) vote.disagree[x] = (heads[x] != majority);
+        end
       end
     end else if (present_count == 2) begin
       first  = taking_part[0] ? 0 : 1;

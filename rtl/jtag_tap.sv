@@ -51,8 +51,8 @@ module jtag_tap (
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  // version 2 (release 1.1), part 0x0564, manufacturer 0
-  localparam logic [31:0] IDCODE_VALUE    = 32'h3056_4001;
+  // version 4 (release 1.3), part 0x0564, manufacturer 0
+  localparam logic [31:0] IDCODE_VALUE    = 32'h4056_4001;
 
   tap_state_t  state;
   tap_state_t  state_next;
@@ -197,8 +197,10 @@ module jtag_tap (
   // Update registers
   // --------------------------------------------------------------------------
 
-  // Test-Logic-Reset releases the test functions as trst_n does
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Parallel outputs change on the falling edge in Update-DR, as IEEE 1149.1
+  // asks, half a tck period ahead of the edge that leaves the state. Test-Logic-
+  // Reset releases the test functions as trst_n does.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_inject       <= 1'b0;
       mbist_inject_macro <= '0;
@@ -221,7 +223,7 @@ module jtag_tap (
     end
   end
 
-  // Start pulse, one tck cycle in Update-DR
+  // Start pulse, one tck cycle in Update-DR, taken by a falling-edge toggle
   assign mbist_start = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0];
 
   // --------------------------------------------------------------------------

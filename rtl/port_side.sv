@@ -327,6 +327,7 @@ module port_side #(
     .head_stamp      (head_stamp),
     .tail_reads      (tail_reads),
     .buffer_full     (buffer_full),
+    .push            (push),
     .pop             (pop),
     .flush           (flush),
     .stamp           (stamp),

@@ -2,7 +2,9 @@
 // toggle_sync.sv : pulse crossing through a toggle flop
 // ----------------------------------------------------------------------------
 
-module toggle_sync (
+module toggle_sync #(
+  parameter bit SOURCE_FALLING = 1'b0
+) (
   input  logic source_clk,
   input  logic source_rst_n,
   input  logic pulse_in,
@@ -20,11 +22,21 @@ module toggle_sync (
   // Source domain
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
-      toggle <= 1'b0;
-    end else if (pulse_in) begin
-      toggle <= ~toggle;
+  if (SOURCE_FALLING) begin : g_falling
+    always_ff @(negedge source_clk or negedge source_rst_n) begin
+      if (!source_rst_n) begin
+        toggle <= 1'b0;
+      end else if (pulse_in) begin
+        toggle <= ~toggle;
+      end
+    end
+  end else begin : g_rising
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+      if (!source_rst_n) begin
+        toggle <= 1'b0;
+      end else if (pulse_in) begin
+        toggle <= ~toggle;
+      end
     end
   end
 

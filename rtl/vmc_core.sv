@@ -739,8 +739,12 @@ module vmc_core #(
     .mbist_first_row    (mbist_first_row)
   );
 
-  // Source reset by the pin, so a TAP reset alone makes no edge
-  toggle_sync u_mbist_start_sync (
+  // Source reset by the pin, so a TAP reset alone makes no edge. The toggle
+  // takes the start pulse on the falling edge in Update-DR, with the TAP's
+  // update registers.
+  toggle_sync #(
+    .SOURCE_FALLING (1'b1)
+  ) u_mbist_start_sync (
     .source_clk        (tck),
     .source_rst_n      (rst_n),
     .pulse_in          (mbist_start),

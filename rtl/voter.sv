@@ -21,6 +21,7 @@ module voter #(
   input  logic [2:0][7:0]            head_stamp,
   input  logic [2:0][COUNT_BITS-1:0] tail_reads,
   input  logic [2:0]                 buffer_full,
+  input  logic [2:0]                 push,
   output logic [2:0]                 pop,
   output logic [2:0]                 flush,
   output logic [7:0]                 stamp,
@@ -161,16 +162,21 @@ module voter #(
     end
   end
 
-  // vote when every active copy is present, or at the skew limit
-  assign trigger  = (|(in_vote & aged)) || (|(active & buffer_full));
+  // Vote when every active copy is present, or at the skew limit. A full
+  // buffer forces a vote only when a frame completes at it, which traffic
+  // within the skew limit never does, and the vote then frees the entry that
+  // the frame needs.
+  assign trigger  = (|(in_vote & aged)) || (|(active & buffer_full & push));
   assign vote_due = (active_count >= 2'd2) && (in_vote != 3'b000) &&
                     ((in_vote == active) || trigger);
   assign vote_go  = vote_due && !request_full && !clear;
 
   // Invalid entries take no part in the majority. With two valid entries the
   // majority equals them whenever they agree. A majority that equals none of
-  // three valid entries means the copies are out of step, which is a restart
-  // matter, so no copy is flagged for it.
+  // the entries means the copies are out of step, which is a restart matter,
+  // so no copy is flagged for it. With fewer than two valid entries the
+  // request is dropped, and the flags follow the majority of the whole
+  // entries, so copies that send the same malformed frame are not flagged.
   always_comb begin
     pass    = 1'b0;
     flagged = 3'b000;
@@ -185,7 +191,7 @@ module voter #(
                     (head_valid[1] && head_valid[2] && equal_bc);
           flagged = ~head_valid;
         end else begin
-          flagged = ~head_valid;
+          flagged = (|match) ? ~match : 3'b000;
         end
       end
       2'd2: begin

@@ -1560,8 +1560,11 @@
     status_check("after trst_n");
 
     // core reset with reads in flight
+    // A response frame in progress may show one more byte in the first cycle of a low rdy (VMC
+    // interface, Section 3), which the port agent takes as a failure, so the request lands
+    // between response frames.
     queue_traffic(16'h0240, 24, SETTLED_BASE, 16);
-    wait_cycles(60);
+    wait_cycles(62);
     core_reset_cycle(16'h0302, "core reset");
     registers_reset();
     scrub_reset();
@@ -2162,7 +2165,8 @@
     check += 16'd4;
 
     // B fails while C waits: A stalls, B's full buffer is voted alone twice, then A alone drops a
-    // write. C sends its own RESYNC_C 50 cycles after A and B, behind those three positions.
+    // write. A full buffer is voted only when a frame completes at it, so B sends DEPTH + 2 short
+    // frames. C sends its own RESYNC_C 50 cycles after A and B, behind those three positions.
     what = "while B fails";
     fail_and_clear(2, what);
     reg_write(REG_SKEW, 32'd64);
@@ -2171,7 +2175,7 @@
     push(0, frame, start);
     push(1, frame, start);
     push(2, frame, start + 50);
-    for (int i = 0; i <= DEPTH; i++) push(1, junk_frame(), start + 8 + 2 * i);
+    for (int i = 0; i <= DEPTH + 1; i++) push(1, junk_frame(), start + 8 + 2 * i);
     push(0, write_frame(16'h0080, random_word(), 4'b1111), start + 42);
     owed = rejoin_owed(51, 3, int'(reg_skew));
     note($sformatf("C %s: 3 positions, age 51, owed %0d", what, owed));
