@@ -148,6 +148,7 @@ reason = "test_mode bypasses the reset synchronizers, so rst_n reaches every flo
 [[crossing]]
 scheme = "other"
 from   = ["*"]
-to     = ["p*_rsp_data"]
+to     = ["pa_rsp_data[0]", "pa_rsp_data[1]", "pa_rsp_data[2]", "pa_rsp_data[3]",
+          "pb_rsp_data[0]", "pb_rsp_data[1]", "pb_rsp_data[2]", "pb_rsp_data[3]"]
 modes  = ["capture"]
 reason = "in capture the scan-out pins (pa_rsp_data and pb_rsp_data, bits 3 to 0) show chain ends of every domain, and the tester strobes them only while shifting; which of the two ports ends a chain on another clock follows the placement order"
