@@ -299,8 +299,9 @@ After ``pX_rdy`` rises the host starts the chip as follows.
 --------------
 
 ``SKEW`` sets SKEW_LIMIT, the number of port cycles that a request waits for a
-missing copy, from 8 to 120 (reset 120). It returns to 120 whenever ``pX_rdy``
-falls, so the host writes it again after each restart. A copy that lags by more
+missing copy, from 8 to SKEW_MAX (120 at DEPTH 16), and resets to SKEW_MAX
+(120 at DEPTH 16). It returns to that value whenever ``pX_rdy`` falls, so the
+host writes it again after each restart. A copy that lags by more
 than SKEW_LIMIT is flagged LATE and owes the requests it missed, and a copy that
 owes 16 requests is marked failed. Until then every request waits SKEW_LIMIT
 for it, so a dead copy holds up 16 requests by 120 port cycles each (48 us) at

@@ -11,11 +11,11 @@ triplex computer, a register space inside the voted address map, the
 ``err_irq`` pin and an IEEE 1149.1 TAP. This document gives what is seen at
 those points, in enough detail to verify the chip from it. The voter and
 ordering rules that produce these outcomes are in the VMC specification,
-Sections 6 and 7. The document describes release 1.2 (IDCODE 0x30564001),
-which behaves at the pins as release 1.1 (IDCODE 0x20564001) does and differs
-from it only in the IDCODE. Release 1.0 dies (IDCODE 0x10564001) can lose a failed copy's frame behind a
-held ``RESYNC_X`` write, as the erratum of the VMC specification, Section 6.3
-gives (Section 8).
+Sections 6 and 7. The document describes release 1.3 (IDCODE 0x40564001).
+Dies of releases 1.0 to 1.2 (IDCODEs 0x10564001 to 0x30564001) differ in the
+votes of malformed entries and of a full buffer and in the timing of a TAP
+request, and release 1.0 dies can also lose a failed copy's frame behind a held
+``RESYNC_X`` write, as the errata of the VMC specification, Section 6.3 give.
 
 1 Processor ports
 =================
@@ -29,7 +29,7 @@ The values below fix the sizes used throughout this document.
 Parameter                   Value
 ==========================  ====================================================
 DEPTH                       16 alignment-buffer entries per copy (range 4 to 16)
-SKEW_MAX                    (DEPTH - 1) x 8 = 120 port cycles
+SKEW_MAX                    (DEPTH - 1) x 8 port cycles, 120 at DEPTH 16
 Memory                      2,048 words of 32 bits, word address [10:0]
 Write queue                 8 entries
 Request and response FIFOs  4 entries each
@@ -156,8 +156,9 @@ Idle after a response frame            at least 1 cycle
 ``pX_rdy`` rise after ``rst_n`` rises  within 40 port cycles
 ``pX_rdy`` rise after the last cause   within 40 port cycles
 ``pX_rdy`` fall when ``rst_n`` falls   at once, asynchronously
-``pX_rdy`` fall after a TAP request    within 6 port cycles of the Update-DR of DOMAIN_RESET, or of
-                                       MBIST_CTRL with START
+``pX_rdy`` fall after a TAP request    within 6 port cycles of the falling edge of ``tck`` in the
+                                       Update-DR of DOMAIN_RESET, or of MBIST_CTRL with START, at
+                                       any ``tck`` up to 20 MHz
 First frame after ``pX_rdy`` rises     may start in the first cycle in which it is high
 =====================================  ============================================================
 
@@ -194,8 +195,9 @@ It is low while the port domain or the core domain is in reset, while a TAP
 core or port reset request is set, and while an MBIST run is requested or
 running. While it is low all frames are ignored whole, a response frame in
 progress is cut off (``pX_rsp_frame`` falls) and the port logic, voter state
-included, is held cleared. When it falls all outstanding requests are
-abandoned. The copies must restart their streams from a common point once it
+included, is held cleared. ``pX_rsp_frame`` can stay high in the first cycle
+in which ``pX_rdy`` is low and is low from the next, or at once when ``rst_n``
+falls. When it falls all outstanding requests are abandoned. The copies must restart their streams from a common point once it
 rises, because the chip cannot realign copies that resume at different
 requests.
 
@@ -217,8 +219,9 @@ Address                 Name               Access  Reset       Fields
 0x8001                  CTRL               RW      0x000000F0  [0] SCRUB_EN, [7:4] SCRUB_RATE k, one scrub step per 16 x
                                                                2^k core cycles
 0x8002                  INTERVAL           RW      0x0000FFFF  [15:0] N, statistics interval (N + 1) x 4,096 core cycles
-0x8003                  SKEW               RW      120         [6:0] SKEW_LIMIT in port cycles, a write is clamped to 8 to
-                                                               SKEW_MAX
+0x8003                  SKEW               RW      SKEW_MAX    [6:0] SKEW_LIMIT in port cycles, a write is clamped to 8 to
+                                                   (120 at     SKEW_MAX
+                                                   DEPTH 16)
 0x8004                  STATUS             RW1C    0           sticky event flags (Section 4.2), write 1 to clear
 0x8005                  IRQ_EN             RW      0x000603C0  interrupt enables, same bits as STATUS
 0x8006                  VOTE_STATE         RO      0           [2:0] copies A, B, C currently failed
@@ -235,7 +238,8 @@ Address                 Name               Access  Reset       Fields
 ======================  =================  ======  ==========  ===========================================================
 
 The three counts saturate at 0xFFFF. ``SKEW`` changes only when byte enable 0 is
-set. It returns to its reset value of 120 whenever ``pX_rdy`` falls, whether
+set. It returns to its reset value of SKEW_MAX (120 at DEPTH 16) whenever
+``pX_rdy`` falls, whether
 for ``rst_n``, a core or port reset or an MBIST run, and the voter always uses
 the value that ``SKEW`` reads back.
 ``VOTE_STATE`` reads 0 while ``pX_rdy`` is low and after it rises, until a copy
@@ -246,6 +250,9 @@ fails again, because the voter restarts with all copies active.
 
 Each ``STATUS`` bit is set by the event below and stays set until a write of 1
 to it. An event in the same cycle as the clearing write leaves the bit set.
+The flags raised by the vote of a ``STATUS`` write are set after that write,
+so it does not clear them. A read of ``STATUS`` or ``VOTE_STATE`` returns the
+flags of every earlier vote and none of its own vote or of later votes.
 
 =====  ==============  ===========================================================
 Bits   Name            Set by
@@ -449,8 +456,11 @@ Read of ``CNT_*`` as an interval ends                     Order is free. The rea
 
 The outcome of each voting case is given below, with the ``STATUS`` flags it
 sets. The limit is reached when the oldest entry of a position has waited
-SKEW_LIMIT port cycles or any active copy's buffer is full. Responses follow
-Section 2.3.
+SKEW_LIMIT port cycles or a frame completes at an active copy's full buffer. A
+copy takes part in a vote at the limit when its last byte comes at most
+SKEW_LIMIT - 1 port cycles after the earliest last byte of the position. The
+held entry and the rejoin window of rule 6 are counted in the same way.
+Responses follow Section 2.3.
 
 =========================================  ===========================================  ===============================================
 Case                                       Request                                      Flags
@@ -460,7 +470,9 @@ One copy differs in some bits              majority executed                    
 Three valid entries, majority equals none  dropped                                      VOTE_FAIL only
 One malformed entry, other two equal       executed                                     DISAGREE of the malformed copy
 One malformed entry, other two differ      dropped                                      DISAGREE of the malformed copy, VOTE_FAIL
-Two or three malformed entries             dropped                                      DISAGREE of each malformed copy, VOTE_FAIL
+Two or three malformed entries             dropped                                      VOTE_FAIL, and DISAGREE of each copy whose
+                                                                                        entry differs from the bitwise majority of the
+                                                                                        three, none when all three are equal
 DISAGREE twice in a row for one copy       as above, the copy marked failed             FAILED of that copy
 One copy absent at the limit, two equal    executed                                     LATE of the absent copy, which owes one request
 One copy absent at the limit, two differ   dropped                                      LATE of the absent copy, VOTE_FAIL
@@ -553,8 +565,8 @@ Port alone  ``pX_rdy`` falls before the port reset asserts. Frames in
             core and responses not yet sent are abandoned, and late and
             failed copies are cleared. Writes in the core's queue
             complete. Registers other than ``SKEW``, counts, log and
-            ``STATUS`` keep their values, ``SKEW`` returns to 120, and
-            ``VOTE_STATE`` reads 0.
+            ``STATUS`` keep their values, ``SKEW`` returns to its reset
+            value, and ``VOTE_STATE`` reads 0.
 TAP alone   IR returns to IDCODE, and ``MBIST_CTRL`` and
             ``DOMAIN_RESET`` clear, so a domain held in reset by the TAP
             is released. Traffic and a running MBIST are not affected.
@@ -581,9 +593,9 @@ and Shift-DR it is driven high. The fields are given below.
 ============  =======  ============  ===========================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ===========================================================
-IDCODE        [31:0]   IDCODE        0x30564001 in release 1.2, version 3, part 0x0564
-                                     (release 1.1 dies read 0x20564001, release 1.0 dies
-                                     0x10564001)
+IDCODE        [31:0]   IDCODE        0x40564001 in release 1.3, version 4, part 0x0564
+                                     (release 1.2 dies read 0x30564001, release 1.1 dies
+                                     0x20564001, release 1.0 dies 0x10564001)
 BYPASS        [0]                    captures 0
 MBIST_CTRL    [0]      START         Update-DR with START 1 starts a run, ignored while one runs
 MBIST_CTRL    [1]      INJECT        invert the expected bit 0 on each read of one macro row
@@ -624,7 +636,7 @@ Writes already in the core's queue, scrub step in flight    completed before the
 Frames while the run is in progress                         ignored, ``pX_rdy`` is low
 Memory after the run                                        every word 0, reads 0x01 with data 0
 Registers (``SKEW`` apart), ``STATUS``, counts, log         kept. The log may name words that the run has since cleared.
-``SKEW``                                                    back to 120, as whenever ``pX_rdy`` falls
+``SKEW``                                                    back to its reset value, as whenever ``pX_rdy`` falls
 Scrubber                                                    paused during the run, then resumes from its pointer
 Interval timer                                              keeps running, with no scrub reads to count during the run
 START while a run is in progress                            ignored

@@ -7,10 +7,10 @@ VMC specification
 =================
 
 Beaumaris-VMC, triple-voted memory controller with Reed-Solomon EDAC and
-scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.2
-(IDCODE 0x30564001). Release 1.2 has release 1.1's function with a new port
-clock structure (Section 3.2) for lower idle power (Section 11). Release 1.0
-differs in the one rule of Section 6.3.
+scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.3
+(IDCODE 0x40564001). Release 1.3 has the port clock structure of release 1.2
+(Section 3.2) and differs from it in three rules, listed as errata of the
+earlier releases in Section 6.3.
 
 1 Function
 ==========
@@ -490,17 +490,28 @@ after reset, so that the host can write all words first.
 -------------
 
 Each copy has an alignment buffer of DEPTH entries. Each accepted frame,
-well-formed or malformed, becomes one entry, stamped with the port cycle of its
-last byte. The entry compared by the vote is {valid, command, address, data},
-57 bits, with data 0 for reads and valid low for a malformed frame. The head
-entries of the copies form a position. A copy is active unless it is failed.
-The age of a position is the current port cycle less the earliest stamp among
-its heads.
+well-formed or malformed, becomes one entry. A well-formed or overlong frame is
+entered from its completing byte (byte 3 of a read, byte 7 of a write) and
+stamped with that byte's cycle. Any other malformed frame is stamped with its
+last byte and entered one port cycle later than a well-formed frame that ends
+in the same cycle, so at the limit it takes part only up to SKEW_LIMIT - 2
+cycles behind. The entry compared by the vote is {valid, command, address,
+data}, 57 bits, with data 0 for reads and valid low for a malformed frame. The
+head entries of the copies form a position. A copy is active unless it is
+failed. The age of a position is the current port cycle less the earliest
+stamp among its heads.
 
 SKEW_LIMIT (register ``SKEW``) sets how long a position waits for a missing
-copy. Its largest value is (DEPTH - 1) x 8 = 120 port cycles, the time that
-back-to-back writes (7 bytes and one idle cycle) take to fill DEPTH - 1 entries,
-so a buffer never overflows while a position waits. The voter keeps its own
+copy. Its largest value, SKEW_MAX, is (DEPTH - 1) x 8 port cycles (120 at
+DEPTH 16). The traffic rules allow a write every 8 port cycles (7 bytes and one
+idle cycle) and one read outstanding per port, and a read frame takes 4 cycles.
+A copy that leads by up to SKEW_LIMIT - 1 cycles therefore completes at most
+DEPTH frames before the other copies' entries of its oldest position arrive:
+DEPTH - 1 writes and one read span (DEPTH - 2) x 8 + 4 cycles, and its next
+frame completes (DEPTH - 1) x 8 + 4 cycles after the first, once that position
+has been voted. Its buffer can fill but never overflows while a position
+waits, and a full buffer calls no vote until a frame completes at it (rule 2).
+The voter keeps its own
 copy of SKEW_LIMIT beside the register in the core. Both copies take the same
 voted write and return to the reset value on the same event (VMC interface,
 Section 4.1), so the voter always uses the value that ``SKEW`` reads back.
@@ -511,15 +522,26 @@ Section 4.1), so the voter always uses the value that ``SKEW`` reads back.
 The voter decides at most one position per port cycle, by the rules below.
 
 1. When three copies are active and all are present, each bit of the result is
-   the majority of the three entries. Invalid entries do not vote. With one
-   invalid entry the other two must agree exactly, and with two or three the
-   request is dropped. A copy whose entry differs from the result, or is
-   invalid, is flagged DISAGREE. If the result of three valid entries equals
-   none of them, the request is dropped with VOTE_FAIL and no copy is flagged,
-   because copies that are out of step with one another call for the restart
-   rule of Section 8.4 and not for failing a copy.
-2. When the age reaches SKEW_LIMIT, or any active buffer is full, the present
-   heads are voted. Two present heads must be valid and equal, else the request
+   the majority of the three entries. Invalid entries do not vote. With three
+   valid entries a copy whose entry differs from the result is flagged
+   DISAGREE. With one invalid entry the other two must agree exactly, else the
+   request is dropped with VOTE_FAIL, and only the invalid copy is flagged.
+   With two or three invalid entries the request is dropped with VOTE_FAIL,
+   and a copy is flagged when its entry differs from the bitwise majority of
+   the three entries, so copies that send the same malformed frame are not
+   flagged. If that majority, or the result of three valid entries, equals
+   none of the entries, the request is dropped with VOTE_FAIL and no copy is
+   flagged, because copies that are out of step with one another call for the
+   restart rule of Section 8.4 and not for failing a copy.
+2. When the age reaches SKEW_LIMIT, or a frame completes at a full active
+   buffer, the present heads are voted. A copy takes part in a vote at the
+   limit when its last byte comes at most SKEW_LIMIT - 1 port cycles after the
+   earliest last byte of the position. The held entry and the rejoin window of
+   rule 6 are counted in the same way. A buffer is full when it holds DEPTH
+   entries at the start of a port cycle, and the vote frees the entry that the
+   completing frame needs. Within the traffic rules a copy inside the skew
+   limit never meets this vote (Section 6.1). Two present heads must be valid
+   and equal, else the request
    is dropped and VOTE_FAIL is flagged, and each active copy that is absent is
    flagged LATE and owes one request. A single present head is discarded, its
    copy is flagged DISAGREE (which counts for rule 5), VOTE_FAIL is flagged and
@@ -594,10 +616,35 @@ kept for reads. The voter's events reach the core's ``STATUS`` and
 ``VOTE_STATE`` registers through toggle synchronizers. The outcome of each
 case at the ports is tabled in the VMC interface, Section 8.
 
-6.3 Release 1.0 erratum
------------------------
+6.3 Errata of earlier releases
+------------------------------
 
-Release 1.0 (IDCODE 0x10564001) discarded a held entry only at SKEW_LIMIT,
+Releases 1.0 to 1.2 (IDCODEs 0x10564001 to 0x30564001) differ from release
+1.3 in the three rules listed below.
+
+==============================  ===============================================  ==============================================
+Rule                            Releases 1.0 to 1.2                              Effect
+==============================  ===============================================  ==============================================
+Rule 1, two or three invalid    every invalid entry is flagged DISAGREE          three copies that send the same malformed
+entries                                                                          frame twice in a row are all marked failed,
+                                                                                 and the voter then serves nothing until a
+                                                                                 port reset or ``rst_n``
+Rule 2, full buffer             an active buffer that holds DEPTH entries calls  a copy that leads by more than (DEPTH - 2) x 8
+                                a vote at once                                   + 4 port cycles (116 at DEPTH 16) and sends
+                                                                                 DEPTH - 1 writes and a read is voted alone
+                                                                                 and can be marked failed, although it is
+                                                                                 within SKEW_LIMIT
+TAP update registers and the    taken on the rising edge of ``tck`` that leaves  ``pX_rdy`` falls half a ``tck`` period later,
+MBIST start toggle              Update-DR                                        more than 6 port cycles after the falling
+                                                                                 edge in Update-DR at a ``tck`` period of
+                                                                                 150 ns and above
+==============================  ===============================================  ==============================================
+
+On those dies a SKEW_LIMIT of at most (DEPTH - 2) x 8 + 5 (117 at DEPTH 16)
+keeps the full-buffer vote beyond the limit. That bound is derived from the
+frame timing and was not tested.
+
+Release 1.0 (IDCODE 0x10564001) also discarded a held entry only at SKEW_LIMIT,
 not at a full buffer. When a failed copy sends back-to-back reads behind its
 held ``RESYNC_X`` write, its buffer fills about 60 port cycles after the held
 entry's stamp. At a SKEW_LIMIT above 64, including the reset value of 120, the
@@ -1225,8 +1272,12 @@ The TAP follows the IEEE 1149.1 controller with a 4-bit instruction register
 that captures 0101. There is no boundary-scan register, so SAMPLE/PRELOAD and
 EXTEST are not provided and the chip is not a compliant boundary-scan device.
 ``trst_n`` resets the TAP through a synchronizer on ``tck``, so the controller
-takes TMS from the third rising edge of ``tck`` after ``trst_n`` rises. A
-reset, by ``trst_n`` or in Test-Logic-Reset, selects IDCODE. The instructions
+takes TMS from the third rising edge of ``tck`` after ``trst_n`` rises. The
+update registers of ``DOMAIN_RESET`` and ``MBIST_CTRL`` and the MBIST start
+toggle change on the falling edge of ``tck`` in Update-DR, as the standard
+asks, so a request reaches the port and core domains half a ``tck`` period
+before the controller leaves Update-DR. A reset, by ``trst_n`` or in
+Test-Logic-Reset, selects IDCODE. The instructions
 are listed below, with IR values written most significant bit first. They
 shift in least significant bit first, and so do the data registers, whose
 fields are given in the VMC interface, Section 10.1.
@@ -1234,9 +1285,10 @@ fields are given in the VMC interface, Section 10.1.
 ======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
-0001    IDCODE        32         selected after a TAP reset, reads 0x30564001
-                                 in release 1.2, 0x20564001 in release 1.1 and
-                                 0x10564001 in release 1.0
+0001    IDCODE        32         selected after a TAP reset, reads 0x40564001
+                                 in release 1.3, 0x30564001 in release 1.2,
+                                 0x20564001 in release 1.1 and 0x10564001 in
+                                 release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1245,9 +1297,9 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The IDCODEs differ only in the version field (bits [31:28]), 3 in release
-1.2, 2 in release 1.1 and 1 in release 1.0, so a tester or host can tell the
-releases apart. The
+The IDCODEs differ only in the version field (bits [31:28]), 4 in release
+1.3, 3 in release 1.2, 2 in release 1.1 and 1 in release 1.0, so a tester or
+host can tell the releases apart. The
 part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
 is 0, which is no assigned JEDEC code.
 
