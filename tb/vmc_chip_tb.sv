@@ -882,6 +882,7 @@ module vmc_chip_tb;
     test_started = 1;
     wait (test_finished);
     run_release_tests();
+    run_errata_tests();
     wait_cycles(4);
     $display("bench: %s done at %0.1f us, %0d port cycles", test_name, $realtime / 1000.0, port_cycle);
     $display("bench: frames accepted %0d %0d %0d, refused %0d %0d %0d, responses %0d %0d %0d",
@@ -905,5 +906,6 @@ module vmc_chip_tb;
   end
 
 `include "vmc_eco_tests.svh"
+`include "vmc_errata_tests.svh"
 
 endmodule

@@ -17,6 +17,9 @@ module vmc_tap_driver (
   bit aborted        = 0;
   bit tdo_checked    = 0;
 
+  // port cycle of the last falling edge in an Update state
+  longint update_fall_cycle = -1;
+
   initial begin
     tms    = 1'b1;
     tdi    = 1'b0;
@@ -26,8 +29,9 @@ module vmc_tap_driver (
   // ==========================================================================
   // One TAP clock
   // ==========================================================================
-  task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+  task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value, input bit from_update = 0);
     @(negedge tck);
+    if (from_update) update_fall_cycle = port_cycle;
     #(SETTLE_NS);
     tms = tms_value;
     tdi = tdi_value;
@@ -93,7 +97,7 @@ module vmc_tap_driver (
       end
     end
     if (!aborted) step(1'b1, 1'b0, bit_out);
-    if (!aborted) step(1'b0, 1'b0, bit_out);
+    if (!aborted) step(1'b0, 1'b0, bit_out, 1);
     if (aborted) in_reset_state = 1;
   endtask
 
