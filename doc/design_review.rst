@@ -298,8 +298,8 @@ Check                            What it holds                                  
 ===============================  ===========================================================  ==============
 ``scripts/check_floorplan.tcl``  macro rows, orientations, halos, channel and bands, pad      DR-5
                                  sides and the grid layers of the placed database
-``scripts/check_scan.tcl``       chain balance, lockup latches, chain ends and every flop on  none
-                                 a chain (VMC specification, Section 12.1)
+``scripts/check_scan.tcl``       chain balance, lockup latches, chain ends, every flop on a   none
+                                 chain and placement order (VMC specification, Section 12.1)
 ``scripts/idle_power``           idle to full-load standard-cell power ratio on the final     DR-6, RV-30,
                                  netlist, idle and full-load targets of release 1.2           RV-36
 ``runs/first_synthesis.rst``     cell count of the first synthesis and the size decision      DR-11

@@ -1205,9 +1205,14 @@ rules of the chains are listed below.
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
 global-placement stage of the flow. ``scripts/check_scan.tcl`` checks these
-rules on a database, and ``scripts/scan_shift_sim`` shifts 128 random bits
-through every chain of the final netlist with the kit's cell models. Both are
-run by ``make signoff`` (release 1.2 results in ``runs/release_1_2.rst``).
+rules on a database. For placement order it builds a reference order of each
+chain's own flops, domain by domain along the stitcher's Hilbert curve with its
+short reversals, and allows the chain's wire 10% above the reference's and
+each hop, longest against longest, 25% plus 50 um above the reference's, since
+detailed placement and the ECO stages move cells after stitching.
+``scripts/scan_shift_sim`` shifts 128 random bits through every chain of the
+final netlist with the kit's cell models. Both are run by ``make signoff``
+(release 1.3 results in ``runs/release_1_3.rst``).
 
 12.2 MBIST
 ----------

@@ -270,6 +270,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     set chain_flops [lmap inst $elements {expr {[is_flop $inst] ? $inst : [continue]}}]
     lappend lengths [llength $chain_flops]
+    set chain_elements($k) $elements
+    set chain_pads($k)     [list $in_pad $out_pad]
 
     # Lockups and domain changes
     set lockups  0
@@ -330,6 +332,173 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     lappend table [format "%-5d  %-16s %-16s %6d %7d %7d" $k $in_pin $out_pin [llength $chain_flops] $lockups $changes]
 }
+
+# =============================================================================
+# Placement order
+# =============================================================================
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Hops along a list of points, longest first
+proc hops {points} {
+    set lengths {}
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lappend lengths [distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]
+    }
+    return [lsort -integer -decreasing $lengths]
+}
+
+# Position on a Hilbert curve of 1024 x 1024 cells over the core
+proc hilbert_index {x y} {
+    set side 1024
+    set index 0
+    for {set s [expr {$side / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# Short reversals within one domain, both ends kept
+proc shorten {at domains window} {
+    set count [llength $at]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 1} {$i < $count - 1} {incr i} {
+            set before [lindex $at [expr {$i - 1}]]
+            for {set j [expr {$i + 1}]} {$j < min($count - 1, $i + $window)} {incr j} {
+                if {[lindex $domains $j] ne [lindex $domains $i]} {
+                    break
+                }
+                set after [lindex $at [expr {$j + 1}]]
+                set gain [expr {[distance $before [lindex $at $i]] + [distance [lindex $at $j] $after]
+                              - [distance $before [lindex $at $j]] - [distance [lindex $at $i] $after]}]
+                if {$gain > 0} {
+                    set at [lreplace $at $i $j {*}[lreverse [lrange $at $i $j]]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $at
+}
+
+# Detailed placement and the ECO move cells after stitching, and a cell moved
+# across a fold of the Hilbert curve shifts in the reference order: stitched
+# chains measured 6% under to 3% over their reference, netlist order ten times
+# over. Hops, pads aside, are compared longest with longest: the stitched
+# chains' came to at most 85% of their limits, and a far flop hung on overruns.
+set wire_margin 0.10
+set hop_margin  0.25
+set hop_slack   50
+
+set core   [$block getCoreArea]
+set scale  [expr {1024.0 / max([$core dx], [$core dy])}]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set order_table {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    if {![info exists chain_elements($k)]} {
+        item 0 "chain $k: placement order not measured, chain not traced"
+        continue
+    }
+    set elements $chain_elements($k)
+    set chain_flops [lmap inst $elements {expr {[is_flop $inst] ? $inst : [continue]}}]
+    set unplaced [lmap inst $elements {expr {[$inst isPlaced] ? [continue] : [$inst getName]}}]
+    if {[llength $chain_flops] == 0 || [llength $unplaced]} {
+        item 0 "chain $k: placement order not measured, [llength $chain_flops] flops, [llength $unplaced] elements unplaced"
+        continue
+    }
+    lassign $chain_pads($k) in_pad out_pad
+    set in_at  [centre $in_pad]
+    set out_at [centre $out_pad]
+
+    # Chain as stitched
+    set at   [lmap inst $elements {centre $inst}]
+    set wire [tcl::mathop::+ {*}[hops [list $in_at {*}$at $out_at]]]
+    set chain_hops [hops $at]
+
+    # Reference order: the chain's domains in turn, each along the curve and
+    # entered at the end nearer the last flop, the first either way round. A
+    # falling-edge domain heads the stitcher's stream in curve order, so it
+    # is never turned round.
+    set runs {}
+    foreach inst $chain_flops {
+        lassign [centre $inst] x y
+        set cell_x [expr {max(0, min(1023, int(($x - [$core xMin]) * $scale)))}]
+        set cell_y [expr {max(0, min(1023, int(($y - [$core yMin]) * $scale)))}]
+        dict lappend runs [flop_clock $inst] [list [hilbert_index $cell_x $cell_y] [list $x $y]]
+    }
+    set best {}
+    set turns [expr {[lindex [lindex [dict keys $runs] 0] 1] eq "fall" ? {0} : {0 1}}]
+    foreach first $turns {
+        set at      {}
+        set domains {}
+        dict for {domain keyed} $runs {
+            set run [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+            if {[llength $at] ? [distance [lindex $at end] [lindex $run end]] < [distance [lindex $at end] [lindex $run 0]]
+                : $first} {
+                set run [lreverse $run]
+            }
+            lappend at {*}$run
+            lappend domains {*}[lrepeat [llength $run] $domain]
+        }
+        set length [tcl::mathop::+ {*}[hops [list $in_at {*}$at $out_at]]]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $at $domains]
+        }
+    }
+    set at [shorten [lindex $best 1] [lindex $best 2] 48]
+    set reference [tcl::mathop::+ {*}[hops [list $in_at {*}$at $out_at]]]
+    set reference_hops [hops $at]
+
+    # Hop nearest its limit; lockups add short hops past the reference's end
+    set tightest [list 0 0 0 [expr {$hop_slack * $micron}] 0]
+    for {set r 0} {$r < [llength $chain_hops]} {incr r} {
+        set beside [expr {$r < [llength $reference_hops] ? [lindex $reference_hops $r] : 0}]
+        set limit  [expr {(1 + $hop_margin) * $beside + $hop_slack * $micron}]
+        set share  [expr {[lindex $chain_hops $r] / $limit}]
+        if {$share > [lindex $tightest 0]} {
+            set tightest [list $share $r [lindex $chain_hops $r] $limit $beside]
+        }
+    }
+    lassign $tightest share rank hop limit beside
+
+    set ratio [expr {double($wire) / $reference}]
+    item [expr {$ratio <= 1 + $wire_margin}] \
+        [format "chain %d: placement order, wire %.0f um against %.0f um in reference order (%+.1f%%, limit +%.0f%%)" \
+             $k [expr {$wire / $micron}] [expr {$reference / $micron}] [expr {100 * ($ratio - 1)}] [expr {100 * $wire_margin}]]
+    item [expr {$share <= 1}] \
+        [format "chain %d: placement order, hop %d of %d by length, %.0f um against %.0f um (reference's %.0f um + %.0f%% + %.0f um)" \
+             $k [expr {$rank + 1}] [llength $chain_hops] [expr {$hop / $micron}] [expr {$limit / $micron}] \
+             [expr {$beside / $micron}] [expr {100 * $hop_margin}] $hop_slack]
+
+    lappend order_table [format "%-5d  %6d %9.0f %9.0f %7.3f %9.0f %9.0f" $k [llength $chain_flops] \
+        [expr {$wire / $micron}] [expr {$reference / $micron}] $ratio \
+        [expr {[lindex $chain_hops 0] / $micron}] [expr {[lindex $reference_hops 0] / $micron}]]
+}
+
+puts ""
+puts [format "%-5s  %6s %9s %9s %7s %9s %9s" chain flops wire_um ref_um ratio hop_um ref_hop]
+foreach line $order_table {
+    puts $line
+}
+puts ""
 
 # =============================================================================
 # Totals

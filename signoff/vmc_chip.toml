@@ -82,6 +82,14 @@ needs   = ["build/flow/6_final.odb"]
 release = true
 
 [[fault]]
+name    = "reordered_chain"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/reorder_chain.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_scan.tcl"
+says    = "FAIL  chain 3: placement order, hop"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
 name    = "swapped_pads"
 build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/swap_pads.tcl"
 command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_floorplan.tcl"
