@@ -1163,7 +1163,7 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of release 1.2 (run L, ``runs/release_1_2.rst``)
+The test-pin map and the chains of release 1.3 (run M, ``runs/release_1_3.rst``)
 are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
 ``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places of
 the lockup latches follow the placement.
@@ -1175,27 +1175,30 @@ Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock doma
 1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  783    0        783    ``port_clk``
 2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    1        783    ``core_clk``, ``port_clk``
 3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  782    0        782    ``port_clk``
-4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  783    1        782    ``tck`` fall, ``tck``,
+4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  782    0        782    ``port_clk``
+5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  783    1        782    ``tck`` fall, ``tck``,
                                                                       ``core_clk``
-5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  782    0        782    ``port_clk``
 6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  782    0        782    ``port_clk``
 7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  783    0        783    ``core_clk``
 =====  ==================  ==================  =====  =======  =====  ============================
 
 The chains hold 6,260 flops and are 0.13% apart. Shift is the number of shift
-cycles of one load. Chain 4 starts with the falling-edge flop that drives
-``tdo``, which adds no shift cycle, so the longest load is 783 cycles, 39.15 us
-at 20 MHz. The two lockup latches sit where chain 4 passes from ``tck`` to
-``core_clk`` and where chain 2 passes from ``core_clk`` to ``port_clk``. The
-rules of the chains are listed below.
+cycles of one load. Chain 5 starts with the 17 falling-edge flops of ``tck``
+(the ``tdo`` flop, the update registers of ``DOMAIN_RESET`` and ``MBIST_CTRL``
+and the MBIST start toggle). The first of them takes its bit half a cycle after
+the rising edge and passes it on half a cycle later, so it adds no shift cycle,
+and each of the others adds one. The longest load is 783 cycles, 39.15 us at
+20 MHz. The two lockup latches sit where chain 5 passes
+from ``tck`` to ``core_clk`` and where chain 2 passes from ``core_clk`` to
+``port_clk``. The rules of the chains are listed below.
 
 - The longest chain is within 2% of the shortest.
 - Chains are stitched in placement order, one clock domain after another.
 - A lockup latch (``sg13g2_dllrq_1``) sits at every change of clock domain along
   a chain, because the three shift clocks reach their trees from three pads
-  with different insertion delays. The falling-edge flop that drives ``tdo``
-  heads a chain, where its half-cycle step to the rising-edge flops of ``tck``
-  that follow needs no latch.
+  with different insertion delays. The falling-edge flops of ``tck`` head a
+  chain, where their half-cycle step to the rising-edge flops of ``tck`` that
+  follow needs no latch.
 - No chain ends on a synchronizer's first stage, because the last flop of a
   chain drives the long route to its output pad, and that load would slow the
   first stage's settling.

@@ -409,10 +409,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [$inst findITerm SCD] disconnect
         [$inst findITerm SCD] connect $net
         set net [output_net $inst Q]
-        if {[lindex $domain 1] eq "rise"} {
-            incr shift
-        }
+        incr shift
         set previous $inst
+    }
+
+    # A falling-edge flop at the head takes its bit half a cycle after the
+    # rising edge, and the next flop half a cycle later, so the head saves one
+    # shift cycle. Each further falling-edge flop holds a bit of its own.
+    if {[lindex [flop_domain [lindex $chain($k) 0]] 1] eq "fall"} {
+        incr shift -1
     }
 
     # Scan-out: the tie leaves the mux input to the last flop.
