@@ -1273,7 +1273,7 @@ set_max_delay\
            [get_pins {u_core/u_mbist/state[7]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.settle[0]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.settle[1]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_NN0P_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.toggle_last$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
@@ -5962,8 +5962,8 @@ set_max_delay\
            [get_pins {u_core/u_scrubber/writeback_word[7]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_scrubber/writeback_word[8]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_scrubber/writeback_word[9]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_NN0P_/SCD}]\
            [get_pins {u_core/u_tap/dr_shift[0]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_tap/dr_shift[10]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_tap/dr_shift[11]$_DFFE_PN0P_/SCD}]\
@@ -6004,19 +6004,19 @@ set_max_delay\
            [get_pins {u_core/u_tap/ir_shift[1]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_tap/ir_shift[2]$_DFFE_PN1P_/SCD}]\
            [get_pins {u_core/u_tap/ir_shift[3]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_NN0P_/SCD}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_NN0P_/SCD}]\
            [get_pins {u_core/u_tap/state[0]$_DFF_PN1_/SCD}]\
            [get_pins {u_core/u_tap/state[10]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_tap/state[11]$_DFF_PN0_/SCD}]\
@@ -6428,7 +6428,7 @@ set_max_delay\
     -to [get_ports {err_irq}] 20.0000
 set_max_delay\
     -through [list [get_pins {scan_chain_2_lockup_1/Q}]\
-           [get_pins {scan_chain_4_lockup_1/Q}]] 50.0000
+           [get_pins {scan_chain_5_lockup_1/Q}]] 50.0000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_clocks {port_clk}]\

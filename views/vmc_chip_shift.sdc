@@ -1253,7 +1253,7 @@ set_false_path -hold\
            [get_pins {u_core/u_mbist/state[7]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[0]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[1]$_DFF_PN0_/D}]\
-           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_mbist_start_sync.toggle_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.stage_1$_DFF_PN0_/D}]\
@@ -5942,8 +5942,8 @@ set_false_path -hold\
            [get_pins {u_core/u_scrubber/writeback_word[7]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[8]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[9]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[10]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[11]$_DFFE_PN0P_/D}]\
@@ -5984,19 +5984,19 @@ set_false_path -hold\
            [get_pins {u_core/u_tap/ir_shift[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[2]$_DFFE_PN1P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/state[0]$_DFF_PN1_/D}]\
            [get_pins {u_core/u_tap/state[10]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_tap/state[11]$_DFF_PN0_/D}]\
@@ -7517,7 +7517,7 @@ set_false_path -hold\
            [get_pins {u_core/u_mbist/state[7]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[0]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[1]$_DFF_PN0_/D}]\
-           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_mbist_start_sync.toggle_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.stage_1$_DFF_PN0_/D}]\
@@ -12206,8 +12206,8 @@ set_false_path -hold\
            [get_pins {u_core/u_scrubber/writeback_word[7]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[8]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[9]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[10]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[11]$_DFFE_PN0P_/D}]\
@@ -12248,19 +12248,19 @@ set_false_path -hold\
            [get_pins {u_core/u_tap/ir_shift[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[2]$_DFFE_PN1P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/state[0]$_DFF_PN1_/D}]\
            [get_pins {u_core/u_tap/state[10]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_tap/state[11]$_DFF_PN0_/D}]\
@@ -13781,7 +13781,7 @@ set_false_path -hold\
            [get_pins {u_core/u_mbist/state[7]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[0]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.settle[1]$_DFF_PN0_/D}]\
-           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_mbist_start_sync.toggle_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.stage_1$_DFF_PN0_/D}]\
@@ -18470,8 +18470,8 @@ set_false_path -hold\
            [get_pins {u_core/u_scrubber/writeback_word[7]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[8]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_scrubber/writeback_word[9]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/domain_reset[1]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[10]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/dr_shift[11]$_DFFE_PN0P_/D}]\
@@ -18512,19 +18512,19 @@ set_false_path -hold\
            [get_pins {u_core/u_tap/ir_shift[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[2]$_DFFE_PN1P_/D}]\
            [get_pins {u_core/u_tap/ir_shift[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_macro[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[0]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[1]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[2]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[3]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[4]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[5]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[6]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[7]$_DFFE_NN0P_/D}]\
+           [get_pins {u_core/u_tap/mbist_inject_row[8]$_DFFE_NN0P_/D}]\
            [get_pins {u_core/u_tap/state[0]$_DFF_PN1_/D}]\
            [get_pins {u_core/u_tap/state[10]$_DFF_PN0_/D}]\
            [get_pins {u_core/u_tap/state[11]$_DFF_PN0_/D}]\
