@@ -15,14 +15,15 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.2 (IDCODE 0x30564001), run K
-(``runs/release_1_2.rst``). Release 1.2 has the function of release 1.1 and a
-new port clock structure for lower idle power, and it is a new layout with
-release 1.1's die, pads, pad order and pin sides. The pad list, the supplies
-and the bonding data below hold for all three releases. The pin timing of
-Section 5.2 comes from release 1.2's views. Unless stated otherwise, other
-measured figures come from run K. Release 1.0 dies differ in the erratum of
-the VMC specification, Section 6.3.
+This datasheet describes release 1.3 (IDCODE 0x40564001), laid out by run M
+and judged by run N (``runs/release_1_3.rst``). Release 1.3 has the port clock
+structure of release 1.2 and mends the votes of malformed entries and of a full
+buffer and the timing of a TAP request, and it is a new layout with the die,
+pads, pad order and pin sides of the earlier releases. The pad list, the
+supplies and the bonding data below hold for all four releases. The pin timing
+of Section 5.2 comes from release 1.3's views. Unless stated otherwise, other
+measured figures come from run N. Dies of releases 1.0 to 1.2 differ in the
+errata of the VMC specification, Section 6.3.
 
 1 Device
 ========
@@ -54,7 +55,7 @@ The pad list is generated from the final database by
 against the VMC specification, Section 9.2, and stops on any difference. The
 same list, with instance names, is the hand-off view
 ``build/views/vmc_chip_pads.csv`` of ``make views``. The table below comes
-from run L's database, release 1.2's final database, and its rows
+from run M's database, release 1.3's final database, and its rows
 match those of run G's database (release 1.0).
 
 .. include:: integration_pads.rst
@@ -179,38 +180,38 @@ corners of run K's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run K margin
+Pins                Reference     Budget                                    Run M margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   9.37 ns setup,
-``pX_req_frame``    rise                                                    0.88 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.17 ns setup
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   9.24 ns setup,
+``pX_req_frame``    rise                                                    0.85 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.23 ns setup
 ``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.92 ns setup,
-                                                                            1.66 ns hold
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.24 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   28.06 ns setup,
+                                                                            1.69 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    4.79 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.01 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.18 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.2 views in ``views/`` (commit a36178f),
-which ``make views`` wrote from run K's final database, and
+The timing models are the release 1.3 views in ``views/`` (commit 832b20c),
+which ``make views`` wrote from run M's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run K's
+variation of the constraints, so sign-off's margins are smaller. Run N's
 sign-off, with its own extraction, the board driver and the derate in all five
 modes, met every budget. The models carry only the late delay from a clock to
-an output and give no hold margin for the responses, and run K's sign-off met
-hold everywhere, the response outputs included. Against release 1.1 the
-response margin is 0.88 ns smaller and the request setup margin 2.48 ns
-smaller, because the pin registers now see the clock through the copy gates
-and the port register balance, 0.4 to 0.9 ns later, and the request inputs
-carry more delay cells for the 2 ns board hold.
+an output and give no hold margin for the responses, and run N's sign-off met
+hold everywhere, the response outputs included. Against release 1.2 the
+``tdo`` margin is 2.45 ns smaller, because global placement put the ``tdo``
+flop about 560 um farther from its pad (774 um north of it, against 211 um in
+release 1.2), and its output reaches the pad about 2 ns later at the slow
+corner. The other margins moved by less than 0.2 ns.
 
-The figures of run K's models at each corner are listed below. Setup and hold
+The figures of run M's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -218,14 +219,14 @@ into 10 pF.
 ==========================================  ============  ============  ============
 Figure (ns)                                 Slow          Typical       Fast
 ==========================================  ============  ============  ============
-Request inputs, setup to ``port_clk``       3.13          1.78          1.05
-Request inputs, hold from ``port_clk``      1.07          0.75          0.59
-Responses, ``port_clk`` to pin              7.26 to 9.33  4.30 to 5.69  2.87 to 3.82
-``tms``, ``tdi``, setup to ``tck``          1.08          0.64          0.37
-``tms``, ``tdi``, hold from ``tck``         0.29          0.18          0.13
-``tdo``, ``tck`` fall to pin                6.44 to 6.76  3.76 to 4.16  2.46 to 2.83
-``err_irq``, ``core_clk`` to pin            7.39 to 7.99  4.37 to 4.93  2.91 to 3.36
-``port_clk`` tree, fastest to slowest sink  1.37 to 3.46  0.85 to 2.21  0.56 to 1.48
+Request inputs, setup to ``port_clk``       3.26          1.84          1.08
+Request inputs, hold from ``port_clk``      1.10          0.78          0.59
+Responses, ``port_clk`` to pin              7.34 to 9.27  4.35 to 5.73  2.90 to 3.90
+``tms``, ``tdi``, setup to ``tck``          0.94          0.56          0.32
+``tms``, ``tdi``, hold from ``tck``         0.26          0.16          0.12
+``tdo``, ``tck`` fall to pin                8.35 to 9.21  4.82 to 5.49  3.05 to 3.56
+``err_irq``, ``core_clk`` to pin            7.22 to 7.82  4.26 to 4.82  2.83 to 3.27
+``port_clk`` tree, fastest to slowest sink  1.35 to 3.61  0.84 to 2.31  0.56 to 1.56
 ==========================================  ============  ============  ============
 
 The 2 ns board hold on the request inputs is the tight side, because the
@@ -237,7 +238,7 @@ with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run K
+instead of the 20 ns that the constraints assume. The setup margin of run M
 covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``
@@ -421,9 +422,9 @@ specification, Section 12.1. ``test_mode`` high selects scan test, with
 ``pa_req_data[3:0]`` and ``pb_req_data[3:0]`` and the outputs
 ``pa_rsp_data[3:0]`` and ``pb_rsp_data[3:0]``. The tester shifts at 20 MHz on
 ``core_clk``, ``port_clk`` and ``tck`` in one phase, captures with the
-functional clocks, and releases ``rst_n`` with the clocks stopped. In run K the
+functional clocks, and releases ``rst_n`` with the clocks stopped. In run M the
 longest load is 783 shift cycles, 39.15 us. The other outputs carry functional
-values in test mode, and the tester masks them. On run K's final netlist
+values in test mode, and the tester masks them. On run N's final netlist
 ``scripts/scan_shift_sim`` passed all eight chains, and
 ``scripts/check_scan.tcl`` found no miss on its database.
 
@@ -467,12 +468,13 @@ Step  Action                                     TDI          Expected capture
 
 The wait of step 7 is the MBIST limit of the specification, 50 us at 120 MHz
 or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
-5,148 core cycles (``+test=mbist``, run K). The same run on the final netlist
-is part of sign-off's gate-level simulation (sign-off gatesim, run K). If step
+5,148 core cycles (``+test=mbist``, run N). The same run on the final netlist
+is part of sign-off's gate-level simulation (sign-off gatesim, run N). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
-same sequence in SVF for a release 1.2 die is shown below. For a release 1.1
-die the first SDR expects 20564001, and for a release 1.0 die 10564001.
+same sequence in SVF for a release 1.3 die is shown below. For a release 1.2
+die the first SDR expects 30564001, for a release 1.1 die 20564001 and for a
+release 1.0 die 10564001.
 
 ::
 
