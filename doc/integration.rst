@@ -102,21 +102,21 @@ pads of one net are joined on chip. The core grid is fed from the five VDD and
 five VSS pads (VMC specification, Section 10). The north side carries no VDD
 pad and the west and east sides no VSS pad.
 
-The core power measured on run K is listed below, with release 1.1's (run H)
+The core power measured on run N is listed below, with release 1.2's (run K)
 beside it. No analysis of the I/O supply current or of simultaneous output
 switching has been made.
 
 ================================================  ===================  ===================  ======================
-Item                                              Release 1.2          Release 1.1          Check
+Item                                              Release 1.3          Release 1.2          Check
 ================================================  ===================  ===================  ======================
-Power during MBIST, the largest draw, typical     31.74 mW             32.33 mW             signoff power
-Standard-cell power, full load                    13.54 mW             14.03 mW             ``scripts/idle_power``
-Standard-cell power, idle                         0.831 mW (6.14%)     1.887 mW (13.45%)    ``scripts/idle_power``
-Static IR drop at the MBIST power, VDD / VSS      0.41% / 0.48%        0.45% / 0.53%        signoff ir
+Power during MBIST, the largest draw, typical     31.73 mW             31.74 mW             signoff power
+Standard-cell power, full load                    13.49 mW             13.54 mW             ``scripts/idle_power``
+Standard-cell power, idle                         0.820 mW (6.08%)     0.831 mW (6.14%)     ``scripts/idle_power``
+Static IR drop at the MBIST power                 0.50% (5.95 mV)      0.41% / 0.48%        signoff ir
 ================================================  ===================  ===================  ======================
 
 The static IR drop is checked by signoff ir against a limit of 1.6% of the
-supply. The release 1.2 figure is run L's, the rebuild of run K.
+supply.
 
 4 Bonding
 =========
@@ -144,7 +144,7 @@ margin. The kit's DRC deck found no Pad.dR marker, and no marker of a mandatory
 rule, on the pad ring with its seal ring (``make padring-drc``, VMC
 specification, Section 9.1). The pad list script measures the offset in the
 database, repeats this sum and fails below 25 um, and the sentence above the
-pad table gives the values of the database it read. On run K's database
+pad table gives the values of the database it read. On run N's database
 ``scripts/check_floorplan.tcl`` found the nearest of the 86 openings 25.000 um
 from the seal ring.
 
