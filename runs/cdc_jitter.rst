@@ -60,6 +60,33 @@ Test-Logic-Reset instead of Run-Test/Idle. The chip is not at fault there: the
 TAP stays in Test-Logic-Reset, as IEEE 1149.1 allows; the bench driver relies on
 releasing ``trst_n`` half a TCK period ahead of a rising edge, as a tester does.
 
+2.1 The bad input with release 1.3's bench
+------------------------------------------
+
+In the runs above the bad input was drawn like every other crossing: each
+release inside the window resolved late one time in two. Only one release of
+the whole run list is followed by a scan that a held controller breaks (the
+``trst_n`` in the middle of a scan in ``+test=resets``); after the others the
+driver's next clocks bring the controller to Run-Test/Idle anyway. The verdict
+therefore rested on one draw. With release 1.3's bench (commit cde3e8f) the
+draw came out early there, and CI of commit 4e068ba failed on
+``cdc_jitter_sim: FAIL, the bad input trst-late passed every run``: 10 of the 12
+runs had a late release of ``u_core.u_tap_reset``, none of them at that scan.
+
+The bad input now jitters the TAP reset synchronizer alone and resolves every
+release inside the window late (``+cdc_jitter_only=u_tap_reset
++cdc_jitter_always=1``, ``tests/cdc/sync_jitter.sv``). On 2026-12-22, at
+commit 4e068ba's RTL and bench, ``scripts/cdc_jitter_sim --rounds 1 --bad
+trst-late`` then failed ``+test=resets +seed=8`` with ``IDCODE in the first
+scan after trst_n is ffffffff, expected 40564001`` and passed as a check
+(``u_core.u_tap_reset``: 16 releases inside the window over the 12 runs, all
+late). The bench's own releases lie outside the window: over the 36 runs of
+``scripts/cdc_jitter_sim`` in that CI run ``u_core.u_tap_reset`` saw no release
+inside it, so the forced resolution can only act on the moved release. A run
+that stops without its ``CDC_JITTER`` lines now fails the script in every
+mode, and a run without a late resolution no longer counts as a failure of the
+bad input.
+
 3 Findings
 ==========
 

@@ -31,6 +31,7 @@
 //   +cdc_jitter=0              turns the jitter off (the models then equal the RTL)
 //   +cdc_jitter_window_ns=W    the window, 8 ns by default
 //   +cdc_jitter_only=TEXT      jitters only the instances whose path contains TEXT
+//   +cdc_jitter_always=1       every change inside the window resolves late, not one time in two
 //
 // At the end each instance prints one line for the script to add up:
 //   CDC_JITTER <instance> <changes inside the window> <late resolutions>
@@ -40,6 +41,7 @@ package cdc_jitter_pkg;
   bit    enabled       = 1;
   real   window_ns     = 8.0;
   string only          = "";
+  bit    every_time    = 0;
 
   function automatic void read_settings();
     int value;
@@ -48,6 +50,7 @@ package cdc_jitter_pkg;
     if ($value$plusargs("cdc_jitter=%d", value)) enabled = (value != 0);
     void'($value$plusargs("cdc_jitter_window_ns=%f", window_ns));
     void'($value$plusargs("cdc_jitter_only=%s", only));
+    if ($value$plusargs("cdc_jitter_always=%d", value)) every_time = (value != 0);
   endfunction
 
   function automatic bit contains(string text, string part);
@@ -68,6 +71,7 @@ package cdc_jitter_pkg;
   function automatic bit resolves_late(string path);
     read_settings();
     if (!enabled || !contains(path, only)) return 0;
+    if (every_time) return 1;
     return $urandom_range(1) == 1;
   endfunction
 endpackage
