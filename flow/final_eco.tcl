@@ -1,5 +1,6 @@
 # -----------------------------------------------------------------------------
-# final_eco.tcl : clock leaf check of the routed chip
+# final_eco.tcl : clock leaf check and shift-mode port register lift on the
+#                 routed chip
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -27,6 +28,133 @@ if {[llength $far_groups]} {
     error "[llength $far_groups] clock leaf groups lie far from their driver, which the clock tree stage should have buffered"
 }
 
+# =============================================================================
+# Port registers of scan shift
+# =============================================================================
+
+# Sign-off holds every register on a port path within 3% of its clock's
+# period or 0.5 ns of the clock's mean arrival, in every mode and at every
+# corner. In scan shift (constraints/case_shift.sdc: test_mode and scan_en
+# high, every clock at 50 ns, so 1.5 ns) the registers that take a scan-in
+# pin or drive a scan-out pin are port registers as well, and a chain may
+# begin or end on a register of an ungated trunk, which the clock tree stage
+# leaves about 1.6 ns before the gated mean (release 1.3, run N: the port
+# reset synchronizer's second stage ended a port_clk chain 1.577 ns early).
+# The flow's constraints hold test_mode low, so the shift state is set here
+# by case analysis while the port registers are found, and taken back after.
+# Each port register that lies more than 1.0 ns before its clock's mean at
+# the slow corner gets cells in front of its clock pin until it lies within
+# 0.5 ns: a delay cell (about 0.58 ns at the slow corner) while more than
+# 0.3 ns is missing, so that it cannot overshoot the band, and a buffer
+# (about 0.09 ns) for the rest. With buffers from 0.6 ns down, as the clock
+# tree stage lifts its port groups, the synchronizer took one delay cell and
+# six buffers in a first try on release 1.3's layout. A register later than
+# the mean by as much cannot be mended here, and the stage stops on it.
+set shift_ports {pa_* pb_* pc_* tms tdi tdo}
+set lift_threshold 1.0e-9
+set lift_target    0.5e-9
+
+proc shift_port_registers {ports} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set found [port_registers $ports]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    return $found
+}
+
+# {clock pin name, seconds before the mean} of each port register more than
+# the threshold from its clock's mean at the slow corner
+proc early_port_registers {registers threshold} {
+    set early {}
+    foreach clock {port_clk core_clk tck} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} {
+            error "clock $clock reaches no register"
+        }
+        set mean [dict get $means slow]
+        set counted 0
+        dict for {pin corners} $pins {
+            if {[get_full_name [$pin instance]] ni $registers} {
+                continue
+            }
+            incr counted
+            set offset [expr {$mean - [dict get $corners slow]}]
+            if {abs($offset) > 0.5e-9} {
+                puts [format "shift port register %-60s %-8s %6.3f ns before the mean" [get_full_name $pin] $clock \
+                          [expr {$offset * 1e9}]]
+            }
+            if {$offset < -$threshold} {
+                error [format "%s lies %.3f ns after the mean of %s, which no lift mends" [get_full_name $pin] \
+                           [expr {-$offset * 1e9}] $clock]
+            }
+            if {$offset > $threshold} {
+                lappend early [list [get_full_name $pin] $offset]
+            }
+        }
+        puts [format "shift port registers of %s: %d, mean %.3f ns at the slow corner" $clock $counted [expr {$mean * 1e9}]]
+    }
+    return $early
+}
+
+proc violations {side margin} {
+    return [llength [find_timing_paths -path_delay $side -slack_max $margin \
+                         -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+read_wires 5_4_eco
+set shift_registers [shift_port_registers $shift_ports]
+puts "shift port registers: [llength $shift_registers]"
+set early [early_port_registers $shift_registers $lift_threshold]
+puts "shift port registers more than [expr {$lift_threshold * 1e9}] ns early: [llength $early]"
+
+if {[llength $early]} {
+    set before [cell_snapshot]
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+    global_route -start_incremental
+    set lifts 0
+    while {[llength $early] && $lifts < 20} {
+        foreach entry $early {
+            lassign $entry pin_name offset
+            incr lifts
+            set pin [get_pins $pin_name]
+            set instance [sta::sta_to_db_inst [$pin instance]]
+            lassign [$instance getLocation] x y
+            set cell [expr {$offset - $lift_target > 0.3e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+            puts [format "lift %d: %s in front of %s, %.3f ns early" $lifts $cell $pin_name [expr {$offset * 1e9}]]
+            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+                -location [list [expr {[um $x] - 4.0 * $lifts}] [expr {[um $y] + 4.0}]] \
+                -buffer_name shift_port_lift -net_name shift_port_lift_clk
+        }
+        estimate_parasitics -placement
+        read_wires 5_4_eco
+        set lifted [lmap entry $early {get_full_name [[get_pins [lindex $entry 0]] instance]}]
+        set early [early_port_registers $lifted $lift_target]
+    }
+    if {[llength $early]} {
+        error "[llength $early] shift port registers still lie more than [expr {$lift_target * 1e9}] ns early after $lifts lifts"
+    }
+    puts "shift port lift: $lifts cells"
+
+    # A lift delays the register's capture, so the paths into it lose hold,
+    # and its launch, so the paths out of it lose setup. Both are repaired
+    # with the ECO stage's margins on the flow's constraints.
+    set setup_misses [violations max 0.30]
+    set hold_misses  [violations min 0.05]
+    puts "shift port lift: $setup_misses setup and $hold_misses hold endpoints inside the margins"
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin 0.30
+    }
+    if {$hold_misses} {
+        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    }
+
+    set touched [place_changes $before]
+    puts "shift port lift: [dict size $touched] nets to route again"
+    route_changes $touched 5_5_fix
+    check_antennas -report_file $build_dir/5_5_fix_antennas.rpt
+}
+
 save_stage 5_5_fix
 
 # =============================================================================
@@ -35,4 +163,5 @@ save_stage 5_5_fix
 
 extract_wires 5_5_fix
 read_wires 5_5_fix
+early_port_registers $shift_registers $lift_threshold
 report_stage_timing

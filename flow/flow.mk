@@ -102,7 +102,7 @@ eco: route
 	    $(call corner_spefs,5_3_eco) $(FLOW_SDCS) $(FLOW_DIR)/clock_report.tcl -- \
 	    env VMC_ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
-# Clock leaf check on the routed chip
+# Clock leaf check and shift-mode port register lift on the routed chip
 final-eco: eco
 	@$(call run_stage,5_5_fix,final_eco.tcl,$(FLOW_BUILD)/5_4_eco.odb $(FLOW_SDCS) \
 	    $(FLOW_DIR)/clock_report.tcl)
