@@ -1204,6 +1204,13 @@ from ``tck`` to ``core_clk`` and where chain 2 passes from ``core_clk`` to
   first stage's settling.
 - Each clock gate is an ``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper with
   its test enable on ``scan_en``.
+- The first and the last flop of a chain are port registers in shift, held
+  like the pin registers to within 1.5 ns (3% of the 50 ns shift period) of
+  their clock's mean arrival. A chain end on a register of an ungated trunk,
+  which sees its clock about 1.6 ns before the gated trees at the slow corner,
+  gets delay cells in front of its clock pin in the flow's final ECO stage
+  (``flow/final_eco.tcl``); in release 1.3 that is the second stage of the port
+  reset synchronizer, the last flop of chain 6.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
