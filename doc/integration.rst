@@ -15,14 +15,15 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.3 (IDCODE 0x40564001), laid out by run M
-and judged by run N (``runs/release_1_3.rst``). Release 1.3 has the port clock
+This datasheet describes release 1.3 (IDCODE 0x40564001), laid out by run M,
+rebuilt with the final ECO stage's lift of a chain end and signed off by run Q
+(``runs/release_1_3.rst``). Release 1.3 has the port clock
 structure of release 1.2 and mends the votes of malformed entries and of a full
 buffer and the timing of a TAP request, and it is a new layout with the die,
 pads, pad order and pin sides of the earlier releases. The pad list, the
 supplies and the bonding data below hold for all four releases. The pin timing
 of Section 5.2 comes from release 1.3's views. Unless stated otherwise, other
-measured figures come from run N. Dies of releases 1.0 to 1.2 differ in the
+measured figures come from run Q. Dies of releases 1.0 to 1.2 differ in the
 errata of the VMC specification, Section 6.3.
 
 1 Device
@@ -55,7 +56,7 @@ The pad list is generated from the final database by
 against the VMC specification, Section 9.2, and stops on any difference. The
 same list, with instance names, is the hand-off view
 ``build/views/vmc_chip_pads.csv`` of ``make views``. The table below comes
-from run M's database, release 1.3's final database, and its rows
+from run M's database, whose pads run Q left unchanged, and its rows
 match those of run G's database (release 1.0).
 
 .. include:: integration_pads.rst
@@ -102,7 +103,7 @@ pads of one net are joined on chip. The core grid is fed from the five VDD and
 five VSS pads (VMC specification, Section 10). The north side carries no VDD
 pad and the west and east sides no VSS pad.
 
-The core power measured on run N is listed below, with release 1.2's (run K)
+The core power measured on run Q is listed below, with release 1.2's (run K)
 beside it. No analysis of the I/O supply current or of simultaneous output
 switching has been made.
 
@@ -111,8 +112,8 @@ Item                                              Release 1.3          Release 1
 ================================================  ===================  ===================  ======================
 Power during MBIST, the largest draw, typical     31.73 mW             31.74 mW             signoff power
 Standard-cell power, full load                    13.49 mW             13.54 mW             ``scripts/idle_power``
-Standard-cell power, idle                         0.820 mW (6.08%)     0.831 mW (6.14%)     ``scripts/idle_power``
-Static IR drop at the MBIST power                 0.50% (5.95 mV)      0.41% / 0.48%        signoff ir
+Standard-cell power, idle                         0.824 mW (6.11%)     0.831 mW (6.14%)     ``scripts/idle_power``
+Static IR drop at the MBIST power                 0.41% / 0.50%        0.41% / 0.48%        signoff ir
 ================================================  ===================  ===================  ======================
 
 The static IR drop is checked by signoff ir against a limit of 1.6% of the
@@ -144,7 +145,7 @@ margin. The kit's DRC deck found no Pad.dR marker, and no marker of a mandatory
 rule, on the pad ring with its seal ring (``make padring-drc``, VMC
 specification, Section 9.1). The pad list script measures the offset in the
 database, repeats this sum and fails below 25 um, and the sentence above the
-pad table gives the values of the database it read. On run N's database
+pad table gives the values of the database it read. On run Q's database
 ``scripts/check_floorplan.tcl`` found the nearest of the 86 openings 25.000 um
 from the seal ring.
 
@@ -196,22 +197,23 @@ Pins                Reference     Budget                                    Run 
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.3 views in ``views/`` (commit 832b20c),
-which ``make views`` wrote from run M's final database, and
+The timing models are the release 1.3 views in ``views/`` (commit 238957a),
+which ``make views`` wrote from run Q's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run N's
+variation of the constraints, so sign-off's margins are smaller. Run Q's
 sign-off, with its own extraction, the board driver and the derate in all five
 modes, met every budget. The models carry only the late delay from a clock to
-an output and give no hold margin for the responses, and run N's sign-off met
+an output and give no hold margin for the responses, and run Q's sign-off met
 hold everywhere, the response outputs included. Against release 1.2 the
 ``tdo`` margin is 2.45 ns smaller, because global placement put the ``tdo``
 flop about 560 um farther from its pad (774 um north of it, against 211 um in
 release 1.2), and its output reaches the pad about 2 ns later at the slow
 corner. The other margins moved by less than 0.2 ns.
 
-The figures of run M's models at each corner are listed below. Setup and hold
+The figures of run Q's models at each corner are listed below; they equal run
+M's to the two decimals given. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -238,7 +240,7 @@ with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run M
+instead of the 20 ns that the constraints assume. The setup margin of run Q
 covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``
@@ -424,7 +426,7 @@ specification, Section 12.1. ``test_mode`` high selects scan test, with
 ``core_clk``, ``port_clk`` and ``tck`` in one phase, captures with the
 functional clocks, and releases ``rst_n`` with the clocks stopped. In run M the
 longest load is 783 shift cycles, 39.15 us. The other outputs carry functional
-values in test mode, and the tester masks them. On run N's final netlist
+values in test mode, and the tester masks them. On run Q's final netlist
 ``scripts/scan_shift_sim`` passed all eight chains, and
 ``scripts/check_scan.tcl`` found no miss on its database.
 
@@ -468,8 +470,8 @@ Step  Action                                     TDI          Expected capture
 
 The wait of step 7 is the MBIST limit of the specification, 50 us at 120 MHz
 or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
-5,148 core cycles (``+test=mbist``, run N). The same run on the final netlist
-is part of sign-off's gate-level simulation (sign-off gatesim, run N). If step
+5,148 core cycles (``+test=mbist``, run Q). The same run on the final netlist
+is part of sign-off's gate-level simulation (sign-off gatesim, run Q). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
 same sequence in SVF for a release 1.3 die is shown below. For a release 1.2

@@ -97,6 +97,11 @@ N           (below)     ``make signoff SIGNOFF_FLAGS=--record`` in run M's clone
                         commit: global placement ran again with the corrected stitcher and wrote a
                         database byte for byte equal to run M's, so every later stage was skipped as
                         unchanged, and sign-off and the own scripts judged run M's chip
+Q           (below)     ``make eco`` in a fresh clone with an empty build folder at commit 4e068ba:
+                        every stage through the second ECO round as in run M (global placement's
+                        database byte for byte equal, sha256 c64a1640...), then the final ECO stage of
+                        commit 544b8a4 (Section 6), ``make final picture-final views``, and
+                        ``make signoff SIGNOFF_FLAGS=--record`` at the release commit
 ==========  ==========  =================================================================================
 
 4 Scan chains in placement order
@@ -165,7 +170,49 @@ crossings taken by the entry. On run B12's netlist, whose ``core_clk`` chains en
 
 so a layout that moves a chain end fails the check instead of being waived.
 
-6 Verdicts
+6 Port-register skew in shift mode
+==================================
+
+Run N failed one item of ``clocks``: in shift mode at the slow corner ``u_core/u_port_reset.stage_2`` saw
+``port_clk`` at 1.592 ns against the clock's mean of 3.169 ns, 1.577 ns early, where 1.5 ns (3% of the 50 ns
+shift period) is allowed. The register is the port reset synchronizer's second stage and the last flop of
+chain 6: in test mode its ``Q`` reaches ``pb_rsp_data[2]``, so in shift it is a port register, while in func
+it is not. It hangs on a leaf of the ungated ``port_clk`` trunk (``clknet_4_6__leaf_in_port_clk_regs``), which
+the clock tree stage leaves about 1.6 ns ahead of the three gated copy trees. The clock tree stage's port
+register balance lifts the port registers of func (the three copies' pin registers and the ``pX_rdy``
+register), not the chain ends.
+
+The final ECO stage (``5_5_fix``, ``flow/final_eco.tcl``, commit 544b8a4) now finds the port registers of shift
+on the routed database. With ``test_mode`` and ``scan_en`` held high by case analysis it takes the registers
+that paths from and to the port and scan pins start or end on, as ``flow/clock_report.tcl`` does, and compares
+each with its clock's mean at the slow corner, on the second ECO round's extraction. Each one over 1.0 ns early
+gets delay cells in front of its clock pin until it is within 0.5 ns; the stage then repairs hold and setup
+with the ECO rounds' margins and routes the changed nets again. In run Q it printed::
+
+   shift port registers of port_clk: 58, mean 3.169 ns at the slow corner
+   shift port registers of core_clk: 4, mean 2.515 ns at the slow corner
+   shift port registers of tck: 23, mean 1.312 ns at the slow corner
+   shift port registers more than 1.0 ns early: 1
+   lift 1: sg13g2_dlygate4sd3_1 in front of u_core/u_port_reset.stage_2$_DFF_PN0_/CLK, 1.577 ns early
+   lift 2: sg13g2_dlygate4sd3_1 in front of u_core/u_port_reset.stage_2$_DFF_PN0_/CLK, 0.999 ns early
+   shift port lift: 2 cells
+   shift port lift: 0 setup and 3 hold endpoints inside the margins
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   shift port lift: 9 nets to route again
+
+The 58 port registers and the 1.577 ns are sign-off's own count and figure. The lift cost the synchronizer's
+``D`` input, from the first stage, 0.557 ns of hold, which four hold buffers mended. The
+detailed route of the nine nets ended with no violation and no antenna violation, and the stage's report on its
+own extraction gave slow setup +0.667 ns and fast hold +0.051 ns. A first try, which used buffers once less
+than 0.6 ns was missing, as the clock tree stage does, put one delay cell and six ``sg13g2_buf_2`` in front of
+the register; the stage now uses delay cells while more than 0.3 ns is missing.
+
+The stage changed the layout around the two delay cells and the four hold buffers, so ``make views`` gave a
+new abstract LEF (obstructions) and new timing models, committed in 238957a with the picture of run Q. One arc of
+the models moved by more than 0.01 ns: the setup (recovery) of ``rst_n`` against ``port_clk``, 0.461 ns before
+and 0.311 ns after at the slow corner, since the lifted register is one of its endpoints.
+
+7 Verdicts
 ==========
 
 Run N, ``make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record`` at commit 832b20c on run M's chip::
@@ -184,14 +231,32 @@ wire 2.368 m, DRC clean in 7,272 s, LVS 21 of 21.
 With the miss listed in ``signoff/pending``, ``signoff run --only clocks`` on the same database printed
 ``OPEN  clocks 42 of 43 items passed``.
 
-7 Not run and open
+Run Q, ``make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record`` at commit af653c0 on the chip with the
+final ECO stage's lift (Section 6), with the row of run N taken out of ``signoff/pending``::
+
+   PASS  clocks       43 of 43 items passed, 1450 s
+   PASS  drc          3 of 3 items passed, 6070 s
+   PASS  faults       1 of 1 items passed, 17 s
+   SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
+
+The shift-mode item now reads ``port_skew/shift/slow_1p08V_125C/port_clk: 0.63001 ns (at most 1.5),
+u_core/u_port/u_rx_a/data_pin[2]$_DFF_PN0_/CLK at 2.539, mean 3.169; 0 of 58 port registers over``; the same
+pin register binds func at 0.630 ns against 0.75 ns. ``make signoff`` exited 0, and every own script passed:
+``make flow-slack`` (func slow setup +0.791 ns and fast hold +0.051 ns, each mode equal to sign-off's),
+``scan_shift_sim`` 8 of 8, ``xprop_sim`` RTL and netlist, ``idle_power`` (0.8239 mW idle, 13.4949 mW full
+load, 6.11%), views-check 53 of 53, ``pin_timing.py``, the floorplan, scan (0 misses; chain wire from -7.6% to
++2.1% of the reference order) and routing-layer checks and ``clock_trees.tcl``. Sign-off figures: setup
++0.791 ns, hold +0.051 ns, power 31.732 mW, IR drop 0.41% on VDD and 0.50% on VSS (5.95 mV), cell area
+709,033 um2, 26,669 cells at synthesis, wire 2.368 m, DRC clean in 6,070 s, LVS 21 of 21. runs/signoff.csv
+holds run Q's figures.
+
+8 Not run and open
 ==================
 
-- The port-register skew miss above was not repaired. The port reset synchronizer's second stage is not lifted
-  by the clock tree stage's port-register balance in shift mode; a clock-leaf ECO or a lift of that register
-  is the next work, followed by a new sign-off run.
-- No release run (``signoff run --release``) was made, so the eight own-check faults were not planted by
-  sign-off on the final database; ``reordered_chain`` was run by hand on run M's detail-placed database.
+- The port-register skew is mended in the final ECO stage, not in the clock tree stage, whose balance still
+  covers the port registers of func only.
+- No release run (``signoff run --release``) was made, so seven of the eight own-check faults were not planted
+  by sign-off on the final database; ``reordered_chain`` was run by hand on run M's detail-placed database.
 - The Murphi models were not run; the ordering rules did not change.
 - The bench cannot show ``pX_rsp_frame`` high in the first cycle of a low ``pX_rdy``, which the locked port agent
   rejects, so the core reset in ``+test=resets`` is timed between response frames.

@@ -28,6 +28,7 @@ K      a36178f     sign-off     +1.012    0         +0.050    0         0      7
 L      24d90ee     sign-off     +1.012    0         +0.050    0         0      714,828       release_1_2.rst
 M      516ee22     routed       +0.676    0         +0.051    0         \-     \-            release_1_3.rst
 N      832b20c     sign-off     +0.791    0         +0.051    0         0      708,935       release_1_3.rst
+Q      af653c0     sign-off     +0.791    0         +0.051    0         0      709,033       release_1_3.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited

@@ -9,7 +9,7 @@ addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 
 
 ![Release 1.3](runs/vmc_chip_1_3.png)
 
-The picture shows the finished chip of release 1.3 (run M, runs/release_1_3.rst). Around the ring lie the pads
+The picture shows the finished chip of release 1.3 (run Q, runs/release_1_3.rst). Around the ring lie the pads
 and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the south
 row (flip-flops in red, other cells in blue). Fill cells and metal fill are left out.
 
@@ -30,17 +30,19 @@ The IDCODE is 0x40564001 (version 4). Dies of releases 1.0 to 1.2 differ in the 
 doc/specification.rst, Section 6.3.
 
 Run M, `make signoff FLOW_THREADS=8 THREADS=8` in a fresh clone with an empty build folder at commit 516ee22,
-built the chip and its views and was stopped before sign-off, once the views had to be committed. Run N,
-`make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` in the same clone moved on to commit 832b20c,
-reran global placement with the corrected stitcher (a byte-for-byte equal database, so every later stage was
-skipped as unchanged) and judged run M's chip:
+built the chip and its views and was stopped before sign-off. Run N judged run M's chip and failed one item:
+the port-register skew of `port_clk` in shift mode at the slow corner, 1.577 ns against at most 1.5 ns, at the
+port reset synchronizer's second stage, the last flop of chain 6, which sits on the ungated `port_clk` trunk.
+The flow's final ECO stage now lifts such registers with delay cells in front of their clock pins
+(`flow/final_eco.tcl`, commit 544b8a4; runs/release_1_3.rst, Section 6). Run Q, a fresh clone with an empty
+build folder at commit 4e068ba, rebuilt the chip through the second ECO round (global placement byte for byte
+equal to run M's), then ran the new final ECO stage, the views and the picture, and
+`make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` at commit af653c0:
 
-    SIGNOFF FAIL vmc_chip (not signed off): 30 passed; failed: clocks; not applicable: frozen, levels, record
+    SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
 
-**Release 1.3 is not signed off.** Its one miss is the port-register skew of `port_clk` in shift mode at the
-slow corner, 1.577 ns against at most 1.5 ns: the port reset synchronizer's second stage sees the clock at
-1.592 ns against a mean of 3.169 ns. It stands in `signoff/pending`. Every own script of `make signoff` passed
-in run N. runs/signoff.csv was renewed by run N.
+**Release 1.3 is signed off by run Q.** The shift-mode port skew of `port_clk` is now 0.630 ns against
+1.5 ns. Every own script of `make signoff` passed in run Q, and runs/signoff.csv was renewed by it.
 
 The previous releases are:
 
@@ -58,46 +60,53 @@ earlier release is left in this tree.
 ## Targets and results
 
 The table below compares the targets of the specification with releases 1.2 and 1.3. Release 1.3's figures come
-from run N on run M's chip, release 1.2's from run K (runs/release_1_2.rst).
+from run Q, release 1.2's from run K (runs/release_1_2.rst).
 
 | Target | Limit | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|
-| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.831 mW, 6.14% of 13.538 mW | 0.820 mW, 6.08% of 13.491 mW | `scripts/idle_power` on the routed chip with extracted wires |
-| Full-load standard-cell power | at most 14.03 mW | 13.538 mW | 13.491 mW | `scripts/idle_power` |
+| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.831 mW, 6.14% of 13.538 mW | 0.824 mW, 6.11% of 13.495 mW | `scripts/idle_power` on the routed chip with extracted wires |
+| Full-load standard-cell power | at most 14.03 mW | 13.538 mW | 13.495 mW | `scripts/idle_power` |
 | Sign-off power, MBIST workload | at most 32.33 mW | 31.74 mW | 31.73 mW | signoff power, goal `power_mw` |
 | Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +1.012 ns | +0.791 ns | signoff slack |
 | Hold, fast corner, every mode | 0 | +0.050 ns | +0.051 ns | signoff slack |
-| Port-register skew | at most 1.5 ns | met | 1.577 ns in shift mode, slow corner, `port_clk`: **missed** | signoff clocks |
+| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | met | 0.630 ns, `port_clk`, slow corner, every mode (run N: 1.577 ns in shift before the final ECO stage's lift) | signoff clocks |
 | Read latency | 12 port cycles | 9 | 9 | bench `+test=latency +seed=2` |
 | `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 9 to 24 at `tck` 300 ns to 1 us | 3 (`DOMAIN_RESET`), 4 (START) at 50 ns to 1 us | bench `+test=resets +seed=8` |
 | Hold-off under streaming load | 0 | 0 | 0 | bench `+test=stream +seed=1` |
 | MBIST run | 6,000 core cycles | 5,148 | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.41% VDD, 0.48% VSS | 0.50% (5.95 mV) | signoff ir |
+| Static IR drop | 1.6% at MBIST power | 0.41% VDD, 0.48% VSS | 0.41% VDD, 0.50% VSS (5.95 mV) | signoff ir |
 | Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops, 2 lockup latches | 782 to 783 flops (0.13%), 2 lockup latches, wire within -7.6% to +2.1% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
-| Size | about 30,000 instances | 26,778 cells at synthesis, 36,777 placed | 26,669 cells at synthesis, 36,583 placed without fill | signoff size and placement |
-| Cell area, wire length | none | 714,828 um2, 2.397 m | 708,935 um2, 2.368 m | signoff size, routing |
+| Size | about 30,000 instances | 26,778 cells at synthesis, 36,777 placed | 26,669 cells at synthesis; 36,778 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
+| Cell area, wire length | none | 714,828 um2, 2.397 m | 709,033 um2, 2.368 m | signoff size, routing |
 | Die | at most 2,380 x 2,380 um | 2,378.53 x 2,378.53 um | the same outline, pads, pad order and pin sides | signoff placement, `scripts/check_floorplan.tcl` |
-| DRC, kit deck | no violation | clean (2,184 s) | clean (7,272 s) | signoff drc |
+| DRC, kit deck | no violation | clean (2,184 s) | clean (6,070 s) | signoff drc |
 | LVS | clean | clean (21 of 21) | clean (21 of 21) | signoff lvs |
 
 ## Status
 
-Release 1.3 is not signed off: run N ended with SIGNOFF FAIL on the one port-skew item above, which stands in
-`signoff/pending`; the layout was not repaired. All other 30 checks of run N passed, among them lock, rebuilt
-(the committed views equal run N's), bench (17 of 17), coverage, mutants, gatesim, equivalence, crossings,
-slack, DRC and LVS, and the own-check fault that run N's faults check planted. The own scripts of `make
-signoff` all passed in run N: the flow's slack per mode and corner (`make flow-slack`), scan shift through all
+Release 1.3 is signed off: run Q's `make signoff` exited 0 with `SIGNOFF PASS vmc_chip: 31 passed; not
+applicable: frozen, levels, record`. All 31 checks passed, among them lock, rebuilt (the committed views equal
+run Q's), bench (17 of 17), coverage, mutants, gatesim, equivalence, crossings, slack, clocks (43 of 43), DRC
+and LVS, and the own-check fault that the faults check planted. The own scripts of `make signoff` all passed
+in run Q: the flow's slack per mode and corner (`make flow-slack`, equal to sign-off's), scan shift through all
 8 chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check (53 of 53),
 pin timing from the views, the floorplan, scan (placement order included) and routing-layer checks, and the
-clock tree table. No release run (`signoff run --release`) was made for release 1.3, so its eight own-check
-faults, `reordered_chain` included, were not planted by sign-off on run M's final database; `reordered_chain`
-was seen to fail `check_scan.tcl` on run M's detail-placed database (runs/release_1_3.rst, Section 4).
+clock tree table. No release run (`signoff run --release`) was made for release 1.3, so seven of its eight
+own-check faults, `reordered_chain` included, were not planted by sign-off on the final database;
+`reordered_chain` was seen to fail `check_scan.tcl` on run M's detail-placed database (runs/release_1_3.rst,
+Section 4).
 
-The clock-crossing jitter bench passed on the release 1.3 RTL (`scripts/cdc_jitter_sim`, 36 runs). The figures
-above come from commit 832b20c; later commits change documents, `signoff/pending` and runs/signoff.csv only.
+The clock-crossing jitter bench passed on the release 1.3 RTL (`scripts/cdc_jitter_sim`, 36 runs), and so did
+its bad input once that was made to resolve the TAP reset synchronizer late at every release it moves
+(runs/cdc_jitter.rst, Section 2.1). The figures above come from commit af653c0; later commits change
+documents and runs/signoff.csv only.
 
 What the verdicts leave out, and the weak points that remain:
 
+- The clock tree stage still balances only the port registers of func; a chain end on an ungated trunk is
+  lifted afterwards by the final ECO stage on the routed database (two delay cells and four hold buffers in
+  run Q). That stage measures on the flow's extraction, which gave sign-off's 1.577 ns exactly before the lift,
+  and stops on a port register that lies over 1.0 ns after its clock's mean, which no lift mends.
 - One mutant of sign-off's draw survives: `rtl/port_side.sv:133` holds copy C's gate open, which changes only
   power; no test at the pins can see it, and it is listed in `signoff/pending`.
 - The bench cannot check that `pX_rsp_frame` may stay high in the first cycle of a low `pX_rdy` (doc/interface.rst
