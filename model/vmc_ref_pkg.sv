@@ -81,7 +81,7 @@ package vmc_ref_pkg;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h4056_4001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h5056_4001;
 
   // ==========================================================================
   // GF(16), x^4 + x + 1, alpha = 2
@@ -494,7 +494,7 @@ package vmc_ref_pkg;
     entry_t entry;
     logic   read, write;
     entry.command = bytes[0];
-    entry.address = (length >= 3) ? {bytes[1], bytes[2]} : 16'h0;
+    entry.address = {(length >= 2) ? bytes[1] : 8'h00, (length >= 3) ? bytes[2] : 8'h00};
     entry.data    = '0;
     read  = (bytes[0][7:6] == OPCODE_READ)  && (bytes[0][5:4] == 2'b00);
     write = (bytes[0][7:6] == OPCODE_WRITE) && (bytes[0][5:4] == 2'b00);

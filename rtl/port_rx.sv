@@ -113,9 +113,15 @@ module port_rx (
     .gated_clk   (deserializer_clk)
   );
 
+  // The first byte of a frame clears both address registers, so an entry
+  // holds 0 in every address byte that its frame did not carry.
   always_ff @(posedge deserializer_clk) begin
     case (byte_count)
-      3'd0:    command      <= data_pin;
+      3'd0: begin
+        command      <= data_pin;
+        address_high <= 8'h00;
+        address_low  <= 8'h00;
+      end
       3'd1:    address_high <= data_pin;
       3'd2:    address_low  <= data_pin;
       3'd3:    data_byte_0  <= data_pin;
