@@ -22,7 +22,8 @@ on the die, pads, pad order and pin sides of the earlier releases (runs/release_
   only when a frame completes at it, so a copy that leads within the skew limit takes part in every vote
   (doc/specification.rst, Sections 6.1 and 6.2);
 - the TAP's `DOMAIN_RESET` and `MBIST_CTRL` update registers and the MBIST start toggle change on the falling
-  edge of `tck` in Update-DR, so `pX_rdy` falls within 3 to 4 port cycles at any `tck` (Section 12.3);
+  edge of `tck` in Update-DR, so `pX_rdy` falls within the 6 port cycles of doc/interface.rst, Section 2.2,
+  at any `tck` (Section 12.3);
 - `scripts/check_scan.tcl` holds every chain to placement order, and the capture-mode crossing waiver names the
   two scan-out pins that end a chain on `core_clk` instead of all 24 response data pins.
 
