@@ -7,10 +7,10 @@ VMC specification
 =================
 
 Beaumaris-VMC, triple-voted memory controller with Reed-Solomon EDAC and
-scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.3
-(IDCODE 0x40564001). Release 1.3 has the port clock structure of release 1.2
-(Section 3.2) and differs from it in three rules, listed as errata of the
-earlier releases in Section 6.3.
+scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.4
+(IDCODE 0x50564001). Release 1.4 has the port clock structure of release 1.2
+(Section 3.2). The rules in which the earlier releases differ are listed as
+errata in Section 6.3.
 
 1 Function
 ==========
@@ -496,8 +496,8 @@ stamped with that byte's cycle. Any other malformed frame is stamped with its
 last byte and entered one port cycle later than a well-formed frame that ends
 in the same cycle, so at the limit it takes part only up to SKEW_LIMIT - 2
 cycles behind. The entry compared by the vote is {valid, command, address,
-data}, 57 bits, with data 0 for reads and valid low for a malformed frame. The
-head entries of the copies form a position. A copy is active unless it is
+data}, 57 bits, with data 0 for reads, valid low for a malformed frame, and 0
+in every byte that the frame did not carry. The head entries of the copies form a position. A copy is active unless it is
 failed. The age of a position is the current port cycle less the earliest
 stamp among its heads.
 
@@ -619,30 +619,33 @@ case at the ports is tabled in the VMC interface, Section 8.
 6.3 Errata of earlier releases
 ------------------------------
 
-Releases 1.0 to 1.2 (IDCODEs 0x10564001 to 0x30564001) differ from release
-1.3 in the three rules listed below.
+Releases 1.0 to 1.3 (IDCODEs 0x10564001 to 0x40564001) differ from release
+1.4 in the rules listed below.
 
 ==============================  ===============================================  ==============================================
-Rule                            Releases 1.0 to 1.2                              Effect
+Rule                            Releases and their rule                          Effect
 ==============================  ===============================================  ==============================================
-Rule 1, two or three invalid    every invalid entry is flagged DISAGREE          three copies that send the same malformed
-entries                                                                          frame twice in a row are all marked failed,
+Rule 1, two or three invalid    1.0 to 1.2: every invalid entry is flagged       three copies that send the same malformed
+entries                         DISAGREE                                         frame twice in a row are all marked failed,
                                                                                  and the voter then serves nothing until a
                                                                                  port reset or ``rst_n``
-Rule 2, full buffer             an active buffer that holds DEPTH entries calls  a copy that leads by more than (DEPTH - 2) x 8
-                                a vote at once                                   + 4 port cycles (116 at DEPTH 16) and sends
+Entry of a malformed frame of   1.0 to 1.3: the address bytes that the frame     copies that send the same such frame after
+one or two bytes (6.1)          did not carry keep those of the copy's previous  requests that differed are flagged, and a copy
+                                frame                                            flagged in the vote before is marked failed
+Rule 2, full buffer             1.0 to 1.2: an active buffer that holds DEPTH    a copy that leads by more than (DEPTH - 2) x 8
+                                entries calls a vote at once                     + 4 port cycles (116 at DEPTH 16) and sends
                                                                                  DEPTH - 1 writes and a read is voted alone
                                                                                  and can be marked failed, although it is
                                                                                  within SKEW_LIMIT
-TAP update registers and the    taken on the rising edge of ``tck`` that leaves  ``pX_rdy`` falls half a ``tck`` period later,
-MBIST start toggle              Update-DR                                        more than 6 port cycles after the falling
+TAP update registers and the    1.0 to 1.2: taken on the rising edge of ``tck``  ``pX_rdy`` falls half a ``tck`` period later,
+MBIST start toggle              that leaves Update-DR                            more than 6 port cycles after the falling
                                                                                  edge in Update-DR at a ``tck`` period of
                                                                                  150 ns and above
 ==============================  ===============================================  ==============================================
 
-On those dies a SKEW_LIMIT of at most (DEPTH - 2) x 8 + 5 (117 at DEPTH 16)
-keeps the full-buffer vote beyond the limit. That bound is derived from the
-frame timing and was not tested.
+On dies of releases 1.0 to 1.2 a SKEW_LIMIT of at most (DEPTH - 2) x 8 + 5
+(117 at DEPTH 16) keeps the full-buffer vote beyond the limit. That bound is
+derived from the frame timing and was not tested.
 
 Release 1.0 (IDCODE 0x10564001) also discarded a held entry only at SKEW_LIMIT,
 not at a full buffer. When a failed copy sends back-to-back reads behind its
@@ -1300,10 +1303,10 @@ fields are given in the VMC interface, Section 10.1.
 ======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
-0001    IDCODE        32         selected after a TAP reset, reads 0x40564001
-                                 in release 1.3, 0x30564001 in release 1.2,
-                                 0x20564001 in release 1.1 and 0x10564001 in
-                                 release 1.0
+0001    IDCODE        32         selected after a TAP reset, reads 0x50564001
+                                 in release 1.4, 0x40564001 in release 1.3,
+                                 0x30564001 in release 1.2, 0x20564001 in
+                                 release 1.1 and 0x10564001 in release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1312,10 +1315,9 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The IDCODEs differ only in the version field (bits [31:28]), 4 in release
-1.3, 3 in release 1.2, 2 in release 1.1 and 1 in release 1.0, so a tester or
-host can tell the releases apart. The
-part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
+The IDCODEs differ only in the version field (bits [31:28]), 5 in release
+1.4, 4 in release 1.3, 3 in release 1.2, 2 in release 1.1 and 1 in release
+1.0, so a tester or host can tell the releases apart. The part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
 is 0, which is no assigned JEDEC code.
 
 A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk`` running,
