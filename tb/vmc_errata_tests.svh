@@ -7,7 +7,10 @@
   // ==========================================================================
   task automatic run_errata_tests();
     case (test_name)
-      "frames": test_identical_malformed();
+      "frames": begin
+        test_identical_malformed();
+        test_short_malformed_after_disagreement();
+      end
       "skew":   test_leading_copy();
       "resets": test_tap_update_timing();
       default:  ;
@@ -99,6 +102,153 @@
     reg_check(REG_VOTE_STATE, 32'h0, {"VOTE_STATE ", what});
     check_words(16'h0000, 4);
     status_check("after identical malformed frames");
+  endtask
+
+  // ==========================================================================
+  // Short malformed frames behind frames that differ
+  // ==========================================================================
+  localparam logic [15:0] SHORT_SERVICE_BASE = 16'h0010;
+
+  int short_cases = 0;
+
+  typedef logic [15:0] read_addresses_t [3];
+
+  function automatic read_addresses_t odd_read(int x, logic [15:0] odd, logic [15:0] others);
+    read_addresses_t reads;
+    foreach (reads[copy]) reads[copy] = (copy == x) ? odd : others;
+    return reads;
+  endfunction
+
+  // bytes in sending order from the top of sent
+  function automatic int malformed_frame(logic [31:0] sent, int length);
+    int tag;
+    tag = new_frame();
+    for (int i = 0; i < length; i++) frames[tag].bytes[i] = sent[31 - 8 * i -: 8];
+    frames[tag].length = length;
+    return tag;
+  endfunction
+
+  function automatic string frame_text(int tag);
+    string text;
+    text = $sformatf("%02h", frames[tag].bytes[0]);
+    for (int i = 1; i < frames[tag].length; i++) text = {text, $sformatf(" %02h", frames[tag].bytes[i])};
+    return text;
+  endfunction
+
+  // Copy x sends first[x] in step with the others, then every copy sends the same malformed frame
+  // in one cycle. The malformed vote flags VOTE_FAIL alone, whatever the copies sent before, so a
+  // copy outvoted on the first position is not flagged twice in a row and stays active.
+  task automatic malformed_behind(int first [3], string first_text, logic [31:0] sent, int length);
+    logic [15:0] address;
+    int          malformed;
+    int          read;
+    vote_t       vote;
+    longint      start;
+    logic [2:0]  wrong;
+    logic [31:0] vote_state;
+    string       what;
+
+    // clean start, a word of its own
+    address = SHORT_SERVICE_BASE + 16'(short_cases);
+    short_cases++;
+    status_clear();
+    reg_check(REG_VOTE_STATE, 32'h0, "VOTE_STATE before a short malformed frame");
+
+    // frames that differ
+    timing_base(start);
+    vote = send_position(first, 3'b111, start);
+    malformed = malformed_frame(sent, length);
+    if (vote.disagree != 3'b000) begin
+      what = $sformatf("after frame %s, with %s outvoted on %s", frame_text(malformed), port_list(vote.disagree), first_text);
+    end else begin
+      what = $sformatf("after frame %s, with %s dropped", frame_text(malformed), first_text);
+    end
+
+    // the same frame from every copy
+    timing_base(start);
+    vote = send_position('{malformed, malformed, malformed}, 3'b111, start);
+    if (!vote.vote_fail || vote.disagree != 3'b000) fail({"model flags a copy ", what});
+
+    // a write and a read on every port
+    mem_write(address, random_word());
+    read = memory_read_frame(address);
+    push_all(read);
+    wait_quiet();
+    answers_check(read, what, wrong);
+
+    // Register reads skip a port answered 0x08, because the voter has cut it out. With every port
+    // cut out only a port reset brings them back, and STATUS survives it.
+    copies_failed = wrong;
+    if (wrong == 3'b111) port_reset_cycle(address, what);
+    status_check(what);
+    reg_read(REG_VOTE_STATE, vote_state);
+    check_equal({"VOTE_STATE ", what}, vote_state, 32'h0);
+    if (copies_failed != 3'b000 || vote_state != 32'h0) port_reset_cycle(address, what);
+  endtask
+
+  task automatic malformed_behind_reads(logic [15:0] reads [3], logic [31:0] sent, int length);
+    int tags [3];
+    foreach (tags[x]) tags[x] = read_frame(reads[x]);
+    malformed_behind(tags, $sformatf("reads of %04h %04h %04h", reads[0], reads[1], reads[2]), sent, length);
+  endtask
+
+  // Copy x writes word 2 and the others word 1, with data whose bitwise majority is 0. The vote
+  // drops the writes and flags no copy, so a flag at the malformed vote shows in STATUS directly
+  // and not only through FAILED.
+  task automatic malformed_behind_writes(int x, logic [31:0] sent, int length);
+    int          tags [3];
+    logic [31:0] data [3];
+    logic [15:0] addresses [3];
+    data = '{32'h1111_1111, 32'h2222_2222, 32'h4444_4444};
+    foreach (tags[copy]) begin
+      addresses[copy] = (copy == x) ? 16'h0002 : 16'h0001;
+      tags[copy]      = write_frame(addresses[copy], data[copy], 4'b1111);
+    end
+    malformed_behind(tags, $sformatf("writes to %04h %04h %04h", addresses[0], addresses[1], addresses[2]), sent, length);
+  endtask
+
+  task automatic test_short_malformed_after_disagreement();
+    logic [31:0] short_sent [4];
+    int          short_length [4];
+
+    fill_words(16'h0000, 4);
+    mem_write(16'h0102, random_word());
+    wait_quiet();
+    reg_check(REG_SKEW, SKEW_RESET, "SKEW before short malformed frames");
+
+    // 80, 40, 80 00 and 40 00, each copy outvoted in turn
+    short_sent   = '{32'h8000_0000, 32'h4000_0000, 32'h8000_0000, 32'h4000_0000};
+    short_length = '{1, 1, 2, 2};
+    foreach (short_sent[f]) begin
+      for (int x = 0; x < 3; x++) malformed_behind_reads(odd_read(x, 16'h0001, 16'h0002), short_sent[f], short_length[f]);
+    end
+
+    // Reads that differ in the high address byte alone, so that a one-byte frame also shows
+    // whether byte 1 of the previous frame is cleared.
+    for (int f = 0; f < 2; f++) begin
+      for (int x = 0; x < 3; x++) malformed_behind_reads(odd_read(x, 16'h0102, 16'h0002), short_sent[f], short_length[f]);
+    end
+
+    // three different reads, the majority word 3 is one copy's
+    malformed_behind_reads('{16'h0001, 16'h0002, 16'h0003}, 32'h8000_0000, 1);
+    malformed_behind_reads('{16'h0002, 16'h0003, 16'h0001}, 32'h8000_0000, 1);
+    malformed_behind_reads('{16'h0003, 16'h0001, 16'h0002}, 32'h8000_0000, 1);
+    malformed_behind_reads('{16'h0001, 16'h0002, 16'h0003}, 32'h4000_0000, 2);
+
+    // dropped writes, no copy outvoted
+    foreach (short_sent[f]) begin
+      for (int x = 0; x < 3; x++) malformed_behind_writes(x, short_sent[f], short_length[f]);
+    end
+
+    // three-byte write and overlong read, which carry the address
+    for (int x = 0; x < 3; x++) begin
+      malformed_behind_reads(odd_read(x, 16'h0001, 16'h0002), 32'h8000_0500, 3);
+      malformed_behind_reads(odd_read(x, 16'h0001, 16'h0002), 32'h4000_0500, 4);
+    end
+
+    status_check("after short malformed frames");
+    reg_check(REG_VOTE_STATE, 32'h0, "VOTE_STATE after short malformed frames");
+    note($sformatf("%0d malformed frames voted behind frames that differ", short_cases));
   endtask
 
   // ==========================================================================
