@@ -1166,7 +1166,7 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of release 1.3 (run M, ``runs/release_1_3.rst``)
+The test-pin map and the chains of release 1.4 (run R, ``runs/release_1_4.rst``)
 are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
 ``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places of
 the lockup latches follow the placement.
@@ -1176,23 +1176,23 @@ Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock doma
 =====  ==================  ==================  =====  =======  =====  ============================
 0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  782    0        782    ``port_clk``
 1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  783    0        783    ``port_clk``
-2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    1        783    ``core_clk``, ``port_clk``
+2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  782    0        782    ``port_clk``
 3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  782    0        782    ``port_clk``
 4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  782    0        782    ``port_clk``
-5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  783    1        782    ``tck`` fall, ``tck``,
+5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  783    1        783    ``core_clk``, ``port_clk``
+6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  783    1        782    ``tck`` fall, ``tck``,
                                                                       ``core_clk``
-6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  782    0        782    ``port_clk``
 7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  783    0        783    ``core_clk``
 =====  ==================  ==================  =====  =======  =====  ============================
 
 The chains hold 6,260 flops and are 0.13% apart. Shift is the number of shift
-cycles of one load. Chain 5 starts with the 17 falling-edge flops of ``tck``
+cycles of one load. Chain 6 starts with the 17 falling-edge flops of ``tck``
 (the ``tdo`` flop, the update registers of ``DOMAIN_RESET`` and ``MBIST_CTRL``
 and the MBIST start toggle). The first of them takes its bit half a cycle after
 the rising edge and passes it on half a cycle later, so it adds no shift cycle,
 and each of the others adds one. The longest load is 783 cycles, 39.15 us at
-20 MHz. The two lockup latches sit where chain 5 passes
-from ``tck`` to ``core_clk`` and where chain 2 passes from ``core_clk`` to
+20 MHz. The two lockup latches sit where chain 6 passes
+from ``tck`` to ``core_clk`` and where chain 5 passes from ``core_clk`` to
 ``port_clk``. The rules of the chains are listed below.
 
 - The longest chain is within 2% of the shortest.
@@ -1209,11 +1209,12 @@ from ``tck`` to ``core_clk`` and where chain 2 passes from ``core_clk`` to
   its test enable on ``scan_en``.
 - The first and the last flop of a chain are port registers in shift, held
   like the pin registers to within 1.5 ns (3% of the 50 ns shift period) of
-  their clock's mean arrival. A chain end on a register of an ungated trunk,
-  which sees its clock about 1.6 ns before the gated trees at the slow corner,
-  gets delay cells in front of its clock pin in the flow's final ECO stage
-  (``flow/final_eco.tcl``); in release 1.3 that is the second stage of the port
-  reset synchronizer, the last flop of chain 6.
+  their clock's mean arrival. The flow's final ECO stage
+  (``flow/final_eco.tcl``) puts delay cells in front of the clock pin of any
+  such register that sees its clock more than 1.0 ns before the mean at the
+  slow corner, as a chain end on the ungated trunk of a clock does. In release
+  1.4 these are two entry registers of the request FIFO, 1.19 and 1.17 ns
+  early before the lift in the flow's own measure of run R.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the

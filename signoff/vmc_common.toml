@@ -148,6 +148,6 @@ reason = "test_mode bypasses the reset synchronizers, so rst_n reaches every flo
 [[crossing]]
 scheme = "other"
 from   = ["*"]
-to     = ["pb_rsp_data[1]", "pb_rsp_data[3]"]
+to     = ["pb_rsp_data[2]", "pb_rsp_data[3]"]
 modes  = ["capture"]
-reason = "in capture the scan-out pins show chain ends, and the tester strobes them only while shifting; of the eight (pa_rsp_data and pb_rsp_data, bits 3 to 0) only pb_rsp_data[1] and pb_rsp_data[3] end a chain on core_clk (chains 5 and 7 of the stitch), the other six end on port_clk, the pins' own clock; the stitch places the chain ends, so a layout that moves one onto another pin fails this check instead of being waived"
+reason = "in capture the scan-out pins show chain ends, and the tester strobes them only while shifting; of the eight (pa_rsp_data and pb_rsp_data, bits 3 to 0) only pb_rsp_data[2] and pb_rsp_data[3] end a chain on core_clk (chains 6 and 7 of the stitch), the other six end on port_clk, the pins' own clock; the stitch places the chain ends, so a layout that moves one onto another pin fails this check instead of being waived"

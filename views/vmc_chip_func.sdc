@@ -4554,22 +4554,22 @@ set_max_delay\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.data_out$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.stage_1$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port/u_rx_a/accepted$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_DFFE_PP_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_SDFFCE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[0]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[1]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[2]$_DFFE_PN0P_/SCD}]\
@@ -4618,22 +4618,22 @@ set_max_delay\
            [get_pins {u_core/u_port/u_rx_a/pushed$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_a/pushed_last$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port/u_rx_b/accepted$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_DFFE_PP_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_SDFFCE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[0]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[1]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[2]$_DFFE_PN0P_/SCD}]\
@@ -4682,22 +4682,22 @@ set_max_delay\
            [get_pins {u_core/u_port/u_rx_b/pushed$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_b/pushed_last$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port/u_rx_c/accepted$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_DFFE_PP_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_SDFFCE_PN0P_/SCD}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_SDFFCE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[0]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[1]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[2]$_DFFE_PN0P_/SCD}]\
@@ -6427,8 +6427,8 @@ set_max_delay\
 set_max_delay\
     -to [get_ports {err_irq}] 20.0000
 set_max_delay\
-    -through [list [get_pins {scan_chain_2_lockup_1/Q}]\
-           [get_pins {scan_chain_5_lockup_1/Q}]] 50.0000
+    -through [list [get_pins {scan_chain_5_lockup_1/Q}]\
+           [get_pins {scan_chain_6_lockup_1/Q}]] 50.0000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_clocks {port_clk}]\

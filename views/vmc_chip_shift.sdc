@@ -4534,22 +4534,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.stage_1$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_a/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -4598,22 +4598,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_a/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_b/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -4662,22 +4662,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_b/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_c/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -10798,22 +10798,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.stage_1$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_a/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -10862,22 +10862,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_a/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_b/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -10926,22 +10926,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_b/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_c/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -17062,22 +17062,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.data_out$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_link.u_tap_port_sync.stage_1$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_a/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_a/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -17126,22 +17126,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_a/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_a/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_b/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_b/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/byte_count[2]$_DFFE_PN0P_/D}]\
@@ -17190,22 +17190,22 @@ set_false_path -hold\
            [get_pins {u_core/u_port/u_rx_b/pushed$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_b/pushed_last$_DFF_PN0_/D}]\
            [get_pins {u_core/u_port/u_rx_c/accepted$_DFFE_PN0P_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_DFFE_PP_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_high[7]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[0]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[1]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[2]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[3]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[4]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[5]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[6]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_core/u_port/u_rx_c/address_low[7]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core/u_port/u_rx_c/byte_count[2]$_DFFE_PN0P_/D}]\
