@@ -1,6 +1,5 @@
 # -----------------------------------------------------------------------------
-# final_eco.tcl : clock leaf check and shift-mode port register lift on the
-#                 routed chip
+# final_eco.tcl : leaf, load and port register fixes on the routed chip
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -27,6 +26,113 @@ puts "clock leaves: [llength $far_groups] far groups on the routed chip"
 if {[llength $far_groups]} {
     error "[llength $far_groups] clock leaf groups lie far from their driver, which the clock tree stage should have buffered"
 }
+
+# =============================================================================
+# Load and slew limits
+# =============================================================================
+
+# The ECO rounds repair load and slew on placement estimates, and a buf_1
+# left on a 400 um net came out at 303 fF on the routed wires against its
+# 300 fF limit (release 1.4, run R, sign-off electrical check). Each driver
+# within 10% of a load or slew limit at either corner on the routed wires is
+# sized up, one drive strength at a time, while it stays inside the margin.
+# Pad pins are left out, since sign-off judges their 10 pF board load against
+# the delay tables, and so are clock nets, whose drivers set the skew.
+set limit_margin 0.10
+
+proc limit_pins {margin {net ""}} {
+    set found {}
+    foreach corner {slow fast} {
+        set command "report_check_types -max_capacitance -max_slew -max_count 500 -digits 4 -corner $corner"
+        if {$net ne ""} {
+            append command " -net [list $net]"
+        }
+        tee -quiet -variable ::limit_report $command
+        foreach line [split $::limit_report "\n"] {
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+                continue
+            }
+            if {[string match pad_*/pad $pin] || $slack >= $margin * $limit} {
+                continue
+            }
+            dict set found $pin [list $corner $limit $value]
+        }
+    }
+    return $found
+}
+
+# the net's driver instance, or nothing for a pad, a macro, a port or a clock
+# net
+proc limit_driver {pin_name} {
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    if {$net eq ""} {
+        return ""
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set inst [$driver instance]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_IOPad* [$master getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# The next drive strength of a buffer or an inverter, or nothing. Other
+# cells are not sized here, because their stronger sizes include cells that
+# the flow does not use (sg13g2_dfrbp_2), and a miss on one stops the stage.
+proc stronger_master {master} {
+    if {![regexp {^(sg13g2_(buf|inv)_)([0-9]+)$} $master -> stem kind strength]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set size [string range $name [string length $stem] end]
+            if {[string first $stem $name] != 0 || ![string is digit -strict $size] || $size <= $strength} {
+                continue
+            }
+            if {$best eq "" || $size < [lindex $best 1]} {
+                set best [list $name $size]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+
+read_wires 5_4_eco
+set before [cell_snapshot]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_route -start_incremental
+
+set resized 0
+dict for {pin figures} [limit_pins $limit_margin] {
+    lassign $figures corner limit value
+    set inst [limit_driver $pin]
+    puts [format "limit: %-60s %-4s %.4f against %.4f, driver %s" $pin $corner $value $limit \
+              [expr {$inst eq "" ? "none" : [get_full_name $inst]}]]
+    if {$inst eq ""} {
+        continue
+    }
+    set net_name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    while {[dict size [limit_pins $limit_margin $net_name]]} {
+        set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+        set stronger [stronger_master $master]
+        if {$stronger eq "" || ![replace_cell $inst $stronger]} {
+            error "[get_full_name $inst] ($master) has no stronger size for the limit at $pin"
+        }
+        puts "limit: [get_full_name $inst] $master to $stronger"
+        incr resized
+    }
+}
+puts "limit: $resized drivers sized up"
 
 # =============================================================================
 # Port registers of scan shift
@@ -102,17 +208,13 @@ proc violations {side margin} {
                          -group_path_count 100000 -endpoint_path_count 1]]
 }
 
-read_wires 5_4_eco
 set shift_registers [shift_port_registers $shift_ports]
 puts "shift port registers: [llength $shift_registers]"
 set early [early_port_registers $shift_registers $lift_threshold]
 puts "shift port registers more than [expr {$lift_threshold * 1e9}] ns early: [llength $early]"
 
+set lifts 0
 if {[llength $early]} {
-    set before [cell_snapshot]
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-    global_route -start_incremental
-    set lifts 0
     while {[llength $early] && $lifts < 20} {
         foreach entry $early {
             lassign $entry pin_name offset
@@ -135,13 +237,19 @@ if {[llength $early]} {
         error "[llength $early] shift port registers still lie more than [expr {$lift_target * 1e9}] ns early after $lifts lifts"
     }
     puts "shift port lift: $lifts cells"
+}
 
+# =============================================================================
+# Repair and incremental route
+# =============================================================================
+
+if {$resized || $lifts} {
     # A lift delays the register's capture, so the paths into it lose hold,
     # and its launch, so the paths out of it lose setup. Both are repaired
     # with the ECO stage's margins on the flow's constraints.
     set setup_misses [violations max 0.30]
     set hold_misses  [violations min 0.05]
-    puts "shift port lift: $setup_misses setup and $hold_misses hold endpoints inside the margins"
+    puts "final eco: $setup_misses setup and $hold_misses hold endpoints inside the margins"
     if {$setup_misses} {
         repair_timing -setup -setup_margin 0.30
     }
@@ -150,7 +258,7 @@ if {[llength $early]} {
     }
 
     set touched [place_changes $before]
-    puts "shift port lift: [dict size $touched] nets to route again"
+    puts "final eco: [dict size $touched] nets to route again"
     route_changes $touched 5_5_fix
     check_antennas -report_file $build_dir/5_5_fix_antennas.rpt
 }
@@ -164,4 +272,15 @@ save_stage 5_5_fix
 extract_wires 5_5_fix
 read_wires 5_5_fix
 early_port_registers $shift_registers $lift_threshold
+set missed 0
+dict for {pin figures} [limit_pins 0.0] {
+    if {[limit_driver $pin] ne ""} {
+        puts [format "limit missed: %-60s %-4s %.4f against %.4f" $pin {*}$figures]
+        incr missed
+    }
+}
+puts "limit: $missed load and slew limits missed on the routed wires"
 report_stage_timing
+if {$missed} {
+    error "$missed load and slew limits missed after the final ECO stage"
+}
