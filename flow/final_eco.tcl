@@ -274,8 +274,9 @@ read_wires 5_5_fix
 early_port_registers $shift_registers $lift_threshold
 set missed 0
 dict for {pin figures} [limit_pins 0.0] {
+    lassign $figures corner limit value
     if {[limit_driver $pin] ne ""} {
-        puts [format "limit missed: %-60s %-4s %.4f against %.4f" $pin {*}$figures]
+        puts [format "limit missed: %-60s %-4s %.4f against %.4f" $pin $corner $value $limit]
         incr missed
     }
 }
