@@ -15,16 +15,15 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.3 (IDCODE 0x40564001), laid out by run M,
-rebuilt with the final ECO stage's lift of a chain end and signed off by run Q
-(``runs/release_1_3.rst``). Release 1.3 has the port clock
-structure of release 1.2 and mends the votes of malformed entries and of a full
-buffer and the timing of a TAP request, and it is a new layout with the die,
-pads, pad order and pin sides of the earlier releases. The pad list, the
-supplies and the bonding data below hold for all four releases. The pin timing
-of Section 5.2 comes from release 1.3's views. Unless stated otherwise, other
-measured figures come from run Q. Dies of releases 1.0 to 1.2 differ in the
-errata of the VMC specification, Section 6.3.
+This datasheet describes release 1.4 (IDCODE 0x50564001), laid out and signed
+off by run R (``runs/release_1_4.rst``). Release 1.4 has the port clock
+structure of release 1.2 and the voter rules of release 1.3, and it clears the
+address bytes that a short malformed frame does not carry. It is a new layout
+with the die, pads, pad order and pin sides of the earlier releases. The pad
+list, the supplies and the bonding data below hold for all five releases. The
+pin timing of Section 5.2 comes from release 1.4's views. Unless stated
+otherwise, other measured figures come from run R. Dies of releases 1.0 to 1.3
+differ in the errata of the VMC specification, Section 6.3.
 
 1 Device
 ========
@@ -56,8 +55,8 @@ The pad list is generated from the final database by
 against the VMC specification, Section 9.2, and stops on any difference. The
 same list, with instance names, is the hand-off view
 ``build/views/vmc_chip_pads.csv`` of ``make views``. The table below comes
-from run M's database, whose pads run Q left unchanged, and its rows
-match those of run G's database (release 1.0).
+from run R's database, and its rows match those of run G's database
+(release 1.0).
 
 .. include:: integration_pads.rst
 
@@ -177,43 +176,41 @@ The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
 ``sg13g2_buf_8``. The last column gives the worst margin over the three
-corners of run K's timing models, against the budget and the setup or hold
+corners of run R's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run M margin
+Pins                Reference     Budget                                    Run R margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   9.24 ns setup,
-``pX_req_frame``    rise                                                    0.85 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.23 ns setup
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.57 ns setup,
+``pX_req_frame``    rise                                                    0.74 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.33 ns setup
 ``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   28.06 ns setup,
-                                                                            1.69 ns hold
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    4.79 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.90 ns setup,
+                                                                            1.59 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.00 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   12.18 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.95 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.3 views in ``views/`` (commit 238957a),
-which ``make views`` wrote from run Q's final database, and
+The timing models are the release 1.4 views in ``views/`` (commit a444c6d),
+which ``make views`` wrote from run R's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run Q's
+variation of the constraints, so sign-off's margins are smaller. Run R's
 sign-off, with its own extraction, the board driver and the derate in all five
 modes, met every budget. The models carry only the late delay from a clock to
-an output and give no hold margin for the responses, and run Q's sign-off met
-hold everywhere, the response outputs included. Against release 1.2 the
-``tdo`` margin is 2.45 ns smaller, because global placement put the ``tdo``
-flop about 560 um farther from its pad (774 um north of it, against 211 um in
-release 1.2), and its output reaches the pad about 2 ns later at the slow
-corner. The other margins moved by less than 0.2 ns.
+an output and give no hold margin for the responses, and run R's sign-off met
+hold everywhere, the response outputs included. Against release 1.3 the
+``tdo`` margin is 2.21 ns larger, because the delay from the falling edge of
+``tck`` to the pin is about 2 ns shorter at the slow corner, and the request
+setup margin is 1.33 ns larger. The other margins moved by less than 0.25 ns.
 
-The figures of run Q's models at each corner are listed below; they equal run
-M's to the two decimals given. Setup and hold
+The figures of run R's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -221,14 +218,14 @@ into 10 pF.
 ==========================================  ============  ============  ============
 Figure (ns)                                 Slow          Typical       Fast
 ==========================================  ============  ============  ============
-Request inputs, setup to ``port_clk``       3.26          1.84          1.08
-Request inputs, hold from ``port_clk``      1.10          0.78          0.59
-Responses, ``port_clk`` to pin              7.34 to 9.27  4.35 to 5.73  2.90 to 3.90
-``tms``, ``tdi``, setup to ``tck``          0.94          0.56          0.32
-``tms``, ``tdi``, hold from ``tck``         0.26          0.16          0.12
-``tdo``, ``tck`` fall to pin                8.35 to 9.21  4.82 to 5.49  3.05 to 3.56
-``err_irq``, ``core_clk`` to pin            7.22 to 7.82  4.26 to 4.82  2.83 to 3.27
-``port_clk`` tree, fastest to slowest sink  1.35 to 3.61  0.84 to 2.31  0.56 to 1.56
+Request inputs, setup to ``port_clk``       1.93          1.10          0.62
+Request inputs, hold from ``port_clk``      1.21          0.77          0.51
+Responses, ``port_clk`` to pin              7.02 to 9.17  4.15 to 5.58  2.77 to 3.73
+``tms``, ``tdi``, setup to ``tck``          1.10          0.66          0.39
+``tms``, ``tdi``, hold from ``tck``         0.36          0.23          0.16
+``tdo``, ``tck`` fall to pin                6.72 to 7.00  3.90 to 4.28  2.54 to 2.89
+``err_irq``, ``core_clk`` to pin            7.45 to 8.05  4.41 to 4.97  2.95 to 3.39
+``port_clk`` tree, fastest to slowest sink  1.38 to 2.99  0.86 to 1.92  0.56 to 1.30
 ==========================================  ============  ============  ============
 
 The 2 ns board hold on the request inputs is the tight side, because the

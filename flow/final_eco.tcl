@@ -31,13 +31,13 @@ if {[llength $far_groups]} {
 # Load and slew limits
 # =============================================================================
 
-# The ECO rounds repair load and slew on placement estimates, and a buf_1
-# left on a 400 um net came out at 303 fF on the routed wires against its
-# 300 fF limit (release 1.4, run R, sign-off electrical check). Each driver
-# within 10% of a load or slew limit at either corner on the routed wires is
-# sized up, one drive strength at a time, while it stays inside the margin.
-# Pad pins are left out, since sign-off judges their 10 pF board load against
-# the delay tables, and so are clock nets, whose drivers set the skew.
+# The ECO rounds repair load and slew on placement estimates, so a long net
+# can miss its limit on the routed wires (a buf_1 on 400 um reached 303 fF
+# against 300 fF). Each driver within 10% of a load or slew limit at either
+# corner on the routed wires is sized up, one drive strength at a time, while
+# it stays inside the margin. Pad pins are left out, since sign-off judges
+# their 10 pF board load against the delay tables, and so are clock nets,
+# whose drivers set the skew.
 set limit_margin 0.10
 
 proc limit_pins {margin {net ""}} {

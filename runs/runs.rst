@@ -29,6 +29,8 @@ L      24d90ee     sign-off     +1.012    0         +0.050    0         0      7
 M      516ee22     routed       +0.676    0         +0.051    0         \-     \-            release_1_3.rst
 N      832b20c     sign-off     +0.791    0         +0.051    0         0      708,935       release_1_3.rst
 Q      af653c0     sign-off     +0.791    0         +0.051    0         0      709,033       release_1_3.rst
+R      21e0d06     sign-off     +0.684    0         +0.051    0         \-     \-            release_1_4.rst
+S      707c232     sign-off     @S_SETUP@    0         @S_HOLD@    0         0      @S_AREA@       release_1_4.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -61,3 +63,9 @@ the netlist checks. J2 and J3 were judged by sign-off's parasitics, slack, clock
 K is ``make signoff`` in a fresh clone beside the project's checkout. L repeated it in a new fresh clone
 at commit 24d90ee, with run K's views, picture and recorded figures, and its clone holds the release run of
 release 1.2 (runs/release_1_2.rst).
+
+R and S are release 1.4, the short malformed entry mended, rebuilt from the RTL in a fresh clone beside the
+project's checkout. R built the chip and its views at commit 21e0d06 and was judged at commit a444c6d. Its
+sign-off failed the electrical check on one buffer's load and was stopped in its DRC. S is the same clone at
+commit 707c232, whose final ECO stage sizes up that buffer, with the stages after it, the views and the whole
+sign-off.
