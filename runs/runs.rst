@@ -30,7 +30,8 @@ M      516ee22     routed       +0.676    0         +0.051    0         \-     \
 N      832b20c     sign-off     +0.791    0         +0.051    0         0      708,935       release_1_3.rst
 Q      af653c0     sign-off     +0.791    0         +0.051    0         0      709,033       release_1_3.rst
 R      21e0d06     sign-off     +0.684    0         +0.051    0         \-     \-            release_1_4.rst
-S      707c232     sign-off     @S_SETUP@    0         @S_HOLD@    0         0      @S_AREA@       release_1_4.rst
+S      707c232     final ECO    +0.684    0         +0.051    0         \-     \-            release_1_4.rst
+T      f0fd91d     sign-off     +0.684    0         +0.051    0         0      719,137       release_1_4.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -64,8 +65,10 @@ K is ``make signoff`` in a fresh clone beside the project's checkout. L repeated
 at commit 24d90ee, with run K's views, picture and recorded figures, and its clone holds the release run of
 release 1.2 (runs/release_1_2.rst).
 
-R and S are release 1.4, the short malformed entry mended, rebuilt from the RTL in a fresh clone beside the
+R, S and T are release 1.4, the short malformed entry mended, rebuilt from the RTL in fresh clones beside the
 project's checkout. R built the chip and its views at commit 21e0d06 and was judged at commit a444c6d. Its
 sign-off failed the electrical check on one buffer's load and was stopped in its DRC. S is the same clone at
-commit 707c232, whose final ECO stage sizes up that buffer, with the stages after it, the views and the whole
-sign-off.
+commit 707c232, whose final ECO stage sizes up that buffer, with the stages after it and the views. Its slack
+is that of its final ECO stage, since its sign-off was ended in the DRC, with every check that had ended passed,
+when its machine was shut down. T is a fresh clone at commit f0fd91d on a new machine, which rebuilt the chip from
+the RTL, with views byte for byte equal to run S's, and ran the whole sign-off.

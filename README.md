@@ -9,7 +9,7 @@ addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 
 
 ![Release 1.4](runs/vmc_chip_1_4.png)
 
-The picture shows the finished chip of release 1.4 (run R, runs/release_1_4.rst). Around the ring lie the pads
+The picture shows the finished chip of release 1.4 (run S, runs/release_1_4.rst). Around the ring lie the pads
 and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the south
 row (flip-flops in red, other cells in blue). Fill cells and metal fill are left out.
 
@@ -28,12 +28,15 @@ picture and views with `make picture-final views`. Its sign-off failed one item:
 placement estimates, had left. The flow's final ECO stage now sizes up any buffer or inverter within 10% of a
 load or slew limit on the routed wires and stops if a limit is still missed (`flow/final_eco.tcl`, commit
 707c232; runs/release_1_4.rst, Section 5). Run S, in the same clone, ran that stage and the stages after it,
-the picture and the views, and then `make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` at commit
-@S_COMMIT@:
+the picture and the views, which are committed in 6be7085. Its `make signoff` passed every check that had ended
+when the machine it ran on was shut down during its DRC. Run T, a fresh clone at commit f0fd91d with an
+empty build folder on a new machine, built the chip again from the RTL with `make final picture-final views`
+in 36.5 minutes at 8 threads, with views and picture byte for byte equal to run S's, and then ran
+`make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` in 72.3 minutes:
 
-    @VERDICT@
+    SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
 
-**Release 1.4 is signed off by run S.** Every own script of `make signoff` passed in run S, and
+**Release 1.4 is signed off by run T.** Every own script of `make signoff` passed in run T, and
 runs/signoff.csv was renewed by it.
 
 The previous releases are:
@@ -53,48 +56,50 @@ earlier release is left in this tree.
 ## Targets and results
 
 The table below compares the targets of the specification with releases 1.3 and 1.4. Release 1.4's figures come
-from run S, release 1.3's from run Q (runs/release_1_3.rst).
+from run T, release 1.3's from run Q (runs/release_1_3.rst).
 
 | Target | Limit | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|
-| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.824 mW, 6.11% of 13.495 mW | @IDLE@ | `scripts/idle_power` on the routed chip with extracted wires |
-| Full-load standard-cell power | at most 14.03 mW | 13.495 mW | @FULL@ | `scripts/idle_power` |
-| Sign-off power, MBIST workload | at most 32.33 mW | 31.73 mW | @POWER@ | signoff power, goal `power_mw` |
-| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.791 ns | @SETUP@ | signoff slack |
-| Hold, fast corner, every mode | 0 | +0.051 ns | @HOLD@ | signoff slack |
-| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.630 ns, `port_clk`, slow corner, every mode | @SKEW@ | signoff clocks |
-| Read latency | 12 port cycles | 9 | @LAT@ | bench `+test=latency +seed=2` |
-| `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | @RDY@ | bench `+test=resets +seed=8` |
-| Hold-off under streaming load | 0 | 0 | @HOLDOFF@ | bench `+test=stream +seed=1` |
-| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | @MBIST@ | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.41% VDD, 0.50% VSS (5.95 mV) | @IR@ | signoff ir |
-| Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops (0.13%), 2 lockup latches, wire within -7.6% to +2.1% of the reference order, all 8 shift clean on the final netlist | @SCAN@ | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
-| Size | about 30,000 instances | 26,669 cells at synthesis; 36,778 instances on the final database without fill cells (pads, macros and antenna diodes included) | @SIZE@ | signoff size and placement |
-| Cell area, wire length | none | 709,033 um2, 2.368 m | @AREA@ | signoff size, routing |
+| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.824 mW, 6.11% of 13.495 mW | 0.869 mW, 6.38% of 13.612 mW | `scripts/idle_power` on the routed chip with extracted wires |
+| Full-load standard-cell power | at most 14.03 mW | 13.495 mW | 13.612 mW | `scripts/idle_power` |
+| Sign-off power, MBIST workload | at most 32.33 mW | 31.73 mW | 31.77 mW | signoff power, goal `power_mw` |
+| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.791 ns | +0.684 ns | signoff slack |
+| Hold, fast corner, every mode | 0 | +0.051 ns | +0.051 ns | signoff slack |
+| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.630 ns, `port_clk`, slow corner, every mode | 0.573 ns, `port_clk`, slow corner, every mode | signoff clocks |
+| Read latency | 12 port cycles | 9 | 9 | bench `+test=latency +seed=2` |
+| `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | bench `+test=resets +seed=8` |
+| Hold-off under streaming load | 0 | 0 | 0 | bench `+test=stream +seed=1` |
+| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
+| Static IR drop | 1.6% at MBIST power | 0.41% VDD, 0.50% VSS (5.95 mV) | 0.39% VDD, 0.47% VSS (5.64 mV) | signoff ir |
+| Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops (0.13%), 2 lockup latches, wire within -7.6% to +2.1% of the reference order, all 8 shift clean on the final netlist | 782 to 783 flops (0.13%), 2 lockup latches, wire within -8.2% to +3.0% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
+| Size | about 30,000 instances | 26,669 cells at synthesis; 36,778 instances on the final database without fill cells (pads, macros and antenna diodes included) | 26,902 cells at synthesis; 36,934 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
+| Cell area, wire length | none | 709,033 um2, 2.368 m | 719,137 um2, 2.398 m | signoff size, routing |
 | Die | at most 2,380 x 2,380 um | 2,378.53 x 2,378.53 um | the same outline, pads, pad order and pin sides | signoff placement, `scripts/check_floorplan.tcl` |
-| DRC, kit deck | no violation | clean (6,070 s) | @DRC@ | signoff drc |
-| LVS | clean | clean (21 of 21) | @LVS@ | signoff lvs |
+| DRC, kit deck | no violation | clean (6,070 s) | clean (3,277 s) | signoff drc |
+| LVS | clean | clean (21 of 21) | clean (21 of 21) | signoff lvs |
 
 ## Status
 
-Release 1.4 is signed off: run S's `make signoff` exited 0 with `@VERDICT@`. All 31 checks
-passed, among them lock, rebuilt (the committed views equal run S's), bench (17 of 17, the new short malformed
+Release 1.4 is signed off: run T's `make signoff` exited 0 with `SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record`. All 31 checks
+passed, among them lock, rebuilt (the committed views equal run T's), bench (17 of 17, the new short malformed
 frame test included), coverage, mutants, gatesim, equivalence, crossings, slack, electrical, clocks, DRC and
 LVS, and the own-check fault that the faults check planted. The own scripts of `make signoff` all passed in
-run S: the flow's slack per mode and corner (`make flow-slack`, equal to sign-off's), scan shift through all 8
-chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check, pin timing from
-the views, the floorplan, scan (placement order included) and routing-layer checks, and the clock tree table.
-No release run (`signoff run --release`) was made for release 1.4, so seven of its eight own-check faults were
-not planted by sign-off on the final database.
+run T: the flow's slack per mode and corner (`make flow-slack`, equal to sign-off's), scan shift through all 8
+chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check (53 of 53), pin
+timing from the views, the floorplan, scan (placement order included) and routing-layer checks, and the clock
+tree table. No release run (`signoff run --release`) was made for release 1.4, so seven of its eight own-check
+faults were not planted by sign-off on the final database.
 
 The clock-crossing jitter bench passed on the release 1.4 RTL (`scripts/cdc_jitter_sim`, 36 runs). The figures
-above come from commit @S_COMMIT@; later commits change documents and runs/signoff.csv only.
+above come from run T at commit f0fd91d. Later commits change documents and runs/signoff.csv only. `.ci/run` in a
+fresh clone at f0fd91d passed 7 of 7 steps in 608 s on run T's machine, and its synthesis wrote a database byte
+for byte equal to runs R's and T's.
 
 What the verdicts leave out, and the weak points that remain:
 
 - The clock tree stage still balances only the port registers of func; a chain end that sees its clock early
   is lifted afterwards by the final ECO stage on the routed database (two delay cells, four buffers and two
-  hold buffers in run S). That stage measures on the flow's extraction, which gave sign-off's 1.577 ns exactly
+  hold buffers in run T). That stage measures on the flow's extraction, which gave sign-off's 1.577 ns exactly
   before the lift in release 1.3, but after the first lift it reads the second ECO round's wires, which do not
   hold the new nets. It stops on a port register that lies over 1.0 ns after its clock's mean, which no lift
   mends.
