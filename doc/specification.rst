@@ -496,8 +496,9 @@ stamped with that byte's cycle. Any other malformed frame is stamped with its
 last byte and entered one port cycle later than a well-formed frame that ends
 in the same cycle, so at the limit it takes part only up to SKEW_LIMIT - 2
 cycles behind. The entry compared by the vote is {valid, command, address,
-data}, 57 bits, with data 0 for reads, valid low for a malformed frame, and 0
-in every byte that the frame did not carry. The head entries of the copies form a position. A copy is active unless it is
+data}, 57 bits, with valid low for a malformed frame, 0 in every address byte
+that the frame did not carry, and data 0 for reads and for every malformed
+frame other than an overlong write. The head entries of the copies form a position. A copy is active unless it is
 failed. The age of a position is the current port cycle less the earliest
 stamp among its heads.
 
