@@ -81,7 +81,7 @@ package vmc_ref_pkg;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h5056_4001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h6056_4001;
 
   // ==========================================================================
   // GF(16), x^4 + x + 1, alpha = 2

@@ -5,13 +5,15 @@
 module arbiter #(
   parameter int READ_LATENCY = 3,
   parameter int INDEX_WIDTH  = 3,
-  parameter int TAG_WIDTH    = 2 + 11 + INDEX_WIDTH + 3
+  parameter int TAG_WIDTH    = 2 + 11 + INDEX_WIDTH + 3,
+  parameter int EVENTS       = 13
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
 
   input  logic                   request_valid,
   input  logic [58:0]            request_word,
+  input  logic [EVENTS-1:0]      request_events,
   output logic                   request_take,
 
   output logic                   register_write,
@@ -80,9 +82,11 @@ module arbiter #(
   output logic                   corrected_event,
   output logic                   uncorrectable_event,
   output logic                   rmw_abort_event,
+  output logic [EVENTS-1:0]      vote_event,
 
   input  logic                   link_open,
   input  logic                   link_closed,
+  input  logic                   link_draining,
   output logic                   host_reads_idle,
   input  logic                   mbist_request,
   output logic                   banks_granted,
@@ -120,27 +124,50 @@ module arbiter #(
   // The FIFO head is taken into a register so that the queue compare starts
   // from a flop rather than the FIFO read mux. This costs one core cycle of
   // read latency and keeps the grant well inside the cycle.
-  logic        host_valid;
-  logic [58:0] host_request;
-  logic        host_pop;
-  logic        head_free;
+  logic              host_valid;
+  logic [58:0]       host_request;
+  logic [EVENTS-1:0] host_events;
+  logic              host_pop;
+  logic              head_free;
+  logic              head_take;
 
+  // While the link goes down the FIFO is drained of its voter events, and
+  // the requests are abandoned.
   assign head_free    = ~host_valid | host_pop;
-  assign request_take = request_valid & link_open & head_free;
+  assign head_take    = request_valid & link_open & head_free;
+  assign request_take = head_take | (request_valid & link_draining);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_valid   <= 1'b0;
       host_request <= '0;
+      host_events  <= '0;
     end else begin
       if (!link_open) begin
         host_valid <= 1'b0;
       end else if (head_free) begin
         host_valid <= request_valid;
       end
-      if (request_take) begin
+      if (head_take) begin
         host_request <= request_word;
+        host_events  <= request_events;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Voter events
+  // --------------------------------------------------------------------------
+
+  // A request's events reach the registers in the cycle of its register
+  // access, and a new event wins over a STATUS clear in that cycle, so an
+  // access sees the events of every earlier request and none of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_event <= '0;
+    end else begin
+      vote_event <= ((host_pop | (host_valid & ~link_open)) ? host_events : '0)
+                  | ((request_valid & link_draining) ? request_events : '0);
     end
   end
 
@@ -552,6 +579,6 @@ module arbiter #(
   // The macros sample their enables on the edge after the grant, so a
   // registered access keeps the root gate open for that edge.
   assign busy = host_valid | (|access_valid) | (reads_in_flight != 4'd0) | rmw_pending | register_stage
-              | register_response_pending | banks_granted;
+              | register_response_pending | banks_granted | (|vote_event);
 
 endmodule

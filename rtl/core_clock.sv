@@ -2,32 +2,25 @@
 // core_clock.sv : core root clock gate and wake-up flags
 // ----------------------------------------------------------------------------
 
-module core_clock #(
-  parameter int EVENTS = 13
-) (
-  input  logic              core_clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
-  output logic              gated_clk,
+module core_clock (
+  input  logic core_clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  output logic gated_clk,
 
-  input  logic              request_waiting,
-  input  logic              link_change,
-  input  logic              busy,
+  input  logic request_waiting,
+  input  logic link_change,
+  input  logic busy,
 
-  input  logic              step_tick,
-  input  logic              step_taken,
-  output logic              step_pending,
+  input  logic step_tick,
+  input  logic step_taken,
+  output logic step_pending,
 
-  input  logic              interval_tick,
-  output logic              interval_pending,
+  input  logic interval_tick,
+  output logic interval_pending,
 
-  input  logic              event_wake,
-  output logic              event_clk,
-  input  logic [EVENTS-1:0] vote_event,
-  output logic [EVENTS-1:0] vote_pending,
-
-  input  logic              mbist_start,
-  output logic              mbist_pending
+  input  logic mbist_start,
+  output logic mbist_pending
 );
 
   logic gate_enable;
@@ -43,12 +36,10 @@ module core_clock #(
     if (!rst_n) begin
       step_pending     <= 1'b0;
       interval_pending <= 1'b0;
-      vote_pending     <= '0;
       mbist_pending    <= 1'b0;
     end else begin
       step_pending     <= step_tick | (step_pending & ~(step_taken & gate_enable));
       interval_pending <= interval_tick | (interval_pending & ~gate_enable);
-      vote_pending     <= vote_event | (vote_pending & ~{EVENTS{gate_enable}});
       mbist_pending    <= mbist_start | (mbist_pending & ~gate_enable);
     end
   end
@@ -64,7 +55,6 @@ module core_clock #(
                      | busy
                      | step_pending
                      | interval_pending
-                     | (|vote_pending)
                      | mbist_pending;
 
   clock_gate u_root_gate (
@@ -72,34 +62,6 @@ module core_clock #(
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
-  );
-
-  // --------------------------------------------------------------------------
-  // Event synchronizer gate
-  // --------------------------------------------------------------------------
-
-  // The per-event synchronizers run only while this gate is open. A wake
-  // pulse comes through its own synchronizer after the event toggle is
-  // already stable, and eight edges then carry every event toggle through.
-  // The gate also opens after reset so that each synchronizer settles on its
-  // source level.
-  logic [2:0] event_hold;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_hold <= 3'd7;
-    end else if (event_wake) begin
-      event_hold <= 3'd7;
-    end else if (event_hold != 3'd0) begin
-      event_hold <= event_hold - 3'd1;
-    end
-  end
-
-  clock_gate u_event_gate (
-    .clk         (core_clk),
-    .enable      (event_wake | (event_hold != 3'd0)),
-    .test_enable (scan_en),
-    .gated_clk   (event_clk)
   );
 
 endmodule

@@ -51,8 +51,8 @@ module jtag_tap (
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_DOMAIN_RESET = 4'b1010;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  // version 5 (release 1.4), part 0x0564, manufacturer 0
-  localparam logic [31:0] IDCODE_VALUE    = 32'h5056_4001;
+  // version 6 (release 1.5), part 0x0564, manufacturer 0
+  localparam logic [31:0] IDCODE_VALUE    = 32'h6056_4001;
 
   tap_state_t  state;
   tap_state_t  state_next;

@@ -100,16 +100,10 @@ module vmc_core #(
   logic                  step_pending;
   logic                  interval_tick;
   logic                  interval_pending;
-  logic                  event_wake;
-  logic                  event_clk;
-  logic [EVENTS-1:0]     vote_event;
-  logic [EVENTS-1:0]     vote_pending;
   logic                  mbist_start_pulse;
   logic                  mbist_pending;
 
-  core_clock #(
-    .EVENTS (EVENTS)
-  ) u_core_clock (
+  core_clock u_core_clock (
     .core_clk         (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -122,10 +116,6 @@ module vmc_core #(
     .step_pending     (step_pending),
     .interval_tick    (interval_tick),
     .interval_pending (interval_pending),
-    .event_wake       (event_wake),
-    .event_clk        (event_clk),
-    .vote_event       (vote_event),
-    .vote_pending     (vote_pending),
     .mbist_start      (mbist_start_pulse),
     .mbist_pending    (mbist_pending)
   );
@@ -206,67 +196,42 @@ module vmc_core #(
     .event_vote_fail    (event_vote_fail)
   );
 
-  // --------------------------------------------------------------------------
-  // Voter events
-  // --------------------------------------------------------------------------
-
-  logic [EVENTS-1:0] port_event;
-
-  assign port_event = {event_vote_fail, event_rejoin, event_failed, event_late, event_disagree};
-
-  // Sources reset by the pin only, so a port reset alone makes no edge. The
-  // wake toggle flips with any event and runs on the free clock, and the
-  // per-event synchronizers behind it on the event gate.
-  toggle_sync u_event_wake_sync (
-    .source_clk        (port_clk),
-    .source_rst_n      (rst_n),
-    .pulse_in          (|port_event),
-    .destination_clk   (core_clk),
-    .destination_rst_n (core_rst_n),
-    .pulse_out         (event_wake)
-  );
-
-  for (genvar i = 0; i < EVENTS; i++) begin : g_event
-    toggle_sync u_sync (
-      .source_clk        (port_clk),
-      .source_rst_n      (rst_n),
-      .pulse_in          (port_event[i]),
-      .destination_clk   (event_clk),
-      .destination_rst_n (core_rst_n),
-      .pulse_out         (vote_event[i])
-    );
-  end
-
   // ==========================================================================
   // Clock-crossing FIFOs and link
   // ==========================================================================
 
-  logic        request_take;
-  logic [58:0] request_head;
-  logic        response_write;
-  logic [42:0] response_word;
-  logic        response_full;
-  logic        link_open;
-  logic        link_closed;
-  logic        host_reads_idle;
+  logic [EVENTS-1:0] port_event;
+  logic              request_take;
+  logic [58:0]       request_head;
+  logic [EVENTS-1:0] request_head_events;
+  logic              response_write;
+  logic [42:0]       response_word;
+  logic              response_full;
+  logic              link_open;
+  logic              link_closed;
+  logic              link_draining;
+  logic              host_reads_idle;
 
-  // The read half runs on the free clock because its pointer synchronizers
-  // must see the port write while the root gate is closed.
+  assign port_event = {event_vote_fail, event_rejoin, event_failed, event_late, event_disagree};
+
+  // Voter events travel with the requests, so the core applies them in vote
+  // order. The read half runs on the free clock because its pointer
+  // synchronizers must see the port write while the root gate is closed.
   cdc_fifo #(
-    .WIDTH (59)
+    .WIDTH (59 + EVENTS)
   ) u_req_fifo (
     .test_enable  (scan_en),
     .write_clk    (port_clk),
     .write_rst_n  (port_rst_n),
     .write_flush  (fifo_flush),
     .write_enable (request_write),
-    .write_data   (request_word),
+    .write_data   ({port_event, request_word}),
     .write_full   (request_full),
     .read_clk     (core_clk),
     .read_rst_n   (core_rst_n),
-    .read_flush   (link_down_synced),
+    .read_flush   (link_closed),
     .read_enable  (request_take),
-    .read_data    (request_head),
+    .read_data    ({request_head_events, request_head}),
     .read_empty   (request_empty)
   );
 
@@ -297,17 +262,33 @@ module vmc_core #(
     .data_out (link_down_synced)
   );
 
-  // Acknowledge only once no host read can still write a response
+  // Acknowledge only once no host read can still write a response and the
+  // request FIFO is drained of its events. The port's last write pointer
+  // crosses beside link_down and can be seen up to three cycles after it, so
+  // the FIFO must still read empty in the fourth cycle of the drain.
+  logic [1:0] drain_count;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drain_count <= 2'd0;
+    end else if (!link_draining) begin
+      drain_count <= 2'd0;
+    end else if (drain_count != 2'd3) begin
+      drain_count <= drain_count + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       link_ack <= 1'b1;
     end else begin
-      link_ack <= link_down_synced & (link_ack | host_reads_idle);
+      link_ack <= link_down_synced & (link_ack | (host_reads_idle & request_empty & (drain_count == 2'd3)));
     end
   end
 
-  assign link_open   = ~link_down_synced & ~link_ack;
-  assign link_closed =  link_down_synced &  link_ack;
+  assign link_open     = ~link_down_synced & ~link_ack;
+  assign link_closed   =  link_down_synced &  link_ack;
+  assign link_draining =  link_down_synced & ~link_ack;
 
   // ==========================================================================
   // Arbitration, queue and banks
@@ -375,18 +356,21 @@ module vmc_core #(
   logic                   corrected_event;
   logic                   uncorrectable_event;
   logic                   rmw_abort_event;
+  logic [EVENTS-1:0]      vote_event;
   logic                   banks_granted;
   logic                   arbiter_busy;
 
   arbiter #(
     .READ_LATENCY (3),
     .INDEX_WIDTH  (INDEX_WIDTH),
-    .TAG_WIDTH    (TAG_WIDTH)
+    .TAG_WIDTH    (TAG_WIDTH),
+    .EVENTS       (EVENTS)
   ) u_arbiter (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .request_valid           (~request_empty),
     .request_word            (request_head),
+    .request_events          (request_head_events),
     .request_take            (request_take),
     .register_write          (register_write),
     .register_read           (register_read),
@@ -446,8 +430,10 @@ module vmc_core #(
     .corrected_event         (corrected_event),
     .uncorrectable_event     (uncorrectable_event),
     .rmw_abort_event         (rmw_abort_event),
+    .vote_event              (vote_event),
     .link_open               (link_open),
     .link_closed             (link_closed),
+    .link_draining           (link_draining),
     .host_reads_idle         (host_reads_idle),
     .mbist_request           (mbist_request),
     .banks_granted           (banks_granted),
@@ -668,11 +654,11 @@ module vmc_core #(
     .read_valid          (register_read),
     .read_address        (register_address),
     .read_data           (register_read_data),
-    .disagree_event      (vote_pending[2:0]),
-    .late_event          (vote_pending[5:3]),
-    .failed_event        (vote_pending[8:6]),
-    .rejoin_event        (vote_pending[11:9]),
-    .vote_fail_event     (vote_pending[12]),
+    .disagree_event      (vote_event[2:0]),
+    .late_event          (vote_event[5:3]),
+    .failed_event        (vote_event[8:6]),
+    .rejoin_event        (vote_event[11:9]),
+    .vote_fail_event     (vote_event[12]),
     .link_down           (link_ack),
     .corrected_event     (corrected_event),
     .uncorrectable_event (uncorrectable_event),

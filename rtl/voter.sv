@@ -78,6 +78,7 @@ module voter #(
   logic                       trigger;
   logic                       vote_due;
   logic                       vote_go;
+  logic                       room;
   logic                       pass;
   logic [2:0]                 flagged;
   logic [2:0]                 taking_part;
@@ -96,6 +97,7 @@ module voter #(
   logic [2:0]                 held;
   logic [2:0]                 expire;
   logic [2:0]                 failed_discard;
+  logic [2:0]                 late_rejoin;
   logic [2:0]                 rejoin;
   logic                       position;
   logic [2:0]                 counting;
@@ -169,7 +171,11 @@ module voter #(
   assign trigger  = (|(in_vote & aged)) || (|(active & buffer_full & push));
   assign vote_due = (active_count >= 2'd2) && (in_vote != 3'b000) &&
                     ((in_vote == active) || trigger);
-  assign vote_go  = vote_due && !request_full && !clear;
+
+  // A lone drop and a late rejoin raise events, which need room in the
+  // request FIFO, so they wait for it as a vote does.
+  assign room     = !request_full && !clear;
+  assign vote_go  = vote_due && room;
 
   // Invalid entries take no part in the majority. With two valid entries the
   // majority equals them whenever they agree. A majority that equals none of
@@ -208,7 +214,7 @@ module voter #(
 
   assign taking_part = vote_go ? in_vote : 3'b000;
   assign late_mark   = (vote_go && (present_count == 2'd2)) ? (active & ~in_vote) : 3'b000;
-  assign lone_drop   = (active_count < 2'd2) ? in_vote : 3'b000;
+  assign lone_drop   = (active_count < 2'd2 && room) ? in_vote : 3'b000;
 
   // ----------------------------------------------------------------------------
   // Result and register writes
@@ -220,8 +226,12 @@ module voter #(
   assign skew_write    = voted_write && (majority[47:32] == SKEW_ADDRESS) && majority[48];
   assign response_mask = (vote_go && pass && result_read) ? (in_vote & head_read_flag & head_valid) : 3'b000;
 
-  assign request_write = vote_go && pass;
-  assign request_word  = {response_mask, majority[55:0]};
+  // Every event goes into the request FIFO with the request of its cycle, or
+  // alone with opcode 0, so the core applies it in vote order. Events are
+  // raised only in cycles with room in the FIFO.
+  assign request_write = (vote_go && pass) || (|event_disagree) || (|event_late) || (|event_failed) ||
+                         (|event_rejoin) || event_vote_fail;
+  assign request_word  = {response_mask, majority[55:54] & {2{vote_go && pass}}, majority[53:0]};
 
   always_comb begin
     if (majority[6:0] < 7'(SKEW_MIN)) begin
@@ -274,7 +284,6 @@ module voter #(
       owed_discard[x]   = active[x] && (owed[x] != '0) && head_present[x];
       held[x]           = failed[x] && head_present[x] && !resync_pending[x] && own_resync[x];
       expire[x]         = held[x] && !resync_voted[x] && (aged[x] || buffer_full[x]);
-      failed_discard[x] = failed[x] && head_present[x] && !held[x];
       counting[x]       = failed[x] && resync_pending[x] && position;
       resync_elapsed[x] = cycle_count - resync_cycle[x];
       own_at_head[x]    = head_present[x] && own_resync[x];
@@ -283,8 +292,10 @@ module voter #(
       lapse[x]          = failed[x] && resync_pending[x] &&
                           ((owed_next[x] >= (COUNT_BITS + 1)'(DEPTH)) ||
                            (!own_at_head[x] && (resync_elapsed[x] >= {1'b0, skew_limit})));
-      rejoin[x]         = (held[x] && resync_voted[x]) ||
-                          (failed_discard[x] && resync_pending[x] && own_resync[x] && !lapse[x]);
+      late_rejoin[x]    = failed[x] && head_present[x] && !held[x] && resync_pending[x] && own_resync[x] &&
+                          !lapse[x];
+      failed_discard[x] = failed[x] && head_present[x] && !held[x] && (room || !late_rejoin[x]);
+      rejoin[x]         = (held[x] && resync_voted[x]) || (late_rejoin[x] && room);
       fail[x]           = (active[x] && (owed_next[x] >= (COUNT_BITS + 1)'(DEPTH))) ||
                           (taking_part[x] && flagged[x] && disagree_last[x]);
       head_error[x]     = head_read_flag[x] && !response_mask[x] &&

@@ -90,12 +90,11 @@ reason = "lockup latches where a scan chain changes clock domain"
 # =============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.g_event[*].u_sync.toggle", "u_core.u_event_wake_sync.toggle", "u_core.link_ack",
-          "u_core.mbist_active", "u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle",
+from   = ["u_core.link_ack", "u_core.mbist_active", "u_core.u_mbist.done", "u_core.u_mbist.busy", "u_core.u_mbist_start_sync.toggle",
           "u_core.u_port.u_link.link_down",
           "u_core.u_req_fifo.read_gray", "u_core.u_req_fifo.write_gray", "u_core.u_rsp_fifo.read_gray",
           "u_core.u_rsp_fifo.write_gray", "u_core.u_tap.domain_reset"]
-reason = "Gray pointers, the link handshake, event and wake toggles, MBIST start, running and done, and the reset bits, each through its own two-flop synchronizer"
+reason = "Gray pointers, the link handshake, MBIST start, running and done, and the reset bits, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,11 +126,11 @@ reason = "inject fields are held in the TAP update register and taken by the eng
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.g_event[*].u_sync.toggle", "u_core.u_event_wake_sync.toggle", "u_core.u_mbist_start_sync.toggle",
+to     = ["u_core.u_mbist_start_sync.toggle",
           "u_core.u_port.u_link.core_reset_request", "u_core.u_port.u_link.port_reset_request",
           "u_core.u_port.u_link.u_tap_core_sync.*", "u_core.u_port.u_link.u_tap_port_sync.*"]
 modes  = ["func", "mbist", "jtag"]
-reason = "flops reset by the pin alone, so that a domain reset leaves them as they are; at the release their inputs come from logic still held in reset (event toggles, reset requests) or they are synchronizers whose second stage takes a late release (TAP domain reset bits); the MBIST start toggle can only change on a start that the TAP issues in the same tck cycle as the release"
+reason = "flops reset by the pin alone, so that a domain reset leaves them as they are; at the release their inputs come from logic still held in reset (reset requests) or they are synchronizers whose second stage takes a late release (TAP domain reset bits); the MBIST start toggle can only change on a start that the TAP issues in the same tck cycle as the release"
 
 [[crossing]]
 scheme = "reset"
