@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// vmc_errata_tests.svh : release 1.2 errata, voter cases and TAP request timing
+// vmc_errata_tests.svh : release 1.2 errata, voter cases, TAP request timing, STATUS order
 // ----------------------------------------------------------------------------
 
   // ==========================================================================
@@ -11,9 +11,10 @@
         test_identical_malformed();
         test_short_malformed_after_disagreement();
       end
-      "skew":   test_leading_copy();
-      "resets": test_tap_update_timing();
-      default:  ;
+      "registers": test_status_order();
+      "skew":      test_leading_copy();
+      "resets":    test_tap_update_timing();
+      default:     ;
     endcase
   endtask
 
@@ -379,4 +380,293 @@
     mem_read(16'h0010);
     wait_quiet();
     status_check("after the TAP request timing");
+  endtask
+
+  // ==========================================================================
+  // Voter flags against a STATUS write or read voted in the same burst
+  // ==========================================================================
+  localparam int          ORDER_SETTLE    = 40;
+  localparam int          ORDER_LAG       = 100;
+  localparam int          ORDER_POSITIONS = 13;
+  localparam int          ORDER_CTRL      = 8;
+  localparam int          ORDER_ACCESS    = 11;
+  localparam logic [15:0] ORDER_BASE      = 16'h0010;
+
+  // STATUS flags: DISAGREE alone, DISAGREE with FAILED, VOTE_FAIL
+  localparam logic [31:0] FLAGS_A_OUTVOTED = 32'h0000_0001;
+  localparam logic [31:0] FLAGS_A_FAILED   = 32'h0000_0041;
+  localparam logic [31:0] FLAGS_C_FAILED   = 32'h0000_0104;
+  localparam logic [31:0] FLAGS_VOTE_FAIL  = 32'h0000_0200;
+
+  typedef struct packed {
+    int     copy;
+    int     tag;
+    longint at;
+  } timed_frame_t;
+
+  timed_frame_t timed_frames [$];
+
+  function automatic void push_timed(int copy, int tag, longint at);
+    timed_frame_t item;
+    item.copy = copy;
+    item.tag  = tag;
+    item.at   = at;
+    timed_frames.push_back(item);
+    push(copy, tag, at);
+  endfunction
+
+  function automatic void timed_starts_check(longint start, string what);
+    longint started;
+    foreach (timed_frames[i]) begin
+      started = start_on(timed_frames[i].copy, timed_frames[i].tag);
+      if (started != timed_frames[i].at) begin
+        fail($sformatf("frame %s on port %s started at t+%0d, scheduled for t+%0d, %s", frame_text(timed_frames[i].tag),
+                       copy_name(timed_frames[i].copy), started - start, timed_frames[i].at - start, what));
+      end
+    end
+    timed_frames.delete();
+  endfunction
+
+  // err_irq watch
+  bit     irq_watched    = 0;
+  longint irq_rise_cycle = -1;
+  longint irq_fall_cycle = -1;
+
+  // err_irq is registered on core_clk, so it is sampled half a core cycle after each edge.
+  initial begin : irq_watch
+    forever begin
+      wait (irq_watched);
+      @(negedge core_clk);
+      if (!irq_watched) continue;
+      if (err_irq === 1'b1 && irq_rise_cycle < 0) irq_rise_cycle = port_cycle;
+      if (err_irq !== 1'b1 && irq_rise_cycle >= 0 && irq_fall_cycle < 0) irq_fall_cycle = port_cycle;
+    end
+  end
+
+  function automatic void irq_watch_start();
+    irq_watched    = 1;
+    irq_rise_cycle = -1;
+    irq_fall_cycle = -1;
+  endfunction
+
+  // A fall after a rise is reported alone, since err_irq is then also low at the check.
+  task automatic irq_held_check(longint start, logic [31:0] expected, string what);
+    irq_watched = 0;
+    if (irq_fall_cycle >= 0) begin
+      fail($sformatf("err_irq rose at t+%0d and fell at t+%0d %s, expected it to stay high", irq_rise_cycle - start,
+                     irq_fall_cycle - start, what));
+    end else if (err_irq !== irq_expected(expected)) begin
+      fail($sformatf("err_irq is %b %s, expected %b with STATUS %08h and IRQ_EN %08h", err_irq, what, irq_expected(expected),
+                     expected, reg_irq_en));
+    end
+  endtask
+
+  // answer to a STATUS read sent in a timed case, on the copies in reading
+  task automatic timed_read_check(int tag, logic [2:0] reading, logic [31:0] expected, string what);
+    response_t  seen;
+    logic [2:0] wrong;
+    string      first;
+    wrong = 3'b000;
+    first = "";
+    for (int copy = 0; copy < 3; copy++) begin
+      if (!reading[copy]) continue;
+      seen = has_response(copy, tag) ? response_on(copy, tag) : '0;
+      if (has_response(copy, tag) && seen.status === RSP_REGISTER && seen.data === expected) continue;
+      wrong[copy] = 1'b1;
+      if (first == "") first = has_response(copy, tag) ? $sformatf("%02h %08h", seen.status, seen.data) : "nothing";
+    end
+    if (wrong != 3'b000) begin
+      fail($sformatf("STATUS read %s answered %s on %s, expected %02h %08h", what, first, port_list(wrong), RSP_REGISTER,
+                     expected));
+    end
+  endtask
+
+  function automatic string access_text(bit read_access);
+    if (read_access) return "read";
+    return "write";
+  endfunction
+
+  task automatic order_clean_start(string what);
+    status_clear();
+    wait_quiet();
+    status_check({"before ", what});
+    reg_check(REG_VOTE_STATE, 32'h0, {"VOTE_STATE before ", what});
+  endtask
+
+  // STATUS and VOTE_STATE once the case has settled, and err_irq since the watch began
+  task automatic order_result_check(longint start, logic [31:0] expected, logic [2:0] failed, string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    check_equal({"STATUS ", what}, value, expected);
+    reg_check(REG_VOTE_STATE, {29'h0, failed}, {"VOTE_STATE ", what});
+    irq_held_check(start, expected, what);
+  endtask
+
+  // Back to three copies in step with STATUS clear. The failed copy rejoins by the in-step
+  // RESYNC write.
+  task automatic order_restore(int x, logic [15:0] address, string what);
+    status_clear();
+    resync_in_step(x, address, what);
+    status_check({"after the resync ", what});
+  endtask
+
+  // B and C send a byte write to word 0 at t and the STATUS access at t+8. A sends lone 3A bytes at
+  // t+12 and t+14, so it is outvoted at both positions and fails at the second, the access's own.
+  task automatic status_order_own_vote(bit read_access);
+    int          partial;
+    int          access;
+    longint      start;
+    logic [31:0] expected;
+    string       what;
+
+    what = {"with a STATUS ", access_text(read_access), " voted as A fails"};
+    order_clean_start(what);
+
+    // frames
+    partial = write_frame(16'h0000, 32'h0000_0055, 4'b0001);
+    access  = read_access ? read_frame(REG_STATUS) : write_frame(REG_STATUS, 32'h0000_03FF, 4'b1111);
+    timing_base(start);
+    irq_watch_start();
+    for (int copy = 1; copy < 3; copy++) begin
+      push_timed(copy, partial, start);
+      push_timed(copy, access, start + 8);
+    end
+    push_timed(0, malformed_frame(32'h3A00_0000, 1), start + 12);
+    push_timed(0, malformed_frame(32'h3A00_0000, 1), start + 14);
+    model_write(16'h0000, 32'h0000_0055, 4'b0001);
+    wait_quiet();
+    wait_cycles(ORDER_SETTLE);
+    timed_starts_check(start, what);
+    copies_failed[0] = 1;
+
+    // The write leaves the flags of its own vote. The read returns only those of the vote before.
+    expected = FLAGS_A_FAILED;
+    if (read_access) timed_read_check(access, 3'b110, FLAGS_A_OUTVOTED, what);
+    order_result_check(start, expected, 3'b001, what);
+    status_expected = expected;
+
+    order_restore(0, 16'h0000, what);
+    check_words(16'h0000, 1);
+  endtask
+
+  // C lags by 20 and fails at the byte write, the second position. A and B's STATUS access and
+  // their differing writes to word 5 are then voted in consecutive port cycles, the latter dropped.
+  task automatic status_order_later_vote(bit read_access);
+    int          first;
+    int          partial;
+    int          access;
+    int          lagging_first;
+    int          lagging_partial;
+    longint      start;
+    logic [31:0] expected;
+    string       what;
+
+    what = {"with a STATUS ", access_text(read_access), " voted before a dropped write"};
+    order_clean_start(what);
+
+    // frames
+    first           = write_frame(16'h0001, 32'h0000_1111, 4'b1111);
+    partial         = write_frame(16'h0002, 32'h0000_2222, 4'b0001);
+    access          = read_access ? read_frame(REG_STATUS) : write_frame(REG_STATUS, 32'hFFFF_FFFF, 4'b1111);
+    lagging_first   = write_frame(16'h0001, 32'h0000_1110, 4'b1111);
+    lagging_partial = write_frame(16'h0002, 32'h0000_2223, 4'b0001);
+    timing_base(start);
+    for (int copy = 0; copy < 2; copy++) begin
+      push_timed(copy, first, start);
+      push_timed(copy, partial, start + 8);
+      push_timed(copy, access, start + 16);
+    end
+    push_timed(0, write_frame(16'h0005, 32'h0000_5551, 4'b1111), start + 24);
+    push_timed(1, write_frame(16'h0005, 32'h0000_5552, 4'b1111), start + 24);
+    push_timed(2, lagging_first, start + 20);
+    push_timed(2, lagging_partial, start + 28);
+    model_write(16'h0001, 32'h0000_1111, 4'b1111);
+    model_write(16'h0002, 32'h0000_2222, 4'b0001);
+    wait_quiet();
+
+    // FAILED C may light err_irq before the write clears it, so the watch starts once the votes
+    // are over.
+    wait_cycles(ORDER_SETTLE);
+    timed_starts_check(start, what);
+    copies_failed[2] = 1;
+    irq_watch_start();
+    expected = read_access ? (FLAGS_C_FAILED | FLAGS_VOTE_FAIL) : FLAGS_VOTE_FAIL;
+    if (read_access) timed_read_check(access, 3'b011, FLAGS_C_FAILED, what);
+    order_result_check(start, expected, 3'b100, what);
+    status_expected = expected;
+
+    order_restore(2, 16'h0000, what);
+    check_words(16'h0000, 8);
+  endtask
+
+  // A and B send ORDER_POSITIONS frames back to back, C its copies of the first two ORDER_LAG
+  // cycles later with other data, and fails at the second. The rest of A and B's frames are then
+  // voted in consecutive port cycles: full writes, a CTRL write, a byte write, the STATUS access
+  // and one write on which A and B differ. A second dropped write would set VOTE_FAIL again after
+  // the access and hide a clear of the first one's flag.
+  task automatic status_order_long_burst(bit read_access);
+    int          frame;
+    int          access;
+    longint      start;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  enables;
+    logic [31:0] expected;
+    string       what;
+
+    what = $sformatf("with a STATUS %s behind %0d votes in a burst, C %0d behind", access_text(read_access), ORDER_ACCESS - 2,
+                     ORDER_LAG);
+    fill_words(ORDER_BASE, ORDER_POSITIONS);
+    order_clean_start(what);
+
+    // frames
+    timing_base(start);
+    for (int i = 0; i < ORDER_POSITIONS; i++) begin
+      address = ORDER_BASE + 16'(i);
+      data    = random_word();
+      enables = (i == 1) ? 4'b0010 : (i == ORDER_ACCESS - 1) ? 4'b0100 : 4'b1111;
+      if (i == ORDER_CTRL) begin
+        register_write(REG_CTRL, reg_ctrl, 4'b1111);
+        frame = write_frame(REG_CTRL, reg_ctrl, 4'b1111);
+      end else if (i == ORDER_ACCESS) begin
+        frame  = read_access ? read_frame(REG_STATUS) : write_frame(REG_STATUS, 32'hFFFF_FFFF, 4'b1111);
+        access = frame;
+      end else if (i > ORDER_ACCESS) begin
+        frame = write_frame(address, data, 4'b1111);
+        push_timed(1, write_frame(address, ~data, 4'b1111), start + longint'(8 * i));
+      end else begin
+        frame = write_frame(address, data, enables);
+        model_write(address, data, enables);
+      end
+      push_timed(0, frame, start + longint'(8 * i));
+      if (i <= ORDER_ACCESS) push_timed(1, frame, start + longint'(8 * i));
+      if (i < 2) push_timed(2, write_frame(address, data ^ 32'h0000_0100, enables), start + longint'(ORDER_LAG + 8 * i));
+    end
+    wait_quiet();
+    wait_cycles(ORDER_SETTLE);
+    timed_starts_check(start, what);
+    copies_failed[2] = 1;
+    irq_watch_start();
+    expected = read_access ? (FLAGS_C_FAILED | FLAGS_VOTE_FAIL) : FLAGS_VOTE_FAIL;
+    if (read_access) timed_read_check(access, 3'b011, FLAGS_C_FAILED, what);
+    order_result_check(start, expected, 3'b100, what);
+    status_expected = expected;
+
+    order_restore(2, ORDER_BASE, what);
+    registers_check(what);
+    check_words(ORDER_BASE, ORDER_POSITIONS);
+  endtask
+
+  task automatic test_status_order();
+    reg_write(REG_SKEW, SKEW_RESET);
+    reg_write(REG_IRQ_EN, IRQ_EN_RESET);
+    fill_words(16'h0000, 8);
+    reg_check(REG_SKEW, SKEW_RESET, "SKEW before the STATUS order cases");
+    reg_check(REG_IRQ_EN, IRQ_EN_RESET, "IRQ_EN before the STATUS order cases");
+
+    for (int read_access = 0; read_access < 2; read_access++) status_order_own_vote(read_access[0]);
+    for (int read_access = 0; read_access < 2; read_access++) status_order_later_vote(read_access[0]);
+    for (int read_access = 0; read_access < 2; read_access++) status_order_long_burst(read_access[0]);
+    status_check("after the STATUS order cases");
+    reg_check(REG_VOTE_STATE, 32'h0, "VOTE_STATE after the STATUS order cases");
   endtask
