@@ -84,11 +84,13 @@ proc limit_driver {pin_name} {
     return $inst
 }
 
-# The next drive strength of a buffer or an inverter, or nothing. Other
-# cells are not sized here, because their stronger sizes include cells that
-# the flow does not use (sg13g2_dfrbp_2), and a miss on one stops the stage.
+# The next drive strength of a combinational cell that the flow may use, or
+# nothing. Flops, latches and clock gates are not sized here, since their
+# stronger sizes include cells that the flow does not use (sg13g2_dfrbp_2),
+# and a miss on one stops the stage.
 proc stronger_master {master} {
-    if {![regexp {^(sg13g2_(buf|inv)_)([0-9]+)$} $master -> stem kind strength]} {
+    if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} $master -> stem strength] ||
+        [regexp {^sg13g2_(s?df|dl|s?lgcp|sighold)} $master]} {
         return ""
     }
     set best ""
@@ -97,6 +99,10 @@ proc stronger_master {master} {
             set name [$candidate getName]
             set size [string range $name [string length $stem] end]
             if {[string first $stem $name] != 0 || ![string is digit -strict $size] || $size <= $strength} {
+                continue
+            }
+            set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+            if {$lib_cell eq "" || [get_property $lib_cell dont_use]} {
                 continue
             }
             if {$best eq "" || $size < [lindex $best 1]} {
