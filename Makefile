@@ -62,6 +62,7 @@ signoff: final picture-final views
 	status=0; \
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flow-slack || status=1; \
+	$(MAKE) --no-print-directory voter-room-proof || status=1; \
 	scripts/scan_shift_sim $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/xprop_sim --netlist $(FLOW_BUILD)/6_final.odb || status=1; \
 	scripts/idle_power --database $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/6_final.spef \

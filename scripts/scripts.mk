@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# scripts.mk : idle power, reset X-propagation and clock-crossing jitter checks
+# scripts.mk : idle power, X-propagation, crossing jitter and voter proofs
 # -----------------------------------------------------------------------------
 
 SCRIPTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: idle-power xprop cdc-jitter flow-slack
+.PHONY: idle-power xprop cdc-jitter voter-room-proof flow-slack
 
 # Both read the routed database once it exists, else the placed one.
 idle-power: place
@@ -18,6 +18,14 @@ xprop: place
 cdc-jitter:
 	$(SCRIPTS_DIR)/cdc_jitter_sim
 	$(SCRIPTS_DIR)/cdc_jitter_sim --rounds 1 --bad trst-late --work $(BUILD)/cdc_jitter_bad
+
+# Voter events only with a request FIFO write, then the four faults that it
+# must fail on.
+voter-room-proof:
+	$(SCRIPTS_DIR)/voter_room_proof
+	for fault in lone-drop late-rejoin event-alone opcode; do \
+	    $(SCRIPTS_DIR)/voter_room_proof --bad $$fault --work $(BUILD)/voter_room_proof_$$fault || exit 1; \
+	done
 
 # The flow's own slack on the final database, mode by mode, against the
 # sign-off report of the same database.
