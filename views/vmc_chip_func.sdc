@@ -164,61 +164,8 @@ set_max_delay\
            [get_ports {pb_req_data[1]}]\
            [get_ports {pb_req_data[2]}]\
            [get_ports {pb_req_data[3]}]]\
-    -through [list [get_pins {u_core/g_event[0].u_sync.settle[0]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.settle[1]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.settle[2]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[0].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[10].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[10].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[10].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[10].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[11].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[11].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[11].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[11].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[12].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[12].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[12].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[12].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[1].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[1].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[1].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[1].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[2].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[2].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[2].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[2].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[3].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[3].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[3].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[3].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[4].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[4].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[4].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[4].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[5].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[5].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[5].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[5].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[6].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[6].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[6].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[6].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[7].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[7].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[7].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[7].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[8].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[8].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[8].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[8].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[9].u_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/g_event[9].u_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[9].u_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/g_event[9].u_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
+    -through [list [get_pins {u_core/drain_count[0]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/drain_count[1]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/link_ack$_DFF_PN1_/SCD}]\
            [get_pins {u_core/mbist_active$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_arbiter/access_row[0]$_DFFE_PN0P_/SCD}]\
@@ -303,6 +250,19 @@ set_max_delay\
            [get_pins {u_core/u_arbiter/decode_tag[7]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_arbiter/decode_tag[8]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_arbiter/decode_tag[9]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[0]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[10]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[11]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[12]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[1]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[2]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[3]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[4]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[5]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[6]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[7]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[8]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/host_events[9]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_arbiter/host_reads_in_flight[0]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_arbiter/host_reads_in_flight[1]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_arbiter/host_reads_in_flight[2]$_DFF_PN0_/SCD}]\
@@ -516,6 +476,19 @@ set_max_delay\
            [get_pins {u_core/u_arbiter/rmw_data[7]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_arbiter/rmw_data[8]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_arbiter/rmw_data[9]$_DFFE_PN0P_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[0]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[10]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[11]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[12]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[1]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[2]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[3]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[4]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[5]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[6]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[7]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[8]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_arbiter/vote_event[9]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_bank_0.read_pending$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_bank_0.read_word[0]$_DFFE_PP_/SCD}]\
            [get_pins {u_core/u_bank_0.read_word[10]$_DFFE_PP_/SCD}]\
@@ -712,25 +685,9 @@ set_max_delay\
            [get_pins {u_core/u_bank_3.read_word[7]$_DFFE_PP_/SCD}]\
            [get_pins {u_core/u_bank_3.read_word[8]$_DFFE_PP_/SCD}]\
            [get_pins {u_core/u_bank_3.read_word[9]$_DFFE_PP_/SCD}]\
-           [get_pins {u_core/u_core_clock.event_hold[0]$_DFFE_PN1P_/SCD}]\
-           [get_pins {u_core/u_core_clock.event_hold[1]$_DFFE_PN1P_/SCD}]\
-           [get_pins {u_core/u_core_clock.event_hold[2]$_DFFE_PN1P_/SCD}]\
            [get_pins {u_core/u_core_clock.interval_pending$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_core_clock.mbist_pending$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_core_clock.step_pending$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[0]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[10]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[11]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[12]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[1]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[2]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[3]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[4]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[5]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[6]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[7]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[8]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_core_clock.vote_pending[9]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_core_reset.stage_1$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_core_reset.stage_2$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_decoder/out_check[0]$_DFF_P_/SCD}]\
@@ -989,11 +946,6 @@ set_max_delay\
            [get_pins {u_core/u_decoder/stage2_word[7]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_decoder/stage2_word[8]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_decoder/stage2_word[9]$_DFF_P_/SCD}]\
-           [get_pins {u_core/u_event_wake_sync.settle[2]$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_event_wake_sync.toggle$_DFFE_PN0P_/SCD}]\
-           [get_pins {u_core/u_event_wake_sync.toggle_last$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_event_wake_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_event_wake_sync.u_sync.stage_1$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_irq.err_irq$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_link_sync.data_out$_DFF_PN1_/SCD}]\
            [get_pins {u_core/u_link_sync.stage_1$_DFF_PN1_/SCD}]\
@@ -1273,6 +1225,7 @@ set_max_delay\
            [get_pins {u_core/u_mbist/state[7]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.settle[0]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.settle[1]$_DFF_PN0_/SCD}]\
+           [get_pins {u_core/u_mbist_start_sync.settle[2]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.toggle$_DFFE_NN0P_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.toggle_last$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_mbist_start_sync.u_sync.data_out$_DFF_PN0_/SCD}]\
@@ -4960,8 +4913,6 @@ set_max_delay\
            [get_pins {u_core/u_port/u_voter/stamp[7]$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port_reset.stage_1$_DFF_PN0_/SCD}]\
            [get_pins {u_core/u_port_reset.stage_2$_DFF_PN0_/SCD}]\
-           [get_pins {u_core/u_regfile/_2317_/SCD}]\
-           [get_pins {u_core/u_regfile/_2318_/SCD}]\
            [get_pins {u_core/u_regfile/_2319_/SCD}]\
            [get_pins {u_core/u_regfile/_2320_/SCD}]\
            [get_pins {u_core/u_regfile/_2321_/SCD}]\
@@ -5006,6 +4957,8 @@ set_max_delay\
            [get_pins {u_core/u_regfile/_2360_/SCD}]\
            [get_pins {u_core/u_regfile/_2361_/SCD}]\
            [get_pins {u_core/u_regfile/_2362_/SCD}]\
+           [get_pins {u_core/u_regfile/_2363_/SCD}]\
+           [get_pins {u_core/u_regfile/_2364_/SCD}]\
            [get_pins {u_core/u_regfile/einj_arm$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_regfile/einj_check[0]$_DFFE_PN0P_/SCD}]\
            [get_pins {u_core/u_regfile/einj_check[10]$_DFFE_PN0P_/SCD}]\
@@ -5154,8 +5107,21 @@ set_max_delay\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[56]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[57]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[58]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[59]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[5]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[60]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[61]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[62]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[63]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[64]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[65]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[66]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[67]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[68]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[69]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[6]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[70]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[0].word[71]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[7]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[8]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[0].word[9]$_DFF_P_/SCD}]\
@@ -5213,8 +5179,21 @@ set_max_delay\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[56]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[57]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[58]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[59]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[5]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[60]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[61]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[62]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[63]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[64]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[65]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[66]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[67]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[68]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[69]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[6]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[70]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[1].word[71]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[7]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[8]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[1].word[9]$_DFF_P_/SCD}]\
@@ -5272,8 +5251,21 @@ set_max_delay\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[56]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[57]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[58]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[59]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[5]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[60]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[61]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[62]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[63]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[64]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[65]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[66]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[67]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[68]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[69]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[6]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[70]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[2].word[71]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[7]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[8]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[2].word[9]$_DFF_P_/SCD}]\
@@ -5331,8 +5323,21 @@ set_max_delay\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[56]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[57]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[58]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[59]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[5]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[60]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[61]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[62]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[63]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[64]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[65]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[66]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[67]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[68]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[69]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[6]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[70]$_DFF_P_/SCD}]\
+           [get_pins {u_core/u_req_fifo/g_entry[3].word[71]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[7]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[8]$_DFF_P_/SCD}]\
            [get_pins {u_core/u_req_fifo/g_entry[3].word[9]$_DFF_P_/SCD}]\
@@ -6427,8 +6432,8 @@ set_max_delay\
 set_max_delay\
     -to [get_ports {err_irq}] 20.0000
 set_max_delay\
-    -through [list [get_pins {scan_chain_5_lockup_1/Q}]\
-           [get_pins {scan_chain_6_lockup_1/Q}]] 50.0000
+    -through [list [get_pins {scan_chain_0_lockup_1/Q}]\
+           [get_pins {scan_chain_5_lockup_1/Q}]] 50.0000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_clocks {port_clk}]\
