@@ -351,14 +351,15 @@ RV-31  Scan shift and capture through the new gates.   holds        ``scan_en`` 
 RV-32  The ungated ``pX_rdy`` register and the gated   defect       The flow lifts each group of port registers to  sign-off clocks (port skew),
        pin registers see the clock about 1 ns apart.                the latest group's mean at the slow corner      ``flow/cts.tcl`` log
                                                                     (``flow/cts.tcl``, port register balance).
-RV-33  A domain reset alone against the voter-event    note         Unchanged from release 1.0. The event toggles   ``+test=resets +seed=8``,
-       toggles could lose or invent an event.                       and their synchronizers are reset by ``rst_n``  ``+test=scrub +seed=5``
-                                                                    alone, so a core or port reset leaves both
-                                                                    ends as they are (crossing reasons in
-                                                                    ``signoff/vmc_common.toml``).
-RV-34  Two events of one source one port cycle apart   note         Unchanged from release 1.0. Each source flags   not tested at one cycle apart
-       could cancel in the toggle crossing.                         a copy state change, which cannot repeat
-                                                                    within two port cycles.
+RV-33  A domain reset alone against the voter-event    note         Release 1.5 carries the events in the request   ``+test=resets +seed=8``,
+       toggles could lose or invent an event.                       FIFO. A core or port reset takes the link down  ``+test=scrub +seed=5``
+                                                                    first, and the core applies the events of
+                                                                    every request left in the FIFO before it
+                                                                    raises ``link_ack`` (specification, Section
+                                                                    8.2).
+RV-34  Two events of one source one port cycle apart   note         Release 1.5 writes the events of each port      ``+test=registers +seed=3``,
+       could cancel in the toggle crossing.                         cycle into a FIFO entry of their own, so none   ``scripts/voter_room_proof``
+                                                                    can cancel another.
 RV-35  Ungated buffers sized down and delay cells in   note         Timing repair runs after both steps, and the    sign-off slack (hold at fast),
        the lift change the ungated branch's delay.                  lift is measured after the sizing.              ``scripts/scan_shift_sim``
 RV-36  The 0.15 mW left for the port trunk had no      note         Measured on the routed chip (Section 13).       ``scripts/idle_power``,

@@ -11,8 +11,10 @@ triplex computer, a register space inside the voted address map, the
 ``err_irq`` pin and an IEEE 1149.1 TAP. This document gives what is seen at
 those points, in enough detail to verify the chip from it. The voter and
 ordering rules that produce these outcomes are in the VMC specification,
-Sections 6 and 7. The document describes release 1.4 (IDCODE 0x50564001).
-Dies of releases 1.0 to 1.3 (IDCODEs 0x10564001 to 0x40564001) differ in the
+Sections 6 and 7. The document describes release 1.5 (IDCODE 0x60564001).
+Dies of releases 1.0 to 1.4 (IDCODEs 0x10564001 to 0x50564001) can apply a
+vote's ``STATUS`` and ``VOTE_STATE`` flags out of order with the register
+accesses (Section 4.2), dies of releases 1.0 to 1.3 also differ in the
 votes of malformed entries, dies of releases 1.0 to 1.2 also in the vote of a
 full buffer and in the timing of a TAP request, and release 1.0 dies can also
 lose a failed copy's frame behind a held ``RESYNC_X`` write, as the errata of
@@ -594,10 +596,10 @@ and Shift-DR it is driven high. The fields are given below.
 ============  =======  ============  ===========================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ===========================================================
-IDCODE        [31:0]   IDCODE        0x50564001 in release 1.4, version 5, part 0x0564
-                                     (release 1.3 dies read 0x40564001, release 1.2 dies
-                                     0x30564001, release 1.1 dies 0x20564001, release 1.0
-                                     dies 0x10564001)
+IDCODE        [31:0]   IDCODE        0x60564001 in release 1.5, version 6, part 0x0564
+                                     (release 1.4 dies read 0x50564001, release 1.3 dies
+                                     0x40564001, release 1.2 dies 0x30564001, release 1.1
+                                     dies 0x20564001, release 1.0 dies 0x10564001)
 BYPASS        [0]                    captures 0
 MBIST_CTRL    [0]      START         Update-DR with START 1 starts a run, ignored while one runs
 MBIST_CTRL    [1]      INJECT        invert the expected bit 0 on each read of one macro row

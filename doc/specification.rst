@@ -7,8 +7,8 @@ VMC specification
 =================
 
 Beaumaris-VMC, triple-voted memory controller with Reed-Solomon EDAC and
-scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.4
-(IDCODE 0x50564001). Release 1.4 has the port clock structure of release 1.2
+scrubbing, IHP SG13G2, 120 MHz. This specification describes release 1.5
+(IDCODE 0x60564001). Release 1.5 has the port clock structure of release 1.2
 (Section 3.2). The rules in which the earlier releases differ are listed as
 errata in Section 6.3.
 
@@ -106,23 +106,18 @@ carries the flops that must see every edge:
   synchronizers) and the ``link_down`` synchronizer,
 - the low four bits of the scrub rate timer and of the statistics interval
   prescaler,
-- the voter-event wake synchronizer and the MBIST start synchronizer,
-- the pending flags and the event hold count.
+- the MBIST start synchronizer,
+- the pending flags.
 
-Three more gates hang on the ungated branch. The upper bits of both timers
-run behind gates that open on the carry out of their low four bits, so they
-see one edge in sixteen. The 13 voter-event synchronizers run behind the event
-gate. Any voter event also flips one wake toggle, whose synchronizer on the
-ungated branch loads the event hold count with 7, and the event gate stays open
-while the count is not zero. The wake pulse comes two synchronizer stages after
-the event toggles, which are then stable, so the eight edges that follow carry
-each event through its own synchronizer. The count also starts at 7 after
-reset, so that each event synchronizer settles on its source level.
+Two more gates hang on the ungated branch. The upper bits of both timers run
+behind gates that open on the carry out of their low four bits, so they see
+one edge in sixteen.
 
 A request waiting in the request FIFO and a change of ``link_down`` are levels
 that hold until the gated logic acts on them, so they enable the root gate
-directly. Each pulsed event (scrub step due, interval end, voter event, TAP
-MBIST request) sets a pending flag instead. The root gate is enabled by the OR
+directly. Each pulsed event (scrub step due, interval end, TAP MBIST request)
+sets a pending flag instead. Voter events come with the requests through the
+request FIFO (Section 6.2). The root gate is enabled by the OR
 of these levels, the pending flags and the busy signals of the gated logic
 (pipeline, write queue, RMW, register access, MBIST, interrupt update). A
 pending flag clears in the cycle in which the gated logic takes it, which is a
@@ -134,9 +129,8 @@ gate beside the ``port_clk`` pad (``u_copy_gate_a`` to ``u_copy_gate_c``).
 Behind it run that copy's receiver (pin registers, frame detection and
 deserializer), its alignment buffer and its transmitter (byte counter,
 serializer and pin registers). The link state machine with the ``pX_rdy``
-register, the voter's own gate, the FIFO pointers with their synchronizers and
-the source flops of the voter-event synchronizers stay on the ungated
-``port_clk``. Further gates opened by frame activity sit behind the copy gate
+register, the voter's own gate and the FIFO pointers with their synchronizers
+stay on the ungated ``port_clk``. Further gates opened by frame activity sit behind the copy gate
 for a copy's deserializer, its alignment-buffer entries (one gate per entry
 write), its buffer pointers and flags and its serializer data, and on the
 ungated ``port_clk`` for the voter and the FIFO storage. ``tck`` clocks only
@@ -180,12 +174,11 @@ behind a synchronized flag that is raised after the value is stable.
 =================================  ========  ==========  =======================================
 Signal                             From      To          Method
 =================================  ========  ==========  =======================================
-Request FIFO, 59 bits, 4 entries   port_clk  core_clk    Gray pointers, two-flop synchronizers
+Request FIFO, 72 bits, 4 entries   port_clk  core_clk    Gray pointers, two-flop synchronizers
 Response FIFO, 43 bits, 4 entries  core_clk  port_clk    Gray pointers, two-flop synchronizers
 ``link_down``                      port_clk  core_clk    ``sync_bit``
 ``link_ack``, ``core_alive``       core_clk  port_clk    ``sync_bit``
 MBIST active                       core_clk  port_clk    ``sync_bit``
-Voter events, 13 bits              port_clk  core_clk    ``toggle_sync`` per bit and one wake
 MBIST start                        tck       core_clk    ``toggle_sync``, inject settings static
 MBIST done and running             core_clk  tck         ``sync_bit``, result read after done
 DOMAIN_RESET bits                  tck       port_clk    ``sync_bit``
@@ -277,9 +270,9 @@ the shortfall stays and nothing is added to reach a size.
 A read request is 3 bytes and a write 7, with at least one idle cycle between
 frames, so a port delivers at most one write every 8 port cycles (24 core
 cycles). A port may have one read outstanding. Writes are posted. The voted
-request enters the request FIFO as {response_mask, command, address, data} and
-the response returns through the response FIFO as {response_mask, status,
-data}.
+request enters the request FIFO as {events, response_mask, command, address,
+data}, with the 13 voter events of its port cycle (Section 6.2), and the
+response returns through the response FIFO as {response_mask, status, data}.
 
 The arbiter takes the head of the request FIFO into a head register, so that
 the hazard compare and the grant start from a flop rather than from the FIFO
@@ -521,6 +514,9 @@ Section 4.1), so the voter always uses the value that ``SKEW`` reads back.
 ---------
 
 The voter decides at most one position per port cycle, by the rules below.
+Every event that the rules raise travels to the core in the request FIFO, so
+a position, the discard of a single copy's head under rule 2 and a rejoin in
+the cycle of X's own copy under rule 6 wait while that FIFO is full.
 
 1. When three copies are active and all are present, each bit of the result is
    the majority of the three entries. Invalid entries do not vote. With three
@@ -613,19 +609,29 @@ The voter decides at most one position per port cycle, by the rules below.
 The voter acts on ``RESYNC`` and ``SKEW`` writes itself, in the port domain, so
 a rejoining copy is never out of step with a round trip through the core. Both
 are passed to the core as well, where ``RESYNC`` does nothing and ``SKEW`` is
-kept for reads. The voter's events reach the core's ``STATUS`` and
-``VOTE_STATE`` registers through toggle synchronizers. The outcome of each
-case at the ports is tabled in the VMC interface, Section 8.
+kept for reads. The events of a port cycle (DISAGREE, LATE, FAILED, VOTE_FAIL
+and a rejoin) enter the request FIFO with the request voted in that cycle, or
+alone when no request passes. The arbiter applies them to ``STATUS`` and
+``VOTE_STATE`` in the cycle of that request's register access, where an event
+wins over a clear, or when the entry leaves the head register. A register
+access therefore sees the events of every earlier position and none of its
+own or of later ones (VMC interface, Section 4.2). The outcome of each case at
+the ports is tabled in the VMC interface, Section 8.
 
 6.3 Errata of earlier releases
 ------------------------------
 
-Releases 1.0 to 1.3 (IDCODEs 0x10564001 to 0x40564001) differ from release
-1.4 in the rules listed below.
+Releases 1.0 to 1.4 (IDCODEs 0x10564001 to 0x50564001) differ from release
+1.5 in the rules listed below.
 
 ==============================  ===============================================  ==============================================
 Rule                            Releases and their rule                          Effect
 ==============================  ===============================================  ==============================================
+Order of voter events and       1.0 to 1.4: events reach ``STATUS`` and          behind a read-modify-write, or at the end of
+register accesses (6.2)         ``VOTE_STATE`` through synchronizers of their    votes in consecutive port cycles, a ``STATUS``
+                                own, apart from the requests                     write can clear flags of its own or a later
+                                                                                 vote, so ``err_irq`` is lost, and a read can
+                                                                                 return them
 Rule 1, two or three invalid    1.0 to 1.2: every invalid entry is flagged       three copies that send the same malformed
 entries                         DISAGREE                                         frame twice in a row are all marked failed,
                                                                                  and the voter then serves nothing until a
@@ -776,9 +782,12 @@ domain is in reset, when a TAP core or port reset request is set, and when an
 MBIST run is requested or running.
 
 The port first stops writing the request FIFO and reading the response FIFO and
-raises ``link_down``. The core sees it through a synchronizer, stops using both
-FIFOs, flushes its halves and raises ``link_ack``. Only then does the port
-flush its own halves. The link comes up when no cause remains and the core is
+raises ``link_down``. The core sees it through a synchronizer and stops serving
+requests. It applies the voter events of every request left in its head
+register and in the request FIFO, abandons those requests, flushes its FIFO
+halves and raises ``link_ack``. The last write pointer of the port crosses
+beside ``link_down``, so the FIFO must still read empty in the fourth core
+cycle of this drain. Only then does the port flush its own halves. The link comes up when no cause remains and the core is
 out of reset. The port then lowers ``link_down``, waits for ``link_ack`` to
 fall and raises ``pX_rdy``. Neither side's pointers move while the other side
 is using the FIFO, so no stale or mixed entry can be read.
@@ -1305,10 +1314,11 @@ fields are given in the VMC interface, Section 10.1.
 ======  ============  =========  ==============================================
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
-0001    IDCODE        32         selected after a TAP reset, reads 0x50564001
-                                 in release 1.4, 0x40564001 in release 1.3,
-                                 0x30564001 in release 1.2, 0x20564001 in
-                                 release 1.1 and 0x10564001 in release 1.0
+0001    IDCODE        32         selected after a TAP reset, reads 0x60564001
+                                 in release 1.5, 0x50564001 in release 1.4,
+                                 0x40564001 in release 1.3, 0x30564001 in
+                                 release 1.2, 0x20564001 in release 1.1 and
+                                 0x10564001 in release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1317,9 +1327,9 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The IDCODEs differ only in the version field (bits [31:28]), 5 in release
-1.4, 4 in release 1.3, 3 in release 1.2, 2 in release 1.1 and 1 in release
-1.0, so a tester or host can tell the releases apart. The part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
+The IDCODEs differ only in the version field (bits [31:28]), 6 in release
+1.5, 5 in release 1.4, 4 in release 1.3, 3 in release 1.2, 2 in release 1.1
+and 1 in release 1.0, so a tester or host can tell the releases apart. The part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
 is 0, which is no assigned JEDEC code.
 
 A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk`` running,
