@@ -1176,7 +1176,7 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of release 1.4 (run R, ``runs/release_1_4.rst``)
+The test-pin map and the chains of release 1.5 (run U, ``runs/release_1_5.rst``)
 are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
 ``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places of
 the lockup latches follow the placement.
@@ -1184,24 +1184,24 @@ the lockup latches follow the placement.
 =====  ==================  ==================  =====  =======  =====  ============================
 Chain  Scan-in             Scan-out            Flops  Lockups  Shift  Clock domains along the chain
 =====  ==================  ==================  =====  =======  =====  ============================
-0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  782    0        782    ``port_clk``
-1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  783    0        783    ``port_clk``
-2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  782    0        782    ``port_clk``
-3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  782    0        782    ``port_clk``
-4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  782    0        782    ``port_clk``
-5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  783    1        783    ``core_clk``, ``port_clk``
-6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  783    1        782    ``tck`` fall, ``tck``,
+0      ``pa_req_data[0]``  ``pa_rsp_data[0]``  784    1        783    ``tck`` fall, ``tck``,
                                                                       ``core_clk``
-7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  783    0        783    ``core_clk``
+1      ``pa_req_data[1]``  ``pa_rsp_data[1]``  783    0        783    ``port_clk``
+2      ``pa_req_data[2]``  ``pa_rsp_data[2]``  783    0        783    ``core_clk``
+3      ``pa_req_data[3]``  ``pa_rsp_data[3]``  783    0        783    ``port_clk``
+4      ``pb_req_data[0]``  ``pb_rsp_data[0]``  783    0        783    ``port_clk``
+5      ``pb_req_data[1]``  ``pb_rsp_data[1]``  783    1        783    ``core_clk``, ``port_clk``
+6      ``pb_req_data[2]``  ``pb_rsp_data[2]``  783    0        783    ``port_clk``
+7      ``pb_req_data[3]``  ``pb_rsp_data[3]``  783    0        783    ``port_clk``
 =====  ==================  ==================  =====  =======  =====  ============================
 
-The chains hold 6,260 flops and are 0.13% apart. Shift is the number of shift
-cycles of one load. Chain 6 starts with the 17 falling-edge flops of ``tck``
+The chains hold 6,265 flops and are 0.13% apart. Shift is the number of shift
+cycles of one load. Chain 0 starts with the 17 falling-edge flops of ``tck``
 (the ``tdo`` flop, the update registers of ``DOMAIN_RESET`` and ``MBIST_CTRL``
 and the MBIST start toggle). The first of them takes its bit half a cycle after
 the rising edge and passes it on half a cycle later, so it adds no shift cycle,
 and each of the others adds one. The longest load is 783 cycles, 39.15 us at
-20 MHz. The two lockup latches sit where chain 6 passes
+20 MHz. The two lockup latches sit where chain 0 passes
 from ``tck`` to ``core_clk`` and where chain 5 passes from ``core_clk`` to
 ``port_clk``. The rules of the chains are listed below.
 
@@ -1223,8 +1223,8 @@ from ``tck`` to ``core_clk`` and where chain 5 passes from ``core_clk`` to
   (``flow/final_eco.tcl``) puts delay cells in front of the clock pin of any
   such register that sees its clock more than 1.0 ns before the mean at the
   slow corner, as a chain end on the ungated trunk of a clock does. In release
-  1.4 these are two entry registers of the request FIFO, 1.19 and 1.17 ns
-  early before the lift in the flow's own measure of run R.
+  1.5 this is one write pointer register of the request FIFO, 1.53 ns early
+  before its two delay cells in the flow's own measure of run U.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// vmc_errata_tests.svh : release 1.2 errata, voter cases, TAP request timing, STATUS order
+// vmc_errata_tests.svh : errata, voter cases, TAP timing and flag order
 // ----------------------------------------------------------------------------
 
   // ==========================================================================
@@ -11,10 +11,11 @@
         test_identical_malformed();
         test_short_malformed_after_disagreement();
       end
-      "registers": test_status_order();
-      "skew":      test_leading_copy();
-      "resets":    test_tap_update_timing();
-      default:     ;
+      "registers":     test_status_order();
+      "skew":          test_leading_copy();
+      "resets":        test_tap_update_timing();
+      "mbist_traffic": test_flags_at_link_drop();
+      default:         ;
     endcase
   endtask
 
@@ -669,4 +670,183 @@
     for (int read_access = 0; read_access < 2; read_access++) status_order_long_burst(read_access[0]);
     status_check("after the STATUS order cases");
     reg_check(REG_VOTE_STATE, 32'h0, "VOTE_STATE after the STATUS order cases");
+  endtask
+
+  // ==========================================================================
+  // Voter flags of requests abandoned at a link drop
+  // ==========================================================================
+  localparam int          DROP_EDGES      = 80;
+  localparam int          DROP_VOTE_DELAY = 2;
+  localparam int          DROP_LAG        = 100;
+  localparam int          DROP_FLAGGED    = 8;
+  localparam logic [15:0] DROP_BASE       = 16'h0500;
+  localparam logic [31:0] DROP_UPSET      = 32'h0000_0100;
+
+  // port cycles from the aligning tck edge to the rdy fall
+  longint drop_lead = 0;
+
+  int drop_count    = 0;
+  int drop_required = 0;
+  int drop_allowed  = 0;
+
+  task automatic drop_align(output longint aligned);
+    wait_quiet();
+    tap_instruction(IR_MBIST_CTRL);
+    @(negedge tck);
+    aligned = port_cycle;
+  endtask
+
+  // START a fixed number of tck edges after the aligning one, so that the fall comes drop_lead
+  // cycles after it
+  task automatic drop_start(output longint fell);
+    logic [31:0] ignored;
+    int          falls;
+    ready_fall_allowed = 1;
+    falls = port_a.ready_falls;
+    repeat (DROP_EDGES) @(negedge tck);
+    tap_data(32'h0000_0001, 16, ignored);
+    for (int waited = 0; port_a.ready_falls == falls; waited++) begin
+      @(posedge port_clk);
+      if (waited > 60) begin
+        fail("rdy did not fall within 60 port cycles of MBIST start");
+        break;
+      end
+    end
+    fell = port_a.ready_fall_cycle;
+    mbist_fall_cycle = fell;
+    drop_count++;
+    link_went_down();
+    flush_all();
+  endtask
+
+  // frames due before the fall started on time
+  task automatic drop_starts_check(longint aligned, longint fell, string what);
+    timed_frame_t due [$];
+    foreach (timed_frames[i]) if (timed_frames[i].at < fell) due.push_back(timed_frames[i]);
+    timed_frames = due;
+    timed_starts_check(aligned, what);
+  endtask
+
+  function automatic void drop_flag(int index, bit required);
+    if (required) begin
+      expect_status_bit(index);
+      drop_required++;
+    end else begin
+      allow_status_bit(index);
+      drop_allowed++;
+    end
+  endfunction
+
+  task automatic drop_result_check(string what);
+    int cycles;
+    mbist_finish(0, 0, 0, cycles);
+    status_check(what);
+    reg_check(REG_VOTE_STATE, 32'h0, {"VOTE_STATE ", what});
+  endtask
+
+  task automatic drop_calibrate();
+    longint aligned;
+    longint fell;
+    status_clear();
+    drop_align(aligned);
+    drop_start(fell);
+    drop_lead = fell - aligned;
+    drop_result_check("after an MBIST run with no traffic");
+  endtask
+
+  // All three copies write one word, A with other data, the last byte ahead cycles before the
+  // predicted fall. A frame is voted two cycles after its last byte and the voter is held from
+  // the cycle rdy falls, so a frame ending one or two cycles before the fall may go unvoted, and
+  // one ending in the cycle of the fall is ignored whole.
+  task automatic drop_upset_case(int ahead);
+    int          good;
+    int          upset;
+    longint      aligned;
+    longint      fell;
+    longint      last_byte;
+    int          ended;
+    logic [31:0] data;
+    string       what;
+
+    status_clear();
+    drop_align(aligned);
+
+    // frames
+    data      = random_word();
+    good      = write_frame(DROP_BASE, data, 4'b1111);
+    upset     = write_frame(DROP_BASE, data ^ DROP_UPSET, 4'b1111);
+    last_byte = aligned + drop_lead - longint'(ahead);
+    push_timed(0, upset, last_byte - 6);
+    push_timed(1, good, last_byte - 6);
+    push_timed(2, good, last_byte - 6);
+
+    // link drop
+    drop_start(fell);
+    ended = int'(fell - last_byte);
+    what  = $sformatf("with copy A's upset write ending %0d port cycles before rdy fell", ended);
+    drop_starts_check(aligned, fell, what);
+
+    // expected flags
+    if (ended > 0) drop_flag(ST_DISAGREE, ended > DROP_VOTE_DELAY);
+    drop_result_check(what);
+  endtask
+
+  // A and B write DEPTH words back to back, and C its first two DROP_LAG cycles later with other
+  // data, so that C fails at the second position. A and B's waiting positions are then voted one
+  // per port cycle, up to the fall, and A and B differ on position DROP_FLAGGED. Once MBIST is
+  // requested the core takes no more requests, so the last votes before the fall are still in
+  // the head register and the request FIFO when the link drops.
+  task automatic drop_burst_case(int ahead);
+    int          frame;
+    longint      aligned;
+    longint      fell;
+    longint      start;
+    longint      flagged_vote;
+    int          voted;
+    logic [31:0] data;
+    string       what;
+
+    status_clear();
+    drop_align(aligned);
+
+    // C's second write ends DROP_LAG + 14 cycles after start and fails C at its vote. The
+    // waiting positions follow one per cycle.
+    flagged_vote = aligned + drop_lead - longint'(ahead);
+    start        = flagged_vote - longint'(DROP_LAG + 14 + DROP_VOTE_DELAY + DROP_FLAGGED - 1);
+    for (int i = 0; i < DEPTH; i++) begin
+      data  = random_word();
+      frame = write_frame(DROP_BASE + 16'(i), data, 4'b1111);
+      push_timed(0, frame, start + longint'(8 * i));
+      if (i == DROP_FLAGGED) frame = write_frame(DROP_BASE + 16'(i), ~data, 4'b1111);
+      push_timed(1, frame, start + longint'(8 * i));
+      if (i < 2) push_timed(2, write_frame(DROP_BASE + 16'(i), data ^ DROP_UPSET, 4'b1111), start + longint'(DROP_LAG + 8 * i));
+    end
+
+    // link drop
+    drop_start(fell);
+    voted = int'(fell - flagged_vote);
+    what  = $sformatf("with a vote failure %0d port cycles before rdy fell, in a burst behind C failing", voted);
+    drop_starts_check(aligned, fell, what);
+
+    // The burst's timing is derived from the frames and not measured, so the flag of a position
+    // due in the cycle of the fall or later is allowed rather than required.
+    expect_status_bit(ST_DISAGREE + 2);
+    expect_status_bit(ST_FAILED + 2);
+    drop_flag(ST_VOTE_FAIL, voted > 0);
+    drop_result_check(what);
+  endtask
+
+  task automatic test_flags_at_link_drop();
+    status_clear();
+    wait_quiet();
+    status_check("before the link drop cases");
+    drop_calibrate();
+
+    for (int ahead = 0; ahead <= 7; ahead++) drop_upset_case(ahead);
+    for (int ahead = 0; ahead <= 6; ahead++) drop_burst_case(ahead);
+
+    check_words(DROP_BASE, DEPTH);
+    status_check("after the link drop cases");
+    note($sformatf("%0d link drops %0d port cycles after the aligning tck edge, %0d flags required, %0d allowed",
+                   drop_count, drop_lead, drop_required, drop_allowed));
   endtask
