@@ -109,6 +109,13 @@ modes  = ["func", "mbist", "jtag"]
 reason = "the core's synchronized reset, read in the port domain as core_alive through its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["pa_rsp_data[0]", "pa_rsp_data[2]"]
+modes  = ["capture"]
+reason = "in capture the scan-out pins show chain ends, and the tester strobes them only while shifting; of the eight (pa_rsp_data and pb_rsp_data, bits 3 to 0) only pa_rsp_data[0] and pa_rsp_data[2] end a chain on core_clk (chains 0 and 2 of the stitch), the other six end on port_clk, the pins' own clock; the entry stands ahead of the FIFO words, since chain 0 ends on a response FIFO word; the stitch places the chain ends, so a layout that moves one onto another pin fails this check instead of being waived"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_req_fifo.g_entry[*].word", "u_core.u_rsp_fifo.g_entry[*].word"]
 reason = "FIFO words are read only below the synchronized write pointer"
@@ -143,10 +150,3 @@ scheme = "other"
 from   = ["rst_n", "trst_n"]
 modes  = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so rst_n reaches every flop; the tester releases it with the clocks stopped"
-
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["pb_rsp_data[2]", "pb_rsp_data[3]"]
-modes  = ["capture"]
-reason = "in capture the scan-out pins show chain ends, and the tester strobes them only while shifting; of the eight (pa_rsp_data and pb_rsp_data, bits 3 to 0) only pb_rsp_data[2] and pb_rsp_data[3] end a chain on core_clk (chains 6 and 7 of the stitch), the other six end on port_clk, the pins' own clock; the stitch places the chain ends, so a layout that moves one onto another pin fails this check instead of being waived"
