@@ -392,6 +392,7 @@
   localparam int          ORDER_CTRL      = 8;
   localparam int          ORDER_ACCESS    = 11;
   localparam logic [15:0] ORDER_BASE      = 16'h0010;
+  localparam logic [15:0] ORDER_RMW_BASE  = 16'h0030;
 
   // STATUS flags: DISAGREE alone, DISAGREE with FAILED, VOTE_FAIL
   localparam logic [31:0] FLAGS_A_OUTVOTED = 32'h0000_0001;
@@ -658,6 +659,74 @@
     check_words(ORDER_BASE, ORDER_POSITIONS);
   endtask
 
+  // C lags ORDER_LAG cycles with other data on its first two frames and fails at the second. A and
+  // B's next five frames are then voted in consecutive port cycles: two byte writes and a full
+  // write to word 2, a write to word 3 on which they differ, and the STATUS access. The second byte
+  // write and the full write each wait at the head for the RMW before them, so the dropped write's
+  // entry and the access queue up behind and leave the head register in consecutive core cycles.
+  // The second byte write is there so that the access is queued with cycles to spare when the head
+  // frees. No vote follows the access, so a write of all ones leaves STATUS at 0.
+  task automatic status_order_behind_rmw(bit read_access);
+    int          frame;
+    int          access;
+    longint      start;
+    logic [15:0] address;
+    logic [15:0] shared;
+    logic [31:0] data;
+    logic [3:0]  enables;
+    logic [31:0] expected;
+    string       what;
+
+    what = $sformatf("with a STATUS %s queued behind a dropped write and two RMWs, C %0d behind", access_text(read_access),
+                     ORDER_LAG);
+    fill_words(ORDER_RMW_BASE, 4);
+    order_clean_start(what);
+
+    // C outvoted twice
+    timing_base(start);
+    for (int i = 0; i < 2; i++) begin
+      address = ORDER_RMW_BASE + 16'(i);
+      data    = random_word();
+      frame   = write_frame(address, data, 4'b1111);
+      model_write(address, data, 4'b1111);
+      push_timed(0, frame, start + longint'(8 * i));
+      push_timed(1, frame, start + longint'(8 * i));
+      push_timed(2, write_frame(address, data ^ 32'h0000_0100, 4'b1111), start + longint'(ORDER_LAG + 8 * i));
+    end
+
+    // two byte writes and a full write to one word
+    shared = ORDER_RMW_BASE + 16'h2;
+    for (int i = 2; i < 5; i++) begin
+      enables = (i == 2) ? 4'b0100 : (i == 3) ? 4'b0001 : 4'b1111;
+      data    = random_word();
+      frame   = write_frame(shared, data, enables);
+      model_write(shared, data, enables);
+      push_timed(0, frame, start + longint'(8 * i));
+      push_timed(1, frame, start + longint'(8 * i));
+    end
+
+    // dropped write, then the access
+    data = random_word();
+    push_timed(0, write_frame(shared + 16'h1, data, 4'b1111), start + 40);
+    push_timed(1, write_frame(shared + 16'h1, ~data, 4'b1111), start + 40);
+    access = read_access ? read_frame(REG_STATUS) : write_frame(REG_STATUS, 32'hFFFF_FFFF, 4'b1111);
+    push_timed(0, access, start + 48);
+    push_timed(1, access, start + 48);
+    wait_quiet();
+    wait_cycles(ORDER_SETTLE);
+    timed_starts_check(start, what);
+    copies_failed[2] = 1;
+
+    irq_watch_start();
+    expected = read_access ? (FLAGS_C_FAILED | FLAGS_VOTE_FAIL) : 32'h0;
+    if (read_access) timed_read_check(access, 3'b011, FLAGS_C_FAILED | FLAGS_VOTE_FAIL, what);
+    order_result_check(start, expected, 3'b100, what);
+    status_expected = expected;
+
+    order_restore(2, ORDER_RMW_BASE, what);
+    check_words(ORDER_RMW_BASE, 4);
+  endtask
+
   task automatic test_status_order();
     reg_write(REG_SKEW, SKEW_RESET);
     reg_write(REG_IRQ_EN, IRQ_EN_RESET);
@@ -668,6 +737,7 @@
     for (int read_access = 0; read_access < 2; read_access++) status_order_own_vote(read_access[0]);
     for (int read_access = 0; read_access < 2; read_access++) status_order_later_vote(read_access[0]);
     for (int read_access = 0; read_access < 2; read_access++) status_order_long_burst(read_access[0]);
+    for (int read_access = 0; read_access < 2; read_access++) status_order_behind_rmw(read_access[0]);
     status_check("after the STATUS order cases");
     reg_check(REG_VOTE_STATE, 32'h0, "VOTE_STATE after the STATUS order cases");
   endtask
