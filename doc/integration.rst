@@ -41,8 +41,8 @@ Core supply         1.20 V (VDD, VSS)
 I/O supply          3.3 V (IOVDD, IOVSS)
 Clocks              ``core_clk`` 120 MHz, ``port_clk`` 40 MHz, ``tck`` up to 20 MHz
 Memory              2,048 words of 32 bits in eight SRAM macros
-Test                eight scan chains, March C- MBIST, TAP with IDCODE 0x50564001
-                    (release 1.0 to 1.3 dies read 0x10564001 to 0x40564001)
+Test                eight scan chains, March C- MBIST, TAP with IDCODE 0x60564001
+                    (release 1.0 to 1.4 dies read 0x10564001 to 0x50564001)
 ==================  ==================================================================
 
 2 Pads
@@ -435,10 +435,11 @@ The TAP instruction table is given in the VMC specification, Section 12.3, and
 the data-register fields in the VMC interface, Section 10.1. The chip has no
 boundary-scan register. In a board scan chain it is a device with a 4-bit
 instruction register, IDCODE and BYPASS, and its ``tdo`` drives the line at
-all times, high outside Shift-IR and Shift-DR. The IDCODE is 0x50564001 on a
-release 1.4 die, 0x40564001 on a release 1.3 die, 0x30564001 on a release 1.2
-die, 0x20564001 on a release 1.1 die and 0x10564001 on a release 1.0 die, which
-differ only in the version field (bits [31:28]).
+all times, high outside Shift-IR and Shift-DR. The IDCODE is 0x60564001 on a
+release 1.5 die, 0x50564001 on a release 1.4 die, 0x40564001 on a release 1.3
+die, 0x30564001 on a release 1.2 die, 0x20564001 on a release 1.1 die and
+0x10564001 on a release 1.0 die, which differ only in the version field (bits
+[31:28]).
 
 8.3 MBIST
 ---------
@@ -456,7 +457,7 @@ Step  Action                                     TDI          Expected capture
 ====  =========================================  ===========  ===================================
 1     ``trst_n`` low, then high, then 5 TCK
       with TMS high and 1 with TMS low
-2     DR scan, 32 bits (IDCODE after reset)      00000000     50564001 (40564001 on a 1.3 die)
+2     DR scan, 32 bits (IDCODE after reset)      00000000     60564001 (50564001 on a 1.4 die)
 3     IR scan, 4 bits (MBIST_CTRL)               8            5
 4     DR scan, 16 bits, START                    0001         0000
 5     IR scan, 4 bits (MBIST_STATUS)             9            5
@@ -472,9 +473,10 @@ or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
 is part of sign-off's gate-level simulation (sign-off gatesim, run T). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
-same sequence in SVF for a release 1.4 die is shown below. For a release 1.3
-die the first SDR expects 40564001, for a release 1.2 die 30564001, for a
-release 1.1 die 20564001 and for a release 1.0 die 10564001.
+same sequence in SVF for a release 1.5 die is shown below. For a release 1.4
+die the first SDR expects 50564001, for a release 1.3 die 40564001, for a
+release 1.2 die 30564001, for a release 1.1 die 20564001 and for a release 1.0
+die 10564001.
 
 ::
 
@@ -482,7 +484,7 @@ release 1.1 die 20564001 and for a release 1.0 die 10564001.
    TRST OFF;
    STATE RESET;
    STATE IDLE;
-   SDR 32 TDI (00000000) TDO (50564001) MASK (FFFFFFFF);
+   SDR 32 TDI (00000000) TDO (60564001) MASK (FFFFFFFF);
    SIR 4 TDI (8) TDO (5) MASK (F);
    SDR 16 TDI (0001);
    SIR 4 TDI (9) TDO (5) MASK (F);
