@@ -288,8 +288,8 @@ set pieces [lmap piece $pieces {shorten $piece 48}]
 # Keep synchronizer first stages off the end of a chain and off the launching
 # side of a lockup latch, where they would feed more than the next stage.
 set moved 0
-set fixed {}
-foreach piece $pieces {
+
+proc keep_first_stages_inside {piece} {
     set last [expr {[llength $piece] - 1}]
     for {set i 0} {$i <= $last} {incr i} {
         set inst [lindex $piece $i]
@@ -313,11 +313,12 @@ foreach piece $pieces {
         }
         lset piece $i [lindex $piece $j]
         lset piece $j $inst
-        incr moved
+        incr ::moved
     }
-    lappend fixed $piece
+    return $piece
 }
-set pieces $fixed
+
+set pieces [lmap piece $pieces {keep_first_stages_inside $piece}]
 
 # Each piece goes to the scan pins nearest its two ends.
 set costs {}
@@ -336,6 +337,51 @@ foreach item [lsort -integer -index 0 $costs] {
     }
     set chain($k) [lindex $pieces $p]
     lappend taken $p
+}
+
+# A piece cut from the stream keeps the stream's direction, and shortening
+# from that end can strand a long hop that the other end avoids. Each chain is
+# therefore laid again between its own scan pins: each domain along the curve,
+# entered at the end nearer the last flop, and the first run either way round,
+# whichever is shorter with the pins once shortened. Reversals of up to 192
+# flops reach back across the folds that a window of 48 leaves.
+proc chain_length {order in_at out_at} {
+    set length [distance $in_at [centre [lindex $order 0]]]
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        incr length [distance [centre [lindex $order [expr {$i - 1}]]] [centre [lindex $order $i]]]
+    }
+    return [expr {$length + [distance [centre [lindex $order end]] $out_at]}]
+}
+
+for {set k 0} {$k < $chain_count} {incr k} {
+    set runs {}
+    foreach inst $chain($k) {
+        lassign [centre $inst] x y
+        set cell_x [expr {max(0, min(1023, int(($x - [$core xMin]) * $scale)))}]
+        set cell_y [expr {max(0, min(1023, int(($y - [$core yMin]) * $scale)))}]
+        dict lappend runs [flop_domain $inst] [list [hilbert_index $cell_x $cell_y] $inst]
+    }
+    set best {}
+    set turns [expr {[lindex [lindex [dict keys $runs] 0] 1] eq "fall" ? {0} : {0 1}}]
+    foreach first $turns {
+        set order {}
+        dict for {domain keyed} $runs {
+            set run [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+            if {[llength $order]
+                ? [distance [centre [lindex $order end]] [centre [lindex $run end]]]
+                  < [distance [centre [lindex $order end]] [centre [lindex $run 0]]]
+                : $first} {
+                set run [lreverse $run]
+            }
+            lappend order {*}$run
+        }
+        set order  [shorten $order 192]
+        set length [chain_length $order $scan_in_at($k) $scan_out_at($k)]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $order]
+        }
+    }
+    set chain($k) [keep_first_stages_inside [lindex $best 1]]
 }
 
 # =============================================================================
