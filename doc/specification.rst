@@ -1176,7 +1176,7 @@ clocks of Section 3.1. It drives and strobes the scan pins with the budgets of
 Section 3.5 at the 50 ns shift period and holds all other inputs steady in
 capture. ``rst_n`` is released with the clocks stopped.
 
-The test-pin map and the chains of release 1.5 (run U, ``runs/release_1_5.rst``)
+The test-pin map and the chains of release 1.5 (run W, ``runs/release_1_5.rst``)
 are listed below, as ``scripts/scan_stitch.tcl`` wrote them to
 ``scan_chains.tsv`` in the flow's build folder. Chain lengths and the places of
 the lockup latches follow the placement.
@@ -1223,15 +1223,20 @@ from ``tck`` to ``core_clk`` and where chain 5 passes from ``core_clk`` to
   (``flow/final_eco.tcl``) puts delay cells in front of the clock pin of any
   such register that sees its clock more than 1.0 ns before the mean at the
   slow corner, as a chain end on the ungated trunk of a clock does. In release
-  1.5 this is one write pointer register of the request FIFO, 1.53 ns early
-  before its two delay cells in the flow's own measure of run U.
+  1.5 this is one write pointer register of the request FIFO, 1.62 ns early
+  before its two delay cells in the flow's own measure of run W.
 
 ``scripts/scan_replace.tcl`` replaces every flop of the synthesized netlist
 with a scan flop, and ``scripts/scan_stitch.tcl`` stitches the chains in the
-global-placement stage of the flow. ``scripts/check_scan.tcl`` checks these
-rules on a database. For placement order it builds a reference order of each
-chain's own flops, domain by domain along the stitcher's Hilbert curve with its
-short reversals, and allows the chain's wire 10% above the reference's and
+global-placement stage of the flow. The stitcher cuts the stream of all flops,
+domain by domain along a Hilbert curve, into eight balanced pieces and gives
+each piece the scan pins nearest its ends. It then lays each chain again
+between its pins, each domain along the curve and the first either way round,
+shortened by reversals of up to 192 flops, and takes the shorter.
+``scripts/check_scan.tcl`` checks these rules on a database. For placement
+order it builds a reference order of each chain's own flops, domain by domain
+along its own copy of the Hilbert curve with reversals of up to 48 flops, and
+allows the chain's wire 10% above the reference's and
 each hop, longest against longest, 25% plus 50 um above the reference's, since
 detailed placement and the ECO stages move cells after stitching.
 ``scripts/scan_shift_sim`` shifts 128 random bits through every chain of the
