@@ -15,15 +15,15 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.4 (IDCODE 0x50564001), laid out and signed
-off by run T, whose layout and views are byte for byte those of run S
-(``runs/release_1_4.rst``). Release 1.4 has the port clock
-structure of release 1.2 and the voter rules of release 1.3, and it clears the
-address bytes that a short malformed frame does not carry. It is a new layout
+This datasheet describes release 1.5 (IDCODE 0x60564001), laid out and signed
+off by run W (``runs/release_1_5.rst``). Release 1.5 has the port clock
+structure of release 1.2, the voter rules of release 1.3 and the malformed
+entries of release 1.4, and it applies each vote's ``STATUS`` and
+``VOTE_STATE`` flags in order with the register accesses. It is a new layout
 with the die, pads, pad order and pin sides of the earlier releases. The pad
-list, the supplies and the bonding data below hold for all five releases. The
-pin timing of Section 5.2 comes from release 1.4's views. Unless stated
-otherwise, other measured figures come from run T. Dies of releases 1.0 to 1.3
+list, the supplies and the bonding data below hold for all six releases. The
+pin timing of Section 5.2 comes from release 1.5's views. Unless stated
+otherwise, other measured figures come from run W. Dies of releases 1.0 to 1.4
 differ in the errata of the VMC specification, Section 6.3.
 
 1 Device
@@ -56,7 +56,7 @@ The pad list is generated from the final database by
 against the VMC specification, Section 9.2, and stops on any difference. The
 same list, with instance names, is the hand-off view
 ``build/views/vmc_chip_pads.csv`` of ``make views``. The table below comes
-from run R's database, whose pads runs S and T left unchanged, and its rows
+from run R's database, whose pads runs S to W left unchanged, and its rows
 match those of run G's database (release 1.0).
 
 .. include:: integration_pads.rst
@@ -103,17 +103,17 @@ pads of one net are joined on chip. The core grid is fed from the five VDD and
 five VSS pads (VMC specification, Section 10). The north side carries no VDD
 pad and the west and east sides no VSS pad.
 
-The core power measured on run T is listed below, with release 1.3's (run Q)
+The core power measured on run W is listed below, with release 1.4's (run T)
 beside it. No analysis of the I/O supply current or of simultaneous output
 switching has been made.
 
 ================================================  ===================  ===================  ======================
-Item                                              Release 1.4          Release 1.3          Check
+Item                                              Release 1.5          Release 1.4          Check
 ================================================  ===================  ===================  ======================
-Power during MBIST, the largest draw, typical     31.77 mW             31.73 mW             signoff power
-Standard-cell power, full load                    13.61 mW             13.49 mW             ``scripts/idle_power``
-Standard-cell power, idle                         0.869 mW (6.38%)     0.824 mW (6.11%)     ``scripts/idle_power``
-Static IR drop at the MBIST power                 0.39% / 0.47%        0.41% / 0.50%        signoff ir
+Power during MBIST, the largest draw, typical     31.84 mW             31.77 mW             signoff power
+Standard-cell power, full load                    13.63 mW             13.61 mW             ``scripts/idle_power``
+Standard-cell power, idle                         0.625 mW (4.58%)     0.869 mW (6.38%)     ``scripts/idle_power``
+Static IR drop at the MBIST power                 0.40% / 0.49%        0.39% / 0.47%        signoff ir
 ================================================  ===================  ===================  ======================
 
 The static IR drop is checked by signoff ir against a limit of 1.6% of the
@@ -145,7 +145,7 @@ margin. The kit's DRC deck found no Pad.dR marker, and no marker of a mandatory
 rule, on the pad ring with its seal ring (``make padring-drc``, VMC
 specification, Section 9.1). The pad list script measures the offset in the
 database, repeats this sum and fails below 25 um, and the sentence above the
-pad table gives the values of the database it read. On run T's database
+pad table gives the values of the database it read. On run W's database
 ``scripts/check_floorplan.tcl`` found the nearest of the 86 openings 25.000 um
 from the seal ring.
 
@@ -177,41 +177,42 @@ The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
 ``sg13g2_buf_8``. The last column gives the worst margin over the three
-corners of run S's timing models, against the budget and the setup or hold
+corners of run W's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run S margin
+Pins                Reference     Budget                                    Run W margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.57 ns setup,
-``pX_req_frame``    rise                                                    0.74 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.33 ns setup
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.34 ns setup,
+``pX_req_frame``    rise                                                    0.99 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.00 ns setup
 ``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.90 ns setup,
-                                                                            1.59 ns hold
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.00 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.89 ns setup,
+                                                                            1.88 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.11 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.95 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.93 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.4 views in ``views/`` (commit 6be7085),
-which ``make views`` wrote from run S's final database, and
+The timing models are the release 1.5 views in ``views/`` (commit f9d5247),
+which ``make views`` wrote from run W's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run T's
+variation of the constraints, so sign-off's margins are smaller. Run W's
 sign-off, with its own extraction, the board driver and the derate in all five
 modes, met every budget. The models carry only the late delay from a clock to
-an output and give no hold margin for the responses, and run T's sign-off met
-hold everywhere, the response outputs included. Against release 1.3 the
-``tdo`` margin is 2.21 ns larger, because the delay from the falling edge of
-``tck`` to the pin is about 2 ns shorter at the slow corner, and the request
-setup margin is 1.33 ns larger. The other margins moved by less than 0.25 ns.
+an output and give no hold margin for the responses, and run W's sign-off met
+hold everywhere, the response outputs included. Against release 1.4 the
+response setup margin is 0.33 ns smaller, since the slowest sinks of the
+``port_clk`` tree see the clock 0.7 ns later at the slow corner, and the
+request hold margin 0.25 ns larger. The other margins moved by less than
+0.3 ns.
 
-The figures of run S's models at each corner are listed below. Setup and hold
+The figures of run W's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -219,14 +220,14 @@ into 10 pF.
 ==========================================  ============  ============  ============
 Figure (ns)                                 Slow          Typical       Fast
 ==========================================  ============  ============  ============
-Request inputs, setup to ``port_clk``       1.93          1.10          0.62
-Request inputs, hold from ``port_clk``      1.21          0.77          0.51
-Responses, ``port_clk`` to pin              7.02 to 9.17  4.15 to 5.58  2.77 to 3.73
-``tms``, ``tdi``, setup to ``tck``          1.10          0.66          0.39
-``tms``, ``tdi``, hold from ``tck``         0.36          0.23          0.16
-``tdo``, ``tck`` fall to pin                6.72 to 7.00  3.90 to 4.28  2.54 to 2.89
-``err_irq``, ``core_clk`` to pin            7.45 to 8.05  4.41 to 4.97  2.95 to 3.39
-``port_clk`` tree, fastest to slowest sink  1.38 to 2.99  0.86 to 1.92  0.56 to 1.30
+Request inputs, setup to ``port_clk``       2.16          1.21          0.67
+Request inputs, hold from ``port_clk``      0.96          0.67          0.49
+Responses, ``port_clk`` to pin              7.31 to 9.50  4.33 to 5.82  2.88 to 3.92
+``tms``, ``tdi``, setup to ``tck``          1.11          0.64          0.38
+``tms``, ``tdi``, hold from ``tck``         0.07          0.04          0.04
+``tdo``, ``tck`` fall to pin                6.58 to 6.89  3.82 to 4.19  2.47 to 2.82
+``err_irq``, ``core_clk`` to pin            7.43 to 8.07  4.37 to 4.96  2.90 to 3.35
+``port_clk`` tree, fastest to slowest sink  1.29 to 3.69  0.80 to 2.35  0.52 to 1.58
 ==========================================  ============  ============  ============
 
 The 2 ns board hold on the request inputs is the tight side, because the
@@ -238,7 +239,7 @@ with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run T
+instead of the 20 ns that the constraints assume. The setup margin of run W
 covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``
@@ -422,9 +423,9 @@ specification, Section 12.1. ``test_mode`` high selects scan test, with
 ``pa_req_data[3:0]`` and ``pb_req_data[3:0]`` and the outputs
 ``pa_rsp_data[3:0]`` and ``pb_rsp_data[3:0]``. The tester shifts at 20 MHz on
 ``core_clk``, ``port_clk`` and ``tck`` in one phase, captures with the
-functional clocks, and releases ``rst_n`` with the clocks stopped. In run T the
+functional clocks, and releases ``rst_n`` with the clocks stopped. In run W the
 longest load is 783 shift cycles, 39.15 us. The other outputs carry functional
-values in test mode, and the tester masks them. On run T's final netlist
+values in test mode, and the tester masks them. On run W's final netlist
 ``scripts/scan_shift_sim`` passed all eight chains, and
 ``scripts/check_scan.tcl`` found no miss on its database.
 
@@ -469,8 +470,8 @@ Step  Action                                     TDI          Expected capture
 
 The wait of step 7 is the MBIST limit of the specification, 50 us at 120 MHz
 or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
-5,148 core cycles (``+test=mbist``, run T). The same run on the final netlist
-is part of sign-off's gate-level simulation (sign-off gatesim, run T). If step
+5,151 core cycles (``+test=mbist``, run W). The same run on the final netlist
+is part of sign-off's gate-level simulation (sign-off gatesim, run W). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
 same sequence in SVF for a release 1.5 die is shown below. For a release 1.4

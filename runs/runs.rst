@@ -32,6 +32,9 @@ Q      af653c0     sign-off     +0.791    0         +0.051    0         0      7
 R      21e0d06     sign-off     +0.684    0         +0.051    0         \-     \-            release_1_4.rst
 S      707c232     final ECO    +0.684    0         +0.051    0         \-     \-            release_1_4.rst
 T      f0fd91d     sign-off     +0.684    0         +0.051    0         0      719,137       release_1_4.rst
+U      3d2859e     sign-off     +0.453    0         +0.050    0         0      715,358       release_1_5.rst
+V      68c122d     sign-off     +0.453    0         +0.050    0         \-     \-            release_1_5.rst
+W      162fb72     sign-off     +0.471    0         +0.050    0         0      714,656       release_1_5.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -72,3 +75,10 @@ commit 707c232, whose final ECO stage sizes up that buffer, with the stages afte
 is that of its final ECO stage, since its sign-off was ended in the DRC, with every check that had ended passed,
 when its machine was shut down. T is a fresh clone at commit f0fd91d on a new machine, which rebuilt the chip from
 the RTL, with views byte for byte equal to run S's, and ran the whole sign-off.
+
+U, V and W are release 1.5, the voter events carried in the request FIFO, rebuilt from the RTL in fresh clones
+beside the project's checkout. U built the chip at commit 3d2859e, stopped in its final ECO stage on a gate near
+its slew limit, and went on from that stage at commit f619924. Its sign-off failed crossings and record, and its
+own scan check failed one chain's longest hop. V rebuilt U's layout byte for byte at commit 68c122d, and its
+sign-off was stopped in the DRC, every check that had ended having passed. W is a fresh clone at commit 162fb72,
+whose stitcher lays each chain again between its own scan pins, and ran the whole sign-off.

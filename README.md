@@ -7,42 +7,46 @@ A scrubber walks the memory in the background and keeps per-interval error count
 addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 86 pads, eight SRAM macros and a
 120 MHz core clock, with eight scan chains and a March C- memory BIST behind an IEEE 1149.1 TAP.
 
-![Release 1.4](runs/vmc_chip_1_4.png)
+![Release 1.5](runs/vmc_chip_1_5.png)
 
-The picture shows the finished chip of release 1.4 (run S, runs/release_1_4.rst). Around the ring lie the pads
+The picture shows the finished chip of release 1.5 (run W, runs/release_1_5.rst). Around the ring lie the pads
 and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the south
 row (flip-flops in red, other cells in blue). Fill cells and metal fill are left out.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 mends one defect of release 1.3 and is a rebuild from the RTL to the GDS on the die, pads, pad
-order and pin sides of the earlier releases (runs/release_1_4.rst). The port deserializer clears both address
-registers at the first byte of every frame, so a malformed entry holds 0 in every byte that its frame did not
-carry. Copies that send the same one- or two-byte malformed frame are therefore not flagged, whatever their
-previous requests were (doc/specification.rst, Sections 6.1 and 6.2). The IDCODE is 0x50564001 (version 5).
-Dies of releases 1.0 to 1.3 differ in the errata of doc/specification.rst, Section 6.3.
+Release 1.5 mends one defect of release 1.4 and is a rebuild from the RTL to the GDS on the die, pads, pad
+order and pin sides of the earlier releases (runs/release_1_5.rst). The voter's events (DISAGREE, LATE, FAILED
+and VOTE_FAIL in `STATUS`, a failure and a rejoin in `VOTE_STATE`) now travel to the core in the request FIFO,
+with the request voted in the same port cycle or alone, and the arbiter applies them in the cycle of that
+request's register access. A `STATUS` write therefore never clears the flags of its own vote or of a later
+one, and a `STATUS` or `VOTE_STATE` read returns the flags of every earlier vote and none of its own or of
+later ones, whatever is queued ahead of it (doc/interface.rst, Section 4.2; doc/specification.rst, Sections
+6.2 and 8.2). The IDCODE is 0x60564001 (version 6). Dies of releases 1.0 to 1.4 differ in the errata of
+doc/specification.rst, Section 6.3.
 
-Run R, a fresh clone with an empty build folder at commit 21e0d06, built the chip with `make final`, then its
-picture and views with `make picture-final views`. Its sign-off failed one item: a `sg13g2_buf_1` drove
-302.9 fF on its routed net against 300 fF at the slow corner, a load that the ECO rounds, which repair on
-placement estimates, had left. The flow's final ECO stage now sizes up any buffer or inverter within 10% of a
-load or slew limit on the routed wires and stops if a limit is still missed (`flow/final_eco.tcl`, commit
-707c232; runs/release_1_4.rst, Section 5). Run S, in the same clone, ran that stage and the stages after it,
-the picture and the views, which are committed in 6be7085. Its `make signoff` passed every check that had ended
-when the machine it ran on was shut down during its DRC. Run T, a fresh clone at commit f0fd91d with an
-empty build folder on a new machine, built the chip again from the RTL with `make final picture-final views`
-in 36.5 minutes at 8 threads, with views and picture byte for byte equal to run S's, and then ran
-`make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` in 72.3 minutes:
+Three layouts were made, each in a fresh clone with an empty build folder. Run U (commit 3d2859e) stopped in
+the final ECO stage on an `sg13g2_a21oi_1` at 96% of its slew limit, since that stage sized only buffers and
+inverters. The stage now sizes any combinational driver near a limit (commit f619924), and run U went on
+from it. Its sign-off failed crossings, because its stitch ends two `core_clk` chains on other scan-out pins
+than release 1.4's and the capture-mode waiver names the pins (now `pa_rsp_data[0]` and `pa_rsp_data[2]`,
+commit d1b3076), and its `scripts/check_scan.tcl` found chain 1 with a 634 um hop where placement order needs
+none over 473 um. Run V rebuilt run U's layout byte for byte, and its sign-off was stopped once that miss was
+known. The stitcher now lays each chain again between its own scan pins, both ways round, with longer
+reversals (commit 162fb72). Run W, at that commit, built the chip from the RTL in 49.6 minutes at 8 threads,
+and then, at commit f9d5247, ran `make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` in
+81.7 minutes:
 
     SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
 
-**Release 1.4 is signed off by run T.** Every own script of `make signoff` passed in run T, and
+**Release 1.5 is signed off by run W.** Every own script of `make signoff` passed in run W, and
 runs/signoff.csv was renewed by it.
 
 The previous releases are:
 
 | Release | Commit | Record | How to rebuild it |
 |---|---|---|---|
+| 1.4 (IDCODE 0x50564001), signed off by run T | 2e64c9a | runs/release_1_4.rst | `git checkout 2e64c9a && make signoff` |
 | 1.3 (IDCODE 0x40564001), signed off by run Q | e9c56d0 | runs/release_1_3.rst | `git checkout e9c56d0 && make signoff` |
 | 1.2 (IDCODE 0x30564001), signed off by runs K and L | 24d90ee | runs/release_1_2.rst | `git checkout 24d90ee && make signoff` |
 | 1.1, the ECO of RV-8 on release 1.0 (IDCODE 0x20564001) | 5655d2f | runs/eco_1_1.rst, run H | `git checkout 5655d2f && make final && make signoff` |
@@ -55,57 +59,70 @@ earlier release is left in this tree.
 
 ## Targets and results
 
-The table below compares the targets of the specification with releases 1.3 and 1.4. Release 1.4's figures come
-from run T, release 1.3's from run Q (runs/release_1_3.rst).
+The table below compares the targets of the specification with releases 1.4 and 1.5. Release 1.5's figures come
+from run W, release 1.4's from run T (runs/release_1_4.rst).
 
-| Target | Limit | Release 1.3 | Release 1.4 | Run |
+| Target | Limit | Release 1.4 | Release 1.5 | Run |
 |---|---|---|---|---|
-| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.824 mW, 6.11% of 13.495 mW | 0.869 mW, 6.38% of 13.612 mW | `scripts/idle_power` on the routed chip with extracted wires |
-| Full-load standard-cell power | at most 14.03 mW | 13.495 mW | 13.612 mW | `scripts/idle_power` |
-| Sign-off power, MBIST workload | at most 32.33 mW | 31.73 mW | 31.77 mW | signoff power, goal `power_mw` |
-| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.791 ns | +0.684 ns | signoff slack |
-| Hold, fast corner, every mode | 0 | +0.051 ns | +0.051 ns | signoff slack |
-| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.630 ns, `port_clk`, slow corner, every mode | 0.573 ns, `port_clk`, slow corner, every mode | signoff clocks |
+| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.869 mW, 6.38% of 13.612 mW | 0.625 mW, 4.58% of 13.632 mW | `scripts/idle_power` on the routed chip with extracted wires |
+| Full-load standard-cell power | at most 14.03 mW | 13.612 mW | 13.632 mW | `scripts/idle_power` |
+| Sign-off power, MBIST workload | at most 32.33 mW | 31.77 mW | 31.84 mW | signoff power, goal `power_mw` |
+| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.684 ns | +0.471 ns | signoff slack |
+| Hold, fast corner, every mode | 0 | +0.051 ns | +0.050 ns | signoff slack |
+| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.573 ns, `port_clk`, slow corner, every mode | 0.598 ns, `port_clk`, slow corner, every mode | signoff clocks |
 | Read latency | 12 port cycles | 9 | 9 | bench `+test=latency +seed=2` |
 | `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | bench `+test=resets +seed=8` |
 | Hold-off under streaming load | 0 | 0 | 0 | bench `+test=stream +seed=1` |
-| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | 5,148 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.41% VDD, 0.50% VSS (5.95 mV) | 0.39% VDD, 0.47% VSS (5.64 mV) | signoff ir |
-| Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops (0.13%), 2 lockup latches, wire within -7.6% to +2.1% of the reference order, all 8 shift clean on the final netlist | 782 to 783 flops (0.13%), 2 lockup latches, wire within -8.2% to +3.0% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
-| Size | about 30,000 instances | 26,669 cells at synthesis; 36,778 instances on the final database without fill cells (pads, macros and antenna diodes included) | 26,902 cells at synthesis; 36,934 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
-| Cell area, wire length | none | 709,033 um2, 2.368 m | 719,137 um2, 2.398 m | signoff size, routing |
+| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | 5,151 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
+| Static IR drop | 1.6% at MBIST power | 0.39% VDD, 0.47% VSS (5.64 mV) | 0.40% VDD, 0.49% VSS (5.88 mV) | signoff ir |
+| Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops (0.13%), 2 lockup latches, wire within -8.2% to +3.0% of the reference order, all 8 shift clean on the final netlist | 783 to 784 flops (0.13%), 2 lockup latches, wire within -9.8% to +1.6% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
+| Size | about 30,000 instances | 26,902 cells at synthesis; 36,934 instances on the final database without fill cells (pads, macros and antenna diodes included) | 26,879 cells at synthesis; 37,170 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
+| Cell area, wire length | none | 719,137 um2, 2.398 m | 714,656 um2, 2.454 m | signoff size, routing |
 | Die | at most 2,380 x 2,380 um | 2,378.53 x 2,378.53 um | the same outline, pads, pad order and pin sides | signoff placement, `scripts/check_floorplan.tcl` |
-| DRC, kit deck | no violation | clean (6,070 s) | clean (3,277 s) | signoff drc |
+| DRC, kit deck | no violation | clean (3,277 s) | clean (3,700 s) | signoff drc |
 | LVS | clean | clean (21 of 21) | clean (21 of 21) | signoff lvs |
+| Order of voter flags and register accesses | VMC interface, Section 4.2 | not met (errata, VMC specification, Section 6.3) | met in every case of `test_status_order` and `test_flags_at_link_drop` | bench `+test=registers +seed=3`, `+test=mbist_traffic +seed=9` |
 
 ## Status
 
-Release 1.4 is signed off: run T's `make signoff` exited 0 with `SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record`. All 31 checks
-passed, among them lock, rebuilt (the committed views equal run T's), bench (17 of 17, the new short malformed
-frame test included), coverage, mutants, gatesim, equivalence, crossings, slack, electrical, clocks, DRC and
-LVS, and the own-check fault that the faults check planted. The own scripts of `make signoff` all passed in
-run T: the flow's slack per mode and corner (`make flow-slack`, equal to sign-off's), scan shift through all 8
-chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check (53 of 53), pin
-timing from the views, the floorplan, scan (placement order included) and routing-layer checks, and the clock
-tree table. No release run (`signoff run --release`) was made for release 1.4, so seven of its eight own-check
-faults were not planted by sign-off on the final database.
+Release 1.5 is signed off: run W's `make signoff` exited 0 with
+`SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record`. All 31 checks passed,
+among them lock, rebuilt (the committed views equal run W's), bench (17 of 17, with the two new tests),
+coverage, mutants, gatesim, equivalence, crossings, slack, electrical, clocks, DRC and LVS, and the own-check
+fault that the faults check planted. The own scripts of `make signoff` all passed in run W: the flow's slack
+per mode and corner (`make flow-slack`, equal to sign-off's), the voter proof and its four faults, scan shift
+through all 8 chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check
+(53 of 53), pin timing from the views, the floorplan, scan (placement order included) and routing-layer
+checks, and the clock tree table. No release run (`signoff run --release`) was made for release 1.5, so seven
+of its eight own-check faults were not planted by sign-off on the final database.
 
-The clock-crossing jitter bench passed on the release 1.4 RTL (`scripts/cdc_jitter_sim`, 36 runs). The figures
-above come from run T at commit f0fd91d. Later commits change documents and runs/signoff.csv only. `.ci/run` in a
-fresh clone at f0fd91d passed 7 of 7 steps in 608 s on run T's machine, and its synthesis wrote a database byte
-for byte equal to runs R's and T's.
+The clock-crossing jitter bench passed on the release 1.5 RTL (`scripts/cdc_jitter_sim`, 36 runs, 24
+synchronizers). The figures above come from run W at commit f9d5247. Later commits change documents and
+runs/signoff.csv only. `.ci/run` in a fresh clone at 162fb72 with an empty HOME passed 8 of 8 steps in 898 s beside run W's flow; the same at d66a04b failed its scan step on run U's stitch (7 of 8).
 
 What the verdicts leave out, and the weak points that remain:
 
+- The ordering of voter events rests on the arbiter's one-cycle event stage and on the core's drain of the
+  request FIFO at a link drop. The bench tests catch an arbiter that applies the events one cycle early or
+  late and a core that skips the drain, but only at the bench's fixed port clock and at the MBIST link drop.
+  The drain's wait of four core cycles rests on the 8.0 ns bound of the crossing constraints and one
+  metastable cycle, and `scripts/cdc_jitter_sim` jitters only one cycle. A drop by a TAP domain reset is not
+  tested with requests queued in the core.
+- `test_status_order` and `test_flags_at_link_drop` line up their votes with the core's pipeline by timing
+  that the bench does not measure, so a change of the pipeline could leave them passing without reaching the
+  case they were built for. The voter's own gating of events on FIFO room is proved (`scripts/voter_room_proof`),
+  with free inputs and the voter's clock gate held open.
 - The clock tree stage still balances only the port registers of func; a chain end that sees its clock early
-  is lifted afterwards by the final ECO stage on the routed database (two delay cells, four buffers and two
-  hold buffers in run T). That stage measures on the flow's extraction, which gave sign-off's 1.577 ns exactly
-  before the lift in release 1.3, but after the first lift it reads the second ECO round's wires, which do not
-  hold the new nets. It stops on a port register that lies over 1.0 ns after its clock's mean, which no lift
-  mends.
-- The ECO rounds repair load and slew on placement estimates. The final ECO stage sizes up buffers and
-  inverters near a limit on the routed wires, but a gate or flop near a limit stops the stage instead of being
-  mended.
+  is lifted afterwards by the final ECO stage on the routed database. That stage measures on the flow's
+  extraction, but after the first lift it reads the second ECO round's wires, which do not hold the new nets.
+  It stops on a port register that lies over 1.0 ns after its clock's mean, which no lift mends.
+- The ECO rounds repair load and slew on placement estimates. The final ECO stage sizes up combinational
+  drivers near a limit on the routed wires, but a flop, latch or clock gate near a limit stops the stage
+  instead of being mended.
+- `scripts/check_scan.tcl` compares each chain with a reference order built from the flops' places at check
+  time, and a small move across a fold of the Hilbert curve can change that reference's longest hop by half
+  (338 um after detailed placement where the stitch-time order gave 633 um in run U). The stitcher's wider
+  reversals keep run W inside the margin, but the check stays sensitive to such moves.
 - One mutant of sign-off's draw survives: `rtl/port_side.sv:133` holds copy C's gate open, which changes only
   power; no test at the pins can see it, and it is listed in `signoff/pending`.
 - The short malformed frame test sees a malformed entry only through the flags, since its address never
@@ -117,7 +134,7 @@ What the verdicts leave out, and the weak points that remain:
   cannot move the reference with it; `duplicates` lists the pair. It checks the order within each chain, not
   which flops belong to which chain, and a flop hung within about 150 um of a chain's end passes.
 - The crossing waiver to the scan-out pins names the pins of this layout's stitch; a new stitch that moves a
-  `core_clk` chain end to another pin fails the crossings check until the entry follows.
+  `core_clk` chain end to another pin fails the crossings check until the entry follows, as run U's did.
 - Two findings of the rejoin review stay open in hardware and are left to the host software (doc/interface.rst
   Section 8, doc/integration.rst Section 7.3): a copy aligns on the first well-formed `RESYNC_X` it sends (RV-4),
   and no status bit shows a rejoin that waits for the copy's own write (RV-7). Rows RV-21 to RV-23 of the 1.1
@@ -126,31 +143,32 @@ What the verdicts leave out, and the weak points that remain:
   committed: the repository holds no netlist or SPEF. The committed views are the abstract LEF, the timing
   models at three corners, the SDC of each mode and the pad list.
 - The port trunk that runs while idle still reaches the link, the voter gate and the FIFO halves over the
-  centre of the die (0.234 mW, against 0.15 mW expected). Gathering each copy's pin registers near the middle
-  of its edge was weighed and not taken (doc/specification.rst, Section 11.3).
-- The clock-crossing jitter bench did not make 16 of the 38 synchronizers resolve late (runs/cdc_jitter.rst,
-  Section 4), so for them the handshake's tolerance of one cycle of extra latency rests on the design argument
-  (doc/specification.rst Section 8.2), and it cannot tell Gray from binary FIFO pointers. Its TAP driver releases
-  `trst_n` half a TCK period ahead of a rising edge.
-- Two Murphi counterexamples rest on the model.
+  centre of the die. Gathering each copy's pin registers near the middle of its edge was weighed and not taken
+  (doc/specification.rst, Section 11.3).
+- The clock-crossing jitter bench did not make 4 of the 24 synchronizers resolve late (the two TAP domain
+  reset synchronizers, the port reset synchronizer and the TAP reset synchronizer), so for them the
+  handshake's tolerance of one cycle of extra latency rests on the design argument (doc/specification.rst
+  Section 8.2), and it cannot tell Gray from binary FIFO pointers. Its TAP driver releases `trst_n` half a TCK
+  period ahead of a rising edge.
+- Two Murphi counterexamples rest on the model. The Murphi models were not run for release 1.5.
 - Four mutants of earlier releases change nothing that a test at the pins can see, and stay:
-  `rtl/mbist.sv:133`, `rtl/vmc_core.sv:785`, `rtl/arbiter.sv:554` and `rtl/port_link.sv:136`
-  (runs/eco_1_1.rst).
+  `rtl/mbist.sv:133`, `rtl/vmc_core.sv:771`, `rtl/arbiter.sv:581` and `rtl/port_link.sv:136`
+  (runs/eco_1_1.rst; the lines of `vmc_core.sv` and `arbiter.sv` moved from 785 and 554 with release 1.5's edits).
 - `duplicates --repo . --most 200` lists no pair among `flow/final_eco.tcl`, `flow/eco.tcl`,
   `flow/detail_route.tcl` and `flow/cts.tcl`. It still lists short loops over a net's input pins that
   `flow/eco.tcl`, `scripts/check_floorplan.tcl` and `scripts/power/stdcell_power.tcl` each write for their own
-  purpose, the PASS/FAIL line procedure of the own checks, and the port lists and regular structures of the RTL
-  and benches.
+  purpose, the PASS/FAIL line procedure of the own checks, the port lists and regular structures of the RTL
+  and benches, and the voter proof's harness, which repeats the voter's ports and instance.
 
 ## Use
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, SBY with Yices, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`. `make model` also needs the Debian package `rumur`, which it installs when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI runs: bench, coverage and mutants, the flow through detailed placement, the clock-crossing jitter bench and its bad input, early sign-off, floorplan and scan checks |
+| `make test` | the test command, which CI runs: bench, coverage and mutants, the voter proof and its faults, the flow through detailed placement, the clock-crossing jitter bench and its bad input, early sign-off, floorplan and scan checks |
 | `make ci` | `.ci/run`: checks the tools, then `make test` |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make place` | synthesis and the project's own stages through detailed placement, into build/flow |
@@ -158,10 +176,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout
 | `make early` | early sign-off on the placed chip |
 | `make placed-timing` | slow-corner slack of each mode on the placed chip |
 | `make final` | clock trees, routing, the ECO rounds, the final ECO stage, fill, seal ring and GDS |
-| `make signoff` | release 1.4: the whole chip to GDS, the hand-off views, `signoff run signoff/vmc_chip.toml` and every own script on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 1.5: the whole chip to GDS, the hand-off views, `signoff run signoff/vmc_chip.toml` and every own script on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make flow-slack` | the flow's own slack per mode and corner on the final database, against sign-off's |
 | `make idle-power`, `make xprop` | idle power and the four-state reset simulation on the newest database |
 | `make model` | the two Murphi ordering models (outside CI) |
+| `make voter-room-proof` | the SBY proof that every voter event comes with an accepted request FIFO write, then the four faults that must each give a counterexample |
 | `make cdc-jitter` | the bench with every synchronizer resolving a change one cycle late at random, then its bad input (runs/cdc_jitter.rst) |
 | `make padring-drc` | the kit's DRC deck on the pad ring alone, with the kit's seal ring |
 | `make views` | the hand-off views in build/views: sign-off GDS, abstract LEF, timing models at three corners, both netlists, SPEF at the slow and fast corners, the SDC of each mode and the pad list |
@@ -179,11 +198,11 @@ print the tables of the run records.
 | tb/ | the top-level testbench and its runs (tb/plusargs.txt), the port agent and scoreboard (locked) |
 | model/ | reference model (SystemVerilog package and Python RS reference) and the Murphi ordering models |
 | tests/cases/ | generated RS test vectors |
-| tests/cdc/, tests/scan/, tests/xprop/, tests/faults/ | simulation models and benches of the clock-crossing jitter, scan shift and reset checks, and the faults of the own checks |
+| tests/cdc/, tests/scan/, tests/xprop/, tests/formal/, tests/faults/ | simulation models and benches of the clock-crossing jitter, scan shift and reset checks, the voter proof's harness, and the faults of the own checks |
 | constraints/ | one SDC per mode, common.sdc, and the flow's SDC |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
 | scripts/ | scan insertion, scan, floorplan, timing, power and view checks, and the record tables |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records, sign-off figures and the layout pictures |
-| views/ | release 1.4's abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
+| views/ | release 1.5's abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
