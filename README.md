@@ -98,7 +98,7 @@ of its eight own-check faults were not planted by sign-off on the final database
 
 The clock-crossing jitter bench passed on the release 1.5 RTL (`scripts/cdc_jitter_sim`, 36 runs, 24
 synchronizers). The figures above come from run W at commit f9d5247. Later commits change documents and
-runs/signoff.csv only. `.ci/run` in a fresh clone at 162fb72 with an empty HOME passed 8 of 8 steps in 898 s beside run W's flow; the same at d66a04b failed its scan step on run U's stitch (7 of 8).
+runs/signoff.csv only. `.ci/run` in a fresh clone at 162fb72 with an empty HOME passed 8 of 8 steps in 898 s beside run W's flow, and again at 51092a4 in 740 s; the same at d66a04b failed its scan step on run U's stitch (7 of 8).
 
 What the verdicts leave out, and the weak points that remain:
 
