@@ -441,3 +441,404 @@ proc above_pad {pad {offset 0.0}} {
     set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] + $offset}]
     return [list $x [expr {[um [[[ord::get_db_block] getCoreArea] yMin]] + 1.0}]]
 }
+
+# =============================================================================
+# Antenna diodes of the hard blocks
+# =============================================================================
+
+# The kit's antenna rules count the metal and the gates inside an SRAM or a
+# pad cell, which the abstract views that check_antennas reads leave out: an
+# SRAM input's own wire takes up to 41% of the limit before any route. Every
+# input pin of a hard block gets a diode beside it, and so does every gate
+# input on a net that a hard block's output drives, so that the diode joins
+# the gate's wire at a low metal whatever the route. Diodes stand in the
+# nearest free site and are fixed there (FIRM). An SRAM pin's diode stands
+# inside the SRAM's halo, whose blockage is cut round it, and it carries the
+# pin's name, so that it follows the pin onto a new net when a buffer is put
+# in front of the pin. A pad pin's nearest row lies past the core ring, hence
+# its longer reach. The master, the reaches and the name property are in
+# settings.tcl.
+
+proc is_hard_block {master} {
+    return [expr {[$master isBlock] || [$master isPad]}]
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc block_diode_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Pins that need a diode, each {iterm x y reach kind} in DBU, x y the pin's
+# centre, kind "block" for an SRAM input, else "gate"
+proc block_diode_targets {} {
+    set targets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![is_hard_block $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set kind [[$iterm getMTerm] getIoType]
+            if {$kind eq "INPUT" && [$master isBlock]} {
+                lappend targets [list $iterm {*}[box_centre [$iterm getBBox]] [dbu $::block_diode_reach] block]
+            } elseif {$kind eq "INPUT"} {
+                lappend targets [list $iterm {*}[box_centre [$iterm getBBox]] [dbu $::block_diode_pad_reach] gate]
+            } elseif {$kind eq "OUTPUT"} {
+                foreach sink [$net getITerms] {
+                    set sink_master [[$sink getInst] getMaster]
+                    if {[$sink isInputSignal] && ![is_hard_block $sink_master]
+                        && [$sink_master getName] ne $::block_diode_master} {
+                        lappend targets [list $sink {*}[box_centre [$sink getBBox]] [dbu $::block_diode_reach] gate]
+                    }
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+proc is_block_diode {inst} {
+    return [expr {[[$inst getMaster] getName] eq $::block_diode_master}]
+}
+
+# Manhattan distance from x y to the nearest placed diode on the net, or -1
+proc nearest_diode {net x y} {
+    set nearest -1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_block_diode $inst] || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [box_centre [$inst getBBox]] diode_x diode_y
+        set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+# Targets without a diode in reach, each {iterm x y reach kind distance}
+proc missing_block_diodes {} {
+    set missing {}
+    foreach target [block_diode_targets] {
+        lassign $target iterm x y reach
+        set distance [nearest_diode [$iterm getNet] $x $y]
+        if {$distance < 0 || $distance > $reach} {
+            lappend missing [list {*}$target $distance]
+        }
+    }
+    return $missing
+}
+
+# Diodes that carry an SRAM pin's name, as a dict from the pin's name to the
+# diode
+proc pin_diodes {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_block_diode $inst]} {
+            continue
+        }
+        set property [odb::dbStringProperty_find $inst $::block_diode_property]
+        if {$property ne "NULL"} {
+            dict set found [$property getValue] $inst
+        }
+    }
+    return $found
+}
+
+# A routed net whose pins changed loses its wires, for the incremental route
+# that the caller opened.
+proc unwire {net} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# An SRAM pin's diode goes onto the pin's net wherever a buffer has moved the
+# pin. Returns the diodes moved.
+proc follow_block_pins {} {
+    set moved {}
+    dict for {pin_name inst} [pin_diodes] {
+        set slash [string last / $pin_name]
+        set pin_inst [[ord::get_db_block] findInst [string range $pin_name 0 $slash-1]]
+        if {$pin_inst eq "NULL"} {
+            error "antenna diode [$inst getName] names $pin_name, which does not exist"
+        }
+        set pin_net [[$pin_inst findITerm [string range $pin_name $slash+1 end]] getNet]
+        set iterm [$inst findITerm A]
+        set old_net [$iterm getNet]
+        if {$pin_net ne "NULL" && $old_net ne $pin_net} {
+            $iterm disconnect
+            $iterm connect $pin_net
+            unwire $old_net
+            unwire $pin_net
+            lappend moved $inst
+        }
+    }
+    return $moved
+}
+
+# Counts the targets and the diodes in reach; stops on any target without.
+proc check_block_diodes {} {
+    set targets [block_diode_targets]
+    set missing [missing_block_diodes]
+    puts "block diodes: [llength $targets] hard block pins and gates they drive, [llength $missing] without a diode in reach"
+    foreach entry [lrange $missing 0 19] {
+        lassign $entry iterm x y reach kind distance
+        puts [format "  %-70s %s" [block_diode_pin_name $iterm] \
+                  [expr {$distance < 0 ? "no diode" : [format "nearest diode %.1f um, reach %.1f um" [um $distance] [um $reach]]}]]
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] hard block pins or the gates they drive have no antenna diode in reach"
+    }
+}
+
+# Taken spans of every row, keyed by the row's lower edge, once for cells
+# and once for hard placement blockages. Core cells keep a site of padding on
+# each side, as the legaliser does, except diodes.
+proc row_occupancy {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] \
+                                          [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
+    }
+    set edges [lsort -integer [dict keys $rows]]
+    set base   [lindex $edges 0]
+    set height [expr {[lindex [dict get $rows $base] 0 2] - $base}]
+    set site   [lindex [dict get $rows $base] 0 4]
+    set padding [expr {$::cell_padding * $site}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set master [$inst getMaster]
+            lappend boxes [list cells [$inst getBBox] \
+                               [expr {[$master isCore] && ![is_block_diode $inst] ? $padding : 0}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend boxes [list blockages [$blockage getBBox] 0]
+        }
+    }
+    set occupancy [dict create rows $rows height $height cells {} blockages {}]
+    foreach entry $boxes {
+        lassign $entry kind box pad
+        set first [expr {max(0, ([$box yMin] - $base) / $height)}]
+        set last  [expr {([$box yMax] - $base - 1) / $height}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict update occupancy $kind spans {
+                dict lappend spans [expr {$base + $index * $height}] \
+                    [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+            }
+        }
+    }
+    return $occupancy
+}
+
+proc taken_spans {occupancy kinds edge} {
+    set taken {}
+    foreach kind $kinds {
+        if {[dict exists $occupancy $kind $edge]} {
+            lappend taken {*}[dict get $occupancy $kind $edge]
+        }
+    }
+    return [lsort -integer -index 0 $taken]
+}
+
+# Lower-left corner and orientation of the free site nearest to x y for a
+# cell of the given width, as {x y orient distance}, or {} within the reach.
+# kinds names what is taken: cells, and blockages unless the cell may stand
+# in a halo.
+proc nearest_free_site {occupancy kinds x y width reach} {
+    set height [dict get $occupancy height]
+    set best {}
+    set best_distance [expr {$reach + 1}]
+    set by_distance [lsort -integer -index 0 [lmap edge [dict keys [dict get $occupancy rows]] {
+        list [expr {abs($edge + $height / 2 - $y)}] $edge
+    }]]
+    foreach entry $by_distance {
+        lassign $entry row_distance edge
+        if {$row_distance >= $best_distance} {
+            break
+        }
+        set taken [taken_spans $occupancy $kinds $edge]
+        foreach segment [dict get $occupancy rows $edge] {
+            lassign $segment low high top orient site origin
+            set spans {}
+            set start $low
+            foreach span $taken {
+                lassign $span left right
+                if {$right <= $start || $left >= $high} {
+                    continue
+                }
+                if {$left > $start} {
+                    lappend spans [list $start $left]
+                }
+                set start [expr {max($start, $right)}]
+            }
+            if {$high > $start} {
+                lappend spans [list $start $high]
+            }
+            foreach span $spans {
+                lassign $span left right
+                set first [expr {$origin + int(ceil(double($left - $origin) / $site)) * $site}]
+                set last  [expr {$origin + int(floor(double($right - $width - $origin) / $site)) * $site}]
+                if {$last < $first} {
+                    continue
+                }
+                set wanted [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+                set corner [expr {min(max($wanted, $first), $last)}]
+                set distance [expr {abs($corner + $width / 2 - $x) + $row_distance}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $corner $edge $orient $distance]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Replaces each hard placement blockage under a diode by pieces that leave
+# the diodes' footprints out: bands between the footprints' edges, each band
+# cut at the footprints, and equal bands on top of each other merged.
+proc cut_blockages_at {diodes} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set area [$blockage getBBox]
+        set holes {}
+        foreach inst $diodes {
+            set box [$inst getBBox]
+            if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax]
+                && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+                lappend holes [list [expr {max([$box xMin], [$area xMin])}] [expr {max([$box yMin], [$area yMin])}] \
+                                   [expr {min([$box xMax], [$area xMax])}] [expr {min([$box yMax], [$area yMax])}]]
+            }
+        }
+        if {![llength $holes]} {
+            continue
+        }
+        set edges [list [$area yMin] [$area yMax]]
+        foreach hole $holes {
+            lappend edges [lindex $hole 1] [lindex $hole 3]
+        }
+        set edges [lsort -integer -unique $edges]
+        set pieces {}
+        set previous {}
+        for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+            set low  [lindex $edges $index]
+            set high [lindex $edges $index+1]
+            set spans {}
+            set start [$area xMin]
+            foreach hole [lsort -integer -index 0 $holes] {
+                lassign $hole left bottom right top
+                if {$bottom >= $high || $top <= $low || $right <= $start} {
+                    continue
+                }
+                if {$left > $start} {
+                    lappend spans [list $start $left]
+                }
+                set start [expr {max($start, $right)}]
+            }
+            if {[$area xMax] > $start} {
+                lappend spans [list $start [$area xMax]]
+            }
+            if {$spans eq $previous && [llength $pieces]} {
+                foreach piece_index [dict get $pieces last] {
+                    dict set pieces $piece_index [lreplace [dict get $pieces $piece_index] 3 3 $high]
+                }
+                continue
+            }
+            set indices {}
+            foreach span $spans {
+                set piece_index [expr {[dict size $pieces]}]
+                dict set pieces $piece_index [list [lindex $span 0] $low [lindex $span 1] $high]
+                lappend indices $piece_index
+            }
+            dict set pieces last $indices
+            set previous $spans
+        }
+        dict unset pieces last
+        set max_density [$blockage getMaxDensity]
+        odb::dbBlockage_destroy $blockage
+        foreach piece [dict values $pieces] {
+            set new [odb::dbBlockage_create $block {*}$piece]
+            if {$max_density > 0} {
+                $new setMaxDensity $max_density
+            }
+        }
+        incr cut
+    }
+    return $cut
+}
+
+# Adds a fixed diode for each target without one in reach, after moving the
+# SRAM pins' diodes onto their pins' nets. Returns the diodes added or moved;
+# the caller routes their nets again.
+proc add_block_diodes {prefix} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::block_diode_master]
+    set width  [$master getWidth]
+    set moved [follow_block_pins]
+    set missing [missing_block_diodes]
+    if {![llength $missing]} {
+        puts "block diodes: [llength $moved] moved onto their pins' nets, every hard block pin and gate it drives has a diode in reach"
+        return [llength $moved]
+    }
+    set occupancy [row_occupancy]
+    set added {}
+    set farthest 0
+    set index 0
+    foreach entry $missing {
+        lassign $entry iterm x y reach kind
+        set net [$iterm getNet]
+        set distance [nearest_diode $net $x $y]
+        if {$distance >= 0 && $distance <= $reach} {
+            continue
+        }
+        set kinds [expr {$kind eq "block" ? "cells" : "cells blockages"}]
+        set site [nearest_free_site $occupancy $kinds $x $y $width $reach]
+        if {![llength $site]} {
+            error "no free site within [um $reach] um of [block_diode_pin_name $iterm] for its antenna diode"
+        }
+        lassign $site corner_x corner_y orient distance
+        while {[$block findInst ${prefix}_block_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_block_diode_$index]
+        $inst setOrient $orient
+        $inst setLocation 0 0
+        set box [$inst getBBox]
+        $inst setLocation [expr {$corner_x - [$box xMin]}] [expr {$corner_y - [$box yMin]}]
+        $inst setPlacementStatus FIRM
+        [$inst findITerm A] connect $net
+        unwire $net
+        if {$kind eq "block"} {
+            odb::dbStringProperty_create $inst $::block_diode_property [block_diode_pin_name $iterm]
+        }
+        dict update occupancy cells spans {
+            dict lappend spans $corner_y [list $corner_x [expr {$corner_x + $width}]]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+        lappend added $inst
+    }
+    set cut [cut_blockages_at $added]
+    global_connect
+    puts [format "block diodes: %d moved onto their pins' nets, %d added for %d pins without one in reach, the farthest %.1f um from its pin, %d blockages cut round them" \
+              [llength $moved] [llength $added] [llength $missing] [um $farthest] $cut]
+    return [expr {[llength $moved] + [llength $added]}]
+}

@@ -112,6 +112,9 @@ foreach pin $scan_in_pins {
 }
 puts "eco: [llength $scan_in_pins] scan inputs delayed"
 
+# Diodes for hard block pins and gates that the repair put on new nets
+set diode_changes [add_block_diodes eco$eco_round]
+
 set touched [place_changes $before]
 
 # A net that the resizer reconnects without leaving a new, resized or moved

@@ -249,7 +249,10 @@ if {[llength $early]} {
 # Repair and incremental route
 # =============================================================================
 
-if {$resized || $lifts} {
+# Diodes for hard block pins and gates on nets that the ECO rounds changed
+set diode_changes [add_block_diodes fix]
+
+if {$resized || $lifts || $diode_changes} {
     # A lift delays the register's capture, so the paths into it lose hold,
     # and its launch, so the paths out of it lose setup. Both are repaired
     # with the ECO stage's margins on the flow's constraints.
@@ -263,12 +266,19 @@ if {$resized || $lifts} {
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     }
 
+    add_block_diodes fix_repair
     set touched [place_changes $before]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+            dict set touched [$net getName] $net
+        }
+    }
     puts "final eco: [dict size $touched] nets to route again"
     route_changes $touched 5_5_fix
     check_antennas -report_file $build_dir/5_5_fix_antennas.rpt
 }
 
+check_block_diodes
 save_stage 5_5_fix
 
 # =============================================================================

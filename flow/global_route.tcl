@@ -64,12 +64,20 @@ reroute_moved
 repair_design -slew_margin 20 -cap_margin 20
 reroute_moved
 
+# Diodes beside the hard blocks' pins and the gates that the blocks drive,
+# after the last buffer has gone in (see add_block_diodes in common.tcl)
+global_route -start_incremental
+add_block_diodes grt
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_diodes.rpt
+estimate_parasitics -global_routing
+
 # Antennas come last. Any timing repair after the diodes stops with
 # EST-0104 in this OpenROAD, so what they cost is left to the ECO stage,
 # which times the extracted wires.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $build_dir/5_1_antennas.rpt
+check_block_diodes
 
 global_connect
 check_supplies

@@ -30,6 +30,16 @@ set macro_channel       100.0
 set macro_pair_gap        2.4
 set macro_band          200.0
 
+# Antenna diodes beside each hard block input pin and each gate that a hard
+# block drives (add_block_diodes in common.tcl). Reaches run from the pin's
+# centre to the diode's centre, Manhattan; a pad pin's nearest row lies past
+# the core ring. An SRAM pin's diode, inside the halo, carries the pin's name
+# in the property.
+set block_diode_master    sg13g2_antennanp
+set block_diode_reach     20.0
+set block_diode_pad_reach 60.0
+set block_diode_property  vmc_block_pin
+
 # =============================================================================
 # Power grid
 # =============================================================================

@@ -30,6 +30,68 @@ proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc box_list {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax1 > $bx0 && $ax0 < $bx1 && $ay1 > $by0 && $ay0 < $by1}]
+}
+
+# An antenna diode that names an input pin of an SRAM (add_block_diodes in
+# flow/common.tcl). The two SRAMs of a bank pair stand 2.4 um apart, so each
+# halo holds diodes of both.
+proc pin_diode {inst} {
+    if {[[$inst getMaster] getName] ne $::block_diode_master} {
+        return 0
+    }
+    set property [odb::dbStringProperty_find $inst $::block_diode_property]
+    if {$property eq "NULL" || ![regexp {^(.*)/[^/]+$} [$property getValue] -> macro]} {
+        return 0
+    }
+    set owner [[ord::get_db_block] findInst $macro]
+    return [expr {$owner ne "NULL" && [[$owner getMaster] getType] eq "BLOCK"}]
+}
+
+# Whether the union of the boxes covers the area: in each band between the
+# boxes' lower and upper edges, the boxes spanning the band meet end to end.
+proc covered {area boxes} {
+    lassign $area x0 y0 x1 y1
+    set edges [list $y0 $y1]
+    foreach box $boxes {
+        foreach y [list [lindex $box 1] [lindex $box 3]] {
+            if {$y > $y0 && $y < $y1} {
+                lappend edges $y
+            }
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set low  [lindex $edges $index]
+        set high [lindex $edges $index+1]
+        set spans {}
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 <= $low && $by1 >= $high && $bx1 > $x0 && $bx0 < $x1} {
+                lappend spans [list $bx0 $bx1]
+            }
+        }
+        set reached $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 0] > $reached} {
+                break
+            }
+            set reached [expr {max($reached, [lindex $span 1])}]
+        }
+        if {$reached < $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set core   [$block getCoreArea]
 set die    [$block getDieArea]
 set macros {}
@@ -118,31 +180,35 @@ foreach entry [lsort -index 0 $srams] {
         [format "%s leaves %.1f um north and %.1f um south of the core edges (%.0f)" \
              $name $north_gap $south_gap $macro_band]
 
-    # Halo free of cells and covered by a placement blockage
+    # Halo free of cells but the antenna diodes of the SRAMs' input pins, and
+    # covered by hard placement blockages round those diodes
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
-    set keep_x0 [expr {[$box xMin] - $halo}]
-    set keep_y0 [expr {[$box yMin] - $halo}]
-    set keep_x1 [expr {[$box xMax] + $halo}]
-    set keep_y1 [expr {[$box yMax] + $halo}]
+    set keep [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     set intruders 0
+    set diodes {}
     foreach cell $cells {
         set cell_box [$cell getBBox]
-        if {[$cell_box xMax] > $keep_x0 && [$cell_box xMin] < $keep_x1
-            && [$cell_box yMax] > $keep_y0 && [$cell_box yMin] < $keep_y1} {
+        if {![overlaps [box_list $cell_box] $keep]} {
+            continue
+        }
+        if {[pin_diode $cell]} {
+            lappend diodes [box_list $cell_box]
+        } else {
             incr intruders
         }
     }
-    set blocked 0
+    set covers $diodes
     foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {![$blockage isSoft] && [$area xMin] <= $keep_x0 && [$area yMin] <= $keep_y0
-            && [$area xMax] >= $keep_x1 && [$area yMax] >= $keep_y1} {
-            set blocked 1
+        if {![$blockage isSoft]} {
+            lappend covers [box_list [$blockage getBBox]]
         }
     }
+    set blocked [covered $keep $covers]
     item [expr {$intruders == 0 && $blocked}] \
-        [format "%s: %d cells within its %.0f um halo, %s" $name $intruders $macro_halo \
-             [expr {$blocked ? "inside a placement blockage" : "not fully blocked"}]]
+        [format "%s: %d cells and %d SRAM pin antenna diodes within its %.0f um halo, %s" \
+             $name $intruders [llength $diodes] $macro_halo \
+             [expr {$blocked ? "the rest covered by placement blockages" : "not fully blocked"}]]
 }
 
 # Centre channel and end bands of each row
