@@ -58,8 +58,12 @@ ci:
 IDLE_TARGET_MW = 1.40
 FULL_TARGET_MW = 14.03
 
+# The strict antenna run takes half an hour or more, so it runs beside the
+# sign-off command and is waited for at the end.
 signoff: final picture-final views
-	status=0; \
+	status=0; mkdir -p $(BUILD)/antenna_strict; \
+	scripts/antenna_strict --gds $(FLOW_BUILD)/6_final.gds --threads $(ANTENNA_THREADS) \
+	    > $(BUILD)/antenna_strict/result.txt 2>&1 & antenna_job=$$!; \
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flow-slack || status=1; \
 	$(MAKE) --no-print-directory voter-room-proof || status=1; \
@@ -75,6 +79,7 @@ signoff: final picture-final views
 	CLOCK_TREES_DB=$(FLOW_BUILD)/6_final.odb CLOCK_TREES_SPEF_SLOW=$(FLOW_BUILD)/6_final_slow.spef \
 	    CLOCK_TREES_SPEF_FAST=$(FLOW_BUILD)/6_final_fast.spef \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_trees.tcl || status=1; \
+	wait $$antenna_job || status=1; cat $(BUILD)/antenna_strict/result.txt; \
 	exit $$status
 
 clean:

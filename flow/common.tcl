@@ -452,12 +452,11 @@ proc above_pad {pad {offset 0.0}} {
 # input pin of a hard block gets a diode beside it, and so does every gate
 # input on a net that a hard block's output drives, so that the diode joins
 # the gate's wire at a low metal whatever the route. Diodes stand in the
-# nearest free site and are fixed there (FIRM). An SRAM pin's diode stands
-# inside the SRAM's halo, whose blockage is cut round it, and it carries the
-# pin's name, so that it follows the pin onto a new net when a buffer is put
-# in front of the pin. A pad pin's nearest row lies past the core ring, hence
-# its longer reach. The master, the reaches and the name property are in
-# settings.tcl.
+# nearest free site and are fixed there (FIRM), inside the SRAM halos too,
+# whose blockages are cut round them: the bank registers crowd the halo's
+# edge. Each diode carries its pin's name, so that it follows the pin onto a
+# new net when a buffer is put in front of the pin. The master, the reaches
+# and the name property are in settings.tcl.
 
 proc is_hard_block {master} {
     return [expr {[$master isBlock] || [$master isPad]}]
@@ -495,7 +494,7 @@ proc block_diode_targets {} {
                     set sink_master [[$sink getInst] getMaster]
                     if {[$sink isInputSignal] && ![is_hard_block $sink_master]
                         && [$sink_master getName] ne $::block_diode_master} {
-                        lappend targets [list $sink {*}[box_centre [$sink getBBox]] [dbu $::block_diode_reach] gate]
+                        lappend targets [list $sink {*}[box_centre [$sink getBBox]] [dbu $::block_diode_gate_reach] gate]
                     }
                 }
             }
@@ -538,8 +537,7 @@ proc missing_block_diodes {} {
     return $missing
 }
 
-# Diodes that carry an SRAM pin's name, as a dict from the pin's name to the
-# diode
+# Diodes that carry a pin's name, as a dict from the pin's name to the diode
 proc pin_diodes {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -562,8 +560,8 @@ proc unwire {net} {
     }
 }
 
-# An SRAM pin's diode goes onto the pin's net wherever a buffer has moved the
-# pin. Returns the diodes moved.
+# A pin's diode goes onto the pin's net wherever a buffer has moved the pin.
+# Returns the diodes moved.
 proc follow_block_pins {} {
     set moved {}
     dict for {pin_name inst} [pin_diodes] {
@@ -602,8 +600,8 @@ proc check_block_diodes {} {
 }
 
 # Taken spans of every row, keyed by the row's lower edge, once for cells
-# and once for hard placement blockages. Core cells keep a site of padding on
-# each side, as the legaliser does, except diodes.
+# and once for hard placement blockages. The diodes are fixed, so they need
+# none of the legaliser's padding.
 proc row_occupancy {} {
     set block [ord::get_db_block]
     set rows {}
@@ -615,30 +613,25 @@ proc row_occupancy {} {
     set edges [lsort -integer [dict keys $rows]]
     set base   [lindex $edges 0]
     set height [expr {[lindex [dict get $rows $base] 0 2] - $base}]
-    set site   [lindex [dict get $rows $base] 0 4]
-    set padding [expr {$::cell_padding * $site}]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[$inst isPlaced]} {
-            set master [$inst getMaster]
-            lappend boxes [list cells [$inst getBBox] \
-                               [expr {[$master isCore] && ![is_block_diode $inst] ? $padding : 0}]]
+            lappend boxes [list cells [$inst getBBox]]
         }
     }
     foreach blockage [$block getBlockages] {
         if {![$blockage isSoft]} {
-            lappend boxes [list blockages [$blockage getBBox] 0]
+            lappend boxes [list blockages [$blockage getBBox]]
         }
     }
     set occupancy [dict create rows $rows height $height cells {} blockages {}]
     foreach entry $boxes {
-        lassign $entry kind box pad
+        lassign $entry kind box
         set first [expr {max(0, ([$box yMin] - $base) / $height)}]
         set last  [expr {([$box yMax] - $base - 1) / $height}]
         for {set index $first} {$index <= $last} {incr index} {
             dict update occupancy $kind spans {
-                dict lappend spans [expr {$base + $index * $height}] \
-                    [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+                dict lappend spans [expr {$base + $index * $height}] [list [$box xMin] [$box xMax]]
             }
         }
     }
@@ -657,8 +650,7 @@ proc taken_spans {occupancy kinds edge} {
 
 # Lower-left corner and orientation of the free site nearest to x y for a
 # cell of the given width, as {x y orient distance}, or {} within the reach.
-# kinds names what is taken: cells, and blockages unless the cell may stand
-# in a halo.
+# kinds names what is taken: cells, blockages or both.
 proc nearest_free_site {occupancy kinds x y width reach} {
     set height [dict get $occupancy height]
     set best {}
@@ -787,7 +779,7 @@ proc cut_blockages_at {diodes} {
 }
 
 # Adds a fixed diode for each target without one in reach, after moving the
-# SRAM pins' diodes onto their pins' nets. Returns the diodes added or moved;
+# diodes onto their pins' nets. Returns the diodes added or moved;
 # the caller routes their nets again.
 proc add_block_diodes {prefix} {
     set block  [ord::get_db_block]
@@ -810,8 +802,7 @@ proc add_block_diodes {prefix} {
         if {$distance >= 0 && $distance <= $reach} {
             continue
         }
-        set kinds [expr {$kind eq "block" ? "cells" : "cells blockages"}]
-        set site [nearest_free_site $occupancy $kinds $x $y $width $reach]
+        set site [nearest_free_site $occupancy cells $x $y $width $reach]
         if {![llength $site]} {
             error "no free site within [um $reach] um of [block_diode_pin_name $iterm] for its antenna diode"
         }
@@ -827,9 +818,7 @@ proc add_block_diodes {prefix} {
         $inst setPlacementStatus FIRM
         [$inst findITerm A] connect $net
         unwire $net
-        if {$kind eq "block"} {
-            odb::dbStringProperty_create $inst $::block_diode_property [block_diode_pin_name $iterm]
-        }
+        odb::dbStringProperty_create $inst $::block_diode_property [block_diode_pin_name $iterm]
         dict update occupancy cells spans {
             dict lappend spans $corner_y [list $corner_x [expr {$corner_x + $width}]]
         }

@@ -32,11 +32,14 @@ set macro_band          200.0
 
 # Antenna diodes beside each hard block input pin and each gate that a hard
 # block drives (add_block_diodes in common.tcl). Reaches run from the pin's
-# centre to the diode's centre, Manhattan; a pad pin's nearest row lies past
-# the core ring. An SRAM pin's diode, inside the halo, carries the pin's name
-# in the property.
+# centre to the diode's centre, Manhattan: an SRAM pin's diode stands in the
+# free rows of the halo, a gate's among the placed cells, where the rows by
+# the core_clk pad left the nearest free site 27 um from a delay cell's input
+# (run X), and a pad pin's nearest row lies past the core ring. Each diode
+# carries its pin's name in the property.
 set block_diode_master    sg13g2_antennanp
 set block_diode_reach     20.0
+set block_diode_gate_reach 40.0
 set block_diode_pad_reach 60.0
 set block_diode_property  vmc_block_pin
 

@@ -40,19 +40,18 @@ proc overlaps {a b} {
     return [expr {$ax1 > $bx0 && $ax0 < $bx1 && $ay1 > $by0 && $ay0 < $by1}]
 }
 
-# An antenna diode that names an input pin of an SRAM (add_block_diodes in
-# flow/common.tcl). The two SRAMs of a bank pair stand 2.4 um apart, so each
-# halo holds diodes of both.
+# An antenna diode that names the pin it stands beside (add_block_diodes in
+# flow/common.tcl): an SRAM input, or a gate that an SRAM output drives.
 proc pin_diode {inst} {
     if {[[$inst getMaster] getName] ne $::block_diode_master} {
         return 0
     }
     set property [odb::dbStringProperty_find $inst $::block_diode_property]
-    if {$property eq "NULL" || ![regexp {^(.*)/[^/]+$} [$property getValue] -> macro]} {
+    if {$property eq "NULL" || ![regexp {^(.*)/([^/]+)$} [$property getValue] -> owner pin]} {
         return 0
     }
-    set owner [[ord::get_db_block] findInst $macro]
-    return [expr {$owner ne "NULL" && [[$owner getMaster] getType] eq "BLOCK"}]
+    set owner [[ord::get_db_block] findInst $owner]
+    return [expr {$owner ne "NULL" && [$owner findITerm $pin] ne "NULL"}]
 }
 
 # Whether the union of the boxes covers the area: in each band between the
@@ -180,8 +179,9 @@ foreach entry [lsort -index 0 $srams] {
         [format "%s leaves %.1f um north and %.1f um south of the core edges (%.0f)" \
              $name $north_gap $south_gap $macro_band]
 
-    # Halo free of cells but the antenna diodes of the SRAMs' input pins, and
-    # covered by hard placement blockages round those diodes
+    # Halo free of cells but the antenna diodes of the SRAM pins and of the
+    # gates that the SRAMs drive, and covered by hard placement blockages
+    # round those diodes
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set keep [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -206,7 +206,7 @@ foreach entry [lsort -index 0 $srams] {
     }
     set blocked [covered $keep $covers]
     item [expr {$intruders == 0 && $blocked}] \
-        [format "%s: %d cells and %d SRAM pin antenna diodes within its %.0f um halo, %s" \
+        [format "%s: %d cells and %d pin antenna diodes within its %.0f um halo, %s" \
              $name $intruders [llength $diodes] $macro_halo \
              [expr {$blocked ? "the rest covered by placement blockages" : "not fully blocked"}]]
 }

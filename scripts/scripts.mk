@@ -4,7 +4,7 @@
 
 SCRIPTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: idle-power xprop cdc-jitter voter-room-proof flow-slack
+.PHONY: idle-power xprop cdc-jitter voter-room-proof flow-slack antenna-strict
 
 # Both read the routed database once it exists, else the placed one.
 idle-power: place
@@ -39,3 +39,11 @@ flow-slack:
 	done
 	python3 $(SCRIPTS_DIR)/slack_table.py --corners=slow_1p08V_125C,fast_1p32V_m40C --difference \
 	    flow=$$(echo $(SLACK_MODES:%=$(FLOW_BUILD)/slack_%.json) | tr ' ' ,) sign-off=$(SLACK_REPORT)
+
+# The kit's antenna rules on the final GDS, with a driver or diode counted
+# only from the metal that joins it and the SRAM and pad layouts read in
+# (the deck is rewritten at run time; see the script's header).
+ANTENNA_THREADS ?= 6
+
+antenna-strict: final
+	$(SCRIPTS_DIR)/antenna_strict --gds $(FLOW_BUILD)/6_final.gds --threads $(ANTENNA_THREADS)

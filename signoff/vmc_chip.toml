@@ -105,6 +105,15 @@ says    = "FAIL  86 bond pads"
 needs   = ["build/flow/6_final.odb"]
 release = true
 
+# An SRAM pin's antenna diode taken out of its hole in the halo's blockage
+[[fault]]
+name    = "halo_hole"
+build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/halo_hole.tcl"
+command = "openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit scripts/check_floorplan.tcl"
+says    = "not fully blocked"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
 [[fault]]
 name    = "top_metal_wire"
 build   = "env FAULT_DB=build/flow/6_final.odb openroad -no_init -no_splash -threads 1 -db build/flow/6_final.odb -exit tests/faults/route_top_metal.tcl"
