@@ -972,6 +972,33 @@ buffers and voter sit at the west end of the centre band. The logic takes about
 density is set to keep it compact in the centre band, because clock wire costs
 idle power (Section 11). Signals route on Metal2 to Metal5.
 
+9.4 Antenna diodes
+------------------
+
+The kit's antenna rules hold the metal on a gate's net, summed over the layers
+up to each one, to 200 times the gate area, and a driver's or a diode's
+diffusion protects the net only from the metal layer that joins it. The SRAM
+and pad cells hold metal and gates of their own, which their abstract views do
+not show to the router's antenna repair; an SRAM input's own wire takes up to
+41% of the limit before any route. Every input pin of an SRAM or a pad cell
+therefore has an antenna diode (``sg13g2_antennanp``) beside it, and so does
+every gate input on a net that an SRAM or pad output drives:
+
+=========================================  ===========  =========================
+Pin                                        Reach        Where the diode stands
+=========================================  ===========  =========================
+SRAM input (248 per bank, 992 in all)      20 um        the free rows of the halo
+Gate driven by an SRAM or pad output       40 um        the nearest free site
+Pad input (``c2p`` of the 32 output pads)  60 um        the nearest core row
+=========================================  ===========  =========================
+
+The reach is the Manhattan distance from the pin's centre to the diode's
+centre. The diodes are placed after the last buffer of global routing and
+topped up in each ECO round, fixed in place, and each names its pin, so that it
+follows the pin onto a new net when a buffer is put in front of the pin. The
+halo's blockage is cut round each diode that stands in it; nothing else stands
+in a halo. The router's own antenna repair still runs after them.
+
 10 Power grid
 =============
 
