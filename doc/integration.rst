@@ -181,19 +181,19 @@ corners of run W's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run W margin
+Pins                Reference     Budget                                    Run Z margin
 ==================  ============  ========================================  ===============
-``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.34 ns setup,
-``pX_req_frame``    rise                                                    0.99 ns hold
-``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.00 ns setup
+``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.42 ns setup,
+``pX_req_frame``    rise                                                    0.97 ns hold
+``pX_rsp_data``,    ``port_clk``  change 0 to 12 ns after the rising edge,  2.01 ns setup
 ``pX_rsp_frame``,   rise          leaving the board 13 ns, into 10 pF
 ``pX_rdy``
-``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.89 ns setup,
-                                                                            1.88 ns hold
-``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.11 ns setup
+``tms``, ``tdi``    ``tck`` rise  change 2 to 20 ns after the rising edge   27.85 ns setup,
+                                                                            1.89 ns hold
+``tdo``             ``tck`` fall  launched on the falling edge, valid 10    7.03 ns setup
                                   ns before the next rising edge, into
                                   10 pF
-``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.93 ns
+``err_irq``         ``core_clk``  level, at most 20 ns from its register,   11.81 ns
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
@@ -220,14 +220,14 @@ into 10 pF.
 ==========================================  ============  ============  ============
 Figure (ns)                                 Slow          Typical       Fast
 ==========================================  ============  ============  ============
-Request inputs, setup to ``port_clk``       2.16          1.21          0.67
-Request inputs, hold from ``port_clk``      0.96          0.67          0.49
-Responses, ``port_clk`` to pin              7.31 to 9.50  4.33 to 5.82  2.88 to 3.92
-``tms``, ``tdi``, setup to ``tck``          1.11          0.64          0.38
-``tms``, ``tdi``, hold from ``tck``         0.07          0.04          0.04
-``tdo``, ``tck`` fall to pin                6.58 to 6.89  3.82 to 4.19  2.47 to 2.82
-``err_irq``, ``core_clk`` to pin            7.43 to 8.07  4.37 to 4.96  2.90 to 3.35
-``port_clk`` tree, fastest to slowest sink  1.29 to 3.69  0.80 to 2.35  0.52 to 1.58
+Request inputs, setup to ``port_clk``       2.08          1.17          0.64
+Request inputs, hold from ``port_clk``      0.98          0.67          0.49
+Responses, ``port_clk`` to pin              7.33 to 9.49  4.33 to 5.80  2.88 to 3.90
+``tms``, ``tdi``, setup to ``tck``          1.15          0.66          0.40
+``tms``, ``tdi``, hold from ``tck``         0.06          0.04          0.04
+``tdo``, ``tck`` fall to pin                6.66 to 6.97  3.86 to 4.23  2.49 to 2.84
+``err_irq``, ``core_clk`` to pin            7.50 to 8.19  4.41 to 5.03  2.92 to 3.40
+``port_clk`` tree, fastest to slowest sink  1.30 to 3.71  0.80 to 2.36  0.52 to 1.59
 ==========================================  ============  ============  ============
 
 The 2 ns board hold on the request inputs is the tight side, because the
