@@ -94,6 +94,69 @@ foreach blockage $kept_free {
 }
 puts "fill cells: [llength $kept_free] stretches of two rows left to the tiled fill"
 
+# The SRAM halos stay blocked round their antenna diodes, so filler_placement
+# leaves the gaps between the diodes empty, and a diode's NWell reaches
+# 0.24 um past its cell: diodes two sites apart broke NW.b (0.62 um) in run
+# Z. Gaps of up to 10 um between cells of a row where a diode stands in a
+# blockage get fill cells too, fixed; wider ones go to the tiled fill.
+set blocked {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend blocked [$blockage getBBox]
+    }
+}
+proc in_blockage {boxes x y} {
+    foreach box $boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [expr {[[$inst getMaster] getName] eq $block_diode_master}]]
+    }
+}
+set fill_masters [list [[ord::get_db] findMaster sg13g2_fill_2] [[ord::get_db] findMaster sg13g2_fill_1]]
+set site_width [[lindex $fill_masters 1] getWidth]
+set halo_fill 0
+dict for {y row} $orients {
+    if {![dict exists $row_cells $y]} {
+        continue
+    }
+    set orient [lindex $row 0]
+    set cells [lsort -integer -index 0 [dict get $row_cells $y]]
+    for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+        lassign [lindex $cells $index] left_low left_high left_diode
+        lassign [lindex $cells $index+1] right_low right_high right_diode
+        set gap [expr {$right_low - $left_high}]
+        if {$gap <= 0 || $gap > $longest_run || !($left_diode || $right_diode)
+            || ![in_blockage $blocked [expr {($left_high + $right_low) / 2}] [expr {$y + 1}]]} {
+            continue
+        }
+        set x $left_high
+        foreach master $fill_masters {
+            while {$right_low - $x >= [$master getWidth]} {
+                set inst [odb::dbInst_create $block $master halo_fill_$halo_fill]
+                $inst setOrient $orient
+                $inst setLocation 0 0
+                set box [$inst getBBox]
+                $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
+                $inst setPlacementStatus FIRM
+                set x [expr {$x + [$master getWidth]}]
+                incr halo_fill
+            }
+        }
+        if {$x != $right_low} {
+            error "a gap of [expr {$right_low - $left_high}] DBU at y $y is not a whole number of [um $site_width] um sites"
+        }
+    }
+}
+puts "fill cells: $halo_fill between antenna diodes in the SRAM halos"
+
 global_connect
 check_supplies
 check_placement -verbose
