@@ -123,6 +123,7 @@ foreach inst [$block getInsts] {
 set fill_masters [list [[ord::get_db] findMaster sg13g2_fill_2] [[ord::get_db] findMaster sg13g2_fill_1]]
 set site_width [[lindex $fill_masters 1] getWidth]
 set halo_fill 0
+set halo_fills {}
 dict for {y row} $orients {
     if {![dict exists $row_cells $y]} {
         continue
@@ -146,6 +147,7 @@ dict for {y row} $orients {
                 set box [$inst getBBox]
                 $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
                 $inst setPlacementStatus FIRM
+                lappend halo_fills $inst
                 set x [expr {$x + [$master getWidth]}]
                 incr halo_fill
             }
@@ -155,7 +157,10 @@ dict for {y row} $orients {
         }
     }
 }
-puts "fill cells: $halo_fill between antenna diodes in the SRAM halos"
+# The halo blockages are cut round them as round the diodes, since the
+# legaliser's check takes a cell in a blockage for one outside the rows.
+set cut [cut_blockages_at $halo_fills]
+puts "fill cells: $halo_fill between antenna diodes in the SRAM halos, $cut blockages cut round them"
 
 global_connect
 check_supplies

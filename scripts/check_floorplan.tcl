@@ -181,12 +181,13 @@ foreach entry [lsort -index 0 $srams] {
 
     # Halo free of cells but the antenna diodes of the SRAM pins and of the
     # gates that the SRAMs drive, and covered by hard placement blockages
-    # round those diodes
+    # round those diodes and the fill cells between them
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set keep [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     set intruders 0
     set diodes {}
+    set diodes_and_fill {}
     foreach cell $cells {
         set cell_box [$cell getBBox]
         if {![overlaps [box_list $cell_box] $keep]} {
@@ -198,7 +199,14 @@ foreach entry [lsort -index 0 $srams] {
             incr intruders
         }
     }
-    set covers $diodes
+    # Fill cells close the NWell between the diodes (flow/finish.tcl) and
+    # carry no logic, so they cover the halo as a blockage does.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" && [overlaps [box_list [$inst getBBox]] $keep]} {
+            lappend diodes_and_fill [box_list [$inst getBBox]]
+        }
+    }
+    set covers [concat $diodes $diodes_and_fill]
     foreach blockage [$block getBlockages] {
         if {![$blockage isSoft]} {
             lappend covers [box_list [$blockage getBBox]]
