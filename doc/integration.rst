@@ -16,7 +16,11 @@ March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
 This datasheet describes release 1.5 (IDCODE 0x60564001), laid out and signed
-off by run W (``runs/release_1_5.rst``). Release 1.5 has the port clock
+off by run W (``runs/release_1_5.rst``). Release 1.6 has the same RTL and
+IDCODE with antenna diodes at the SRAM and pad pins (run Z,
+``runs/release_1_6.rst``); it is not signed off, and only the pin timing of
+Section 5.2 is given from its views. A release 1.5 die and a release 1.6 die
+cannot be told apart by the IDCODE. Release 1.5 has the port clock
 structure of release 1.2, the voter rules of release 1.3 and the malformed
 entries of release 1.4, and it applies each vote's ``STATUS`` and
 ``VOTE_STATE`` flags in order with the register accesses. It is a new layout
@@ -177,7 +181,7 @@ The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
 ``sg13g2_buf_8``. The last column gives the worst margin over the three
-corners of run W's timing models, against the budget and the setup or hold
+corners of run Z2's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
@@ -197,22 +201,21 @@ Pins                Reference     Budget                                    Run 
                                   into 10 pF
 ==================  ============  ========================================  ===============
 
-The timing models are the release 1.5 views in ``views/`` (commit f9d5247),
-which ``make views`` wrote from run W's final database, and
+The timing models are the release 1.6 views in ``views/``, which ``make
+views`` wrote from run Z2's final database (run Z's routed chip with fill
+between the antenna diodes), and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run W's
+variation of the constraints, so sign-off's margins are smaller. Run Z's
 sign-off, with its own extraction, the board driver and the derate in all five
-modes, met every budget. The models carry only the late delay from a clock to
-an output and give no hold margin for the responses, and run W's sign-off met
-hold everywhere, the response outputs included. Against release 1.4 the
-response setup margin is 0.33 ns smaller, since the slowest sinks of the
-``port_clk`` tree see the clock 0.7 ns later at the slow corner, and the
-request hold margin 0.25 ns larger. The other margins moved by less than
-0.3 ns.
+modes, met every timing budget and hold everywhere, the response outputs
+included (its DRC failed on 8 NW.b markers, ``runs/release_1_6.rst``, Section 4).
+The models carry only the late delay from a clock to an output and give no
+hold margin for the responses. Against release 1.5 (run W) every margin moved
+by less than 0.15 ns.
 
-The figures of run W's models at each corner are listed below. Setup and hold
+The figures of run Z2's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.

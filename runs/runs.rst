@@ -35,6 +35,10 @@ T      f0fd91d     sign-off     +0.684    0         +0.051    0         0      7
 U      3d2859e     sign-off     +0.453    0         +0.050    0         0      715,358       release_1_5.rst
 V      68c122d     sign-off     +0.453    0         +0.050    0         \-     \-            release_1_5.rst
 W      162fb72     sign-off     +0.471    0         +0.050    0         0      714,656       release_1_5.rst
+X      8abe109     global route \-        \-        \-        \-        \-     \-            release_1_6.rst
+Y      dab9607     routed       +0.471    0         +0.050    0         \-     \-            release_1_6.rst
+Z      d2c90f3     sign-off     +0.487    0         +0.051    0         8      721,690       release_1_6.rst
+Z2     db532c2     finish       \-        \-        \-        \-        \-     \-            release_1_6.rst
 =====  ==========  ===========  ========  ========  ========  ========  =====  ============  ====================
 
 P1 and P2 are timed with the flow's own constraints (test pins free). P2 ran on the constraints being edited
@@ -82,3 +86,9 @@ its slew limit, and went on from that stage at commit f619924. Its sign-off fail
 own scan check failed one chain's longest hop. V rebuilt U's layout byte for byte at commit 68c122d, and its
 sign-off was stopped in the DRC, every check that had ended having passed. W is a fresh clone at commit 162fb72,
 whose stitcher lays each chain again between its own scan pins, and ran the whole sign-off.
+
+X to Z2 are release 1.6 (issue 34). X stopped in global routing on a gate with no free site for its antenna
+diode within 20 um. Y rebuilt release 1.5's commit at 6 threads as the bad input of the strict antenna check;
+its slack is the flow's own after the second ECO round. Z is the layout with the block antenna diodes; its DRC
+column counts sign-off's 8 NW.b markers. Z2 is run Z's routed database through the new finish stage only.
+

@@ -7,11 +7,32 @@ A scrubber walks the memory in the background and keeps per-interval error count
 addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 86 pads, eight SRAM macros and a
 120 MHz core clock, with eight scan chains and a March C- memory BIST behind an IEEE 1149.1 TAP.
 
-![Release 1.5](runs/vmc_chip_1_5.png)
+![Release 1.6](runs/vmc_chip_1_6.png)
 
-The picture shows the finished chip of release 1.5 (run W, runs/release_1_5.rst). Around the ring lie the pads
+The picture shows the finished chip of release 1.6 (run Z, runs/release_1_6.rst). Around the ring lie the pads
 and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the south
-row (flip-flops in red, other cells in blue). Fill cells and metal fill are left out.
+row (flip-flops in red, other cells in blue). The thin rows along the SRAMs' pin edges, inside the grey halos,
+are the SRAM pins' antenna diodes. Fill cells and metal fill are left out.
+
+## Release 1.6 (not signed off)
+
+Release 1.6 is release 1.5's RTL and IDCODE (0x60564001) laid out again with an antenna diode beside every
+input of an SRAM or pad cell and beside every gate that an SRAM or pad output drives (issue 34;
+doc/specification.rst, Section 9.4; runs/release_1_6.rst). The kit's antenna rules, read with a driver or diode
+counted only from the metal that joins it and with the metal and gates inside the SRAM layouts, failed on
+release 1.5's layout, which sign-off's antenna check passes. `scripts/antenna_strict` (`make antenna-strict`,
+and in `make signoff`) runs that reading on the final GDS:
+
+- Run Y, release 1.5's commit dab9607 rebuilt at 6 threads: FAIL, 80 markers on 16 gates of 8 nets, worst
+  cumulative ratio 247.2 against 200 (seven SRAM inputs and one standard cell input).
+- Run Z, a fresh clone at d2c90f3 with the diodes: PASS, no marker (1,596 s at 4 threads).
+
+Run Z's `make signoff` at c78343c ended `SIGNOFF FAIL vmc_chip (not signed off): 30 passed; failed: drc`:
+8 NW.b markers (NWell space 0.48 um against 0.62 um) between SRAM pin diodes two sites apart in a halo, where
+the halo's blockage kept fill cells out. The finish stage now fills those gaps (commits 9631b1f and db532c2),
+and run Z2 applied it to run Z's routed database. On run Z2 only the kit's NWell rule tables were run
+(WELLS_RESULT). Sign-off's full DRC and the strict antenna check were not run on run Z2, so the miss stays in
+`signoff/pending` and release 1.6 is open. Its other figures (run Z) are in the table below.
 
 ## Release 1.5
 
@@ -59,6 +80,22 @@ earlier release is left in this tree.
 
 ## Targets and results
 
+Release 1.6's figures from run Z's sign-off, against release 1.5's (run W):
+
+| Target | Limit | Release 1.5 (run W) | Release 1.6 (run Z) |
+|---|---|---|---|
+| Setup, slow corner, every mode | at least +0.25 ns | +0.471 ns | +0.487 ns |
+| Hold, fast corner, every mode | 0 | +0.050 ns | +0.051 ns |
+| Port-register skew | 0.75 ns for `port_clk` in func | 0.598 ns | 0.598 ns |
+| Sign-off power, MBIST workload | at most 32.33 mW | 31.84 mW | 31.83 mW |
+| Static IR drop | 1.6% | 0.49% (5.88 mV) | 0.49% (5.88 mV) |
+| Cell area, wire length | none | 714,656 um2, 2.454 m | 721,690 um2, 2.457 m |
+| DRC, kit deck | no violation | clean | 8 NW.b (fixed in run Z2, not yet run through sign-off's DRC) |
+| LVS | clean | 21 of 21 | 21 of 21 |
+| Antenna, kit rules with the SRAM layouts, a diode counted from the metal that joins it | ratio 200 | run Y: 80 markers on 16 gates, worst 247.2 | no marker |
+
+The table below is release 1.5's, as it was signed off.
+
 The table below compares the targets of the specification with releases 1.4 and 1.5. Release 1.5's figures come
 from run W, release 1.4's from run T (runs/release_1_4.rst).
 
@@ -84,6 +121,27 @@ from run W, release 1.4's from run T (runs/release_1_4.rst).
 | Order of voter flags and register accesses | VMC interface, Section 4.2 | not met (errata, VMC specification, Section 6.3) | met in every case of `test_status_order` and `test_flags_at_link_drop` | bench `+test=registers +seed=3`, `+test=mbist_traffic +seed=9` |
 
 ## Status
+
+Release 1.6 (issue 34) is open: run Z failed sign-off's DRC on 8 NW.b markers, and the fix (run Z2) has
+had only the kit's NWell rule tables run on it (see Release 1.6 above and runs/release_1_6.rst). Its figures
+come from runs Z and Z2 at commits c78343c and db532c2; the views in views/ are run Z2's. The weak points of
+release 1.6 are:
+
+- Sign-off's full DRC and the strict antenna check have not been run on run Z2's GDS.
+- The flow's guard (`check_block_diodes`) checks each diode's distance to its pin, not the metal that joins
+  them; only `scripts/antenna_strict` on the GDS judges that, and it takes about half an hour.
+- A gate's diode may stand up to 40 um away where the rows are full (35.9 um at most in run Z, median
+  4.2 um), and a pad pin's up to 60 um, past the core ring.
+- Run Y, the bad input of the strict check, was built at 6 threads, so its markers lie on other pins than the
+  three that issue 34 names for release 1.5's layout at 8 threads.
+- Run Z's `make signoff` own scripts after the reset simulation read run Z2's database while it was being
+  written, so idle power, views-check, pin timing and the floorplan, scan, routing-layer and clock-tree
+  scripts have no clean result for either run. The floorplan and routing-layer checks passed by hand on run
+  Z2's database, and CI's scan check on its own placement.
+- `duplicates` pairs the free-span loop of `nearest_free_site` in `flow/common.tcl` with `free_spans` in
+  `flow/finish.tcl`.
+- No release run, and the `halo_hole` fault is planted only at a release; it was seen to fail the floorplan
+  check on a test database.
 
 Release 1.5 is signed off: run W's `make signoff` exited 0 with
 `SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record`. All 31 checks passed,
@@ -164,7 +222,7 @@ What the verdicts leave out, and the weak points that remain:
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, SBY with Yices, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`. `make model` also needs the Debian package `rumur`, which it installs when it is missing.
+`$PDK_ROOT`. `scripts/antenna_strict` rewrites the kit's `antenna.drc` into the build folder at run time. `make model` also needs the Debian package `rumur`, which it installs when it is missing.
 
 | Command | What it does |
 |---|---|
@@ -176,7 +234,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, SBY with Yices, Verilator, Icarus 
 | `make early` | early sign-off on the placed chip |
 | `make placed-timing` | slow-corner slack of each mode on the placed chip |
 | `make final` | clock trees, routing, the ECO rounds, the final ECO stage, fill, seal ring and GDS |
-| `make signoff` | release 1.5: the whole chip to GDS, the hand-off views, `signoff run signoff/vmc_chip.toml` and every own script on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the whole chip to GDS, the hand-off views, `signoff run signoff/vmc_chip.toml` and every own script on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make antenna-strict` | the kit's antenna rules on the final GDS with a driver or diode counted only from the metal that joins it and the SRAM and pad layouts read in (`scripts/antenna_strict`, about half an hour) |
 | `make flow-slack` | the flow's own slack per mode and corner on the final database, against sign-off's |
 | `make idle-power`, `make xprop` | idle power and the four-state reset simulation on the newest database |
 | `make model` | the two Murphi ordering models (outside CI) |
@@ -205,4 +264,4 @@ print the tables of the run records.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records, sign-off figures and the layout pictures |
-| views/ | release 1.5's abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
+| views/ | release 1.6's (run Z2) abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
