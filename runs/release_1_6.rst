@@ -92,8 +92,9 @@ halo: the diode's NWell reaches 0.24 um past its cell, and the halo blockage kep
 The finish stage now puts fill cells, fixed, into every gap of up to 10 um beside a diode in a blockage, and
 cuts the blockage round them (run Z2: 1,393 fill cells, 411 blockages cut; ``check_placement`` and
 ``scripts/check_floorplan.tcl`` clean). The kit's NWell rule tables alone (``ihp-sg13g2.drc`` with
-``tables=nwell nbulay``, as sign-off's wells part runs them) were run on run Z2's GDS; their result is given
-in the README. Sign-off's full DRC was not run on run Z2, so release 1.6 is not signed off; the miss stands in
+``tables=nwell nbulay``, as sign-off's wells part runs them) were run on run Z2's whole GDS, the SRAM and
+pad layouts included: 9 rules (NW.b, NW.b1, NW.f1, NW.f1.digibnd, NBL.b to NBL.f), no marker, 557 s at 4
+threads. Sign-off's full DRC was not run on run Z2, so release 1.6 is not signed off; the miss stands in
 ``signoff/pending``.
 
 The other figures of run Z's sign-off, against run W (release 1.5):

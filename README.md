@@ -31,7 +31,7 @@ Run Z's `make signoff` at c78343c ended `SIGNOFF FAIL vmc_chip (not signed off):
 8 NW.b markers (NWell space 0.48 um against 0.62 um) between SRAM pin diodes two sites apart in a halo, where
 the halo's blockage kept fill cells out. The finish stage now fills those gaps (commits 9631b1f and db532c2),
 and run Z2 applied it to run Z's routed database. On run Z2 only the kit's NWell rule tables were run
-(WELLS_RESULT). Sign-off's full DRC and the strict antenna check were not run on run Z2, so the miss stays in
+(`ihp-sg13g2.drc` with `tables=nwell nbulay`, as sign-off's wells part runs them, on the whole GDS with the SRAM and pad layouts: 9 rules, NW.b among them, no marker, 557 s). Sign-off's full DRC and the strict antenna check were not run on run Z2, so the miss stays in
 `signoff/pending` and release 1.6 is open. Its other figures (run Z) are in the table below.
 
 ## Release 1.5
