@@ -75,7 +75,7 @@ On run Z's GDS, in ``make signoff`` (4 threads, 1,596 s), and judged again by th
 
    antenna_strict: PASS, no antenna marker
 
-Run Z2's GDS, which adds only fill cells, was not run through it.
+On run Z2's GDS (8 threads, 1,522 s): PASS, no antenna marker.
 
 4 Sign-off of run Z
 ===================
@@ -123,8 +123,7 @@ committed, since run Z is not signed off, and the committed file stays run W's.
 5 Not run and open
 ==================
 
-- Sign-off's full DRC and the strict antenna check on run Z2's GDS; no ``make signoff`` of release 1.6 has
-  passed.
+- Sign-off's full DRC on run Z2's GDS; no ``make signoff`` of release 1.6 has passed.
 - ``check_block_diodes`` checks a diode's distance, not the metal that joins it; only the strict check on the
   GDS judges that.
 - The diodes are placed once, after global routing's repair; the router's antenna repair still adds its own.

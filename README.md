@@ -31,7 +31,7 @@ Run Z's `make signoff` at c78343c ended `SIGNOFF FAIL vmc_chip (not signed off):
 8 NW.b markers (NWell space 0.48 um against 0.62 um) between SRAM pin diodes two sites apart in a halo, where
 the halo's blockage kept fill cells out. The finish stage now fills those gaps (commits 9631b1f and db532c2),
 and run Z2 applied it to run Z's routed database. On run Z2 only the kit's NWell rule tables were run
-(`ihp-sg13g2.drc` with `tables=nwell nbulay`, as sign-off's wells part runs them, on the whole GDS with the SRAM and pad layouts: 9 rules, NW.b among them, no marker, 557 s). Sign-off's full DRC and the strict antenna check were not run on run Z2, so the miss stays in
+(`ihp-sg13g2.drc` with `tables=nwell nbulay`, as sign-off's wells part runs them, on the whole GDS with the SRAM and pad layouts: 9 rules, NW.b among them, no marker, 557 s). `scripts/antenna_strict` on run Z2's GDS: PASS, no marker (1,522 s at 8 threads). Sign-off's full DRC was not run on run Z2, so the miss stays in
 `signoff/pending` and release 1.6 is open. Its other figures (run Z) are in the table below.
 
 ## Release 1.5
@@ -127,7 +127,7 @@ had only the kit's NWell rule tables run on it (see Release 1.6 above and runs/r
 come from runs Z and Z2 at commits c78343c and db532c2; the views in views/ are run Z2's. The weak points of
 release 1.6 are:
 
-- Sign-off's full DRC and the strict antenna check have not been run on run Z2's GDS.
+- Sign-off's full DRC has not been run on run Z2's GDS. `.ci/run` in a fresh clone at 26096ca with an empty HOME passed 8 of 8 (flow step 740 s).
 - The flow's guard (`check_block_diodes`) checks each diode's distance to its pin, not the metal that joins
   them; only `scripts/antenna_strict` on the GDS judges that, and it takes about half an hour.
 - A gate's diode may stand up to 40 um away where the rows are full (35.9 um at most in run Z, median
