@@ -440,10 +440,10 @@ the data-register fields in the VMC interface, Section 10.1. The chip has no
 boundary-scan register. In a board scan chain it is a device with a 4-bit
 instruction register, IDCODE and BYPASS, and its ``tdo`` drives the line at
 all times, high outside Shift-IR and Shift-DR. The IDCODE is 0x60564001 on a
-release 1.5 die, 0x50564001 on a release 1.4 die, 0x40564001 on a release 1.3
-die, 0x30564001 on a release 1.2 die, 0x20564001 on a release 1.1 die and
-0x10564001 on a release 1.0 die, which differ only in the version field (bits
-[31:28]).
+release 1.5 or 1.6 die, 0x50564001 on a release 1.4 die, 0x40564001 on a
+release 1.3 die, 0x30564001 on a release 1.2 die, 0x20564001 on a release 1.1
+die and 0x10564001 on a release 1.0 die, which differ only in the version field
+(bits [31:28]).
 
 8.3 MBIST
 ---------

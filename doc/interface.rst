@@ -596,7 +596,7 @@ and Shift-DR it is driven high. The fields are given below.
 ============  =======  ============  ===========================================================
 Register      Bits     Field         Meaning
 ============  =======  ============  ===========================================================
-IDCODE        [31:0]   IDCODE        0x60564001 in release 1.5, version 6, part 0x0564
+IDCODE        [31:0]   IDCODE        0x60564001 in releases 1.5 and 1.6, version 6, part 0x0564
                                      (release 1.4 dies read 0x50564001, release 1.3 dies
                                      0x40564001, release 1.2 dies 0x30564001, release 1.1
                                      dies 0x20564001, release 1.0 dies 0x10564001)

@@ -1347,10 +1347,10 @@ fields are given in the VMC interface, Section 10.1.
 IR      Instruction   DR length  Use
 ======  ============  =========  ==============================================
 0001    IDCODE        32         selected after a TAP reset, reads 0x60564001
-                                 in release 1.5, 0x50564001 in release 1.4,
-                                 0x40564001 in release 1.3, 0x30564001 in
-                                 release 1.2, 0x20564001 in release 1.1 and
-                                 0x10564001 in release 1.0
+                                 in releases 1.5 and 1.6, 0x50564001 in
+                                 release 1.4, 0x40564001 in release 1.3,
+                                 0x30564001 in release 1.2, 0x20564001 in
+                                 release 1.1 and 0x10564001 in release 1.0
 1000    MBIST_CTRL    16         start a run, inject a failure
 1001    MBIST_STATUS  32         result of the last run
 1010    DOMAIN_RESET  2          hold the core (bit 0) or port (bit 1) domain in
@@ -1359,10 +1359,12 @@ IR      Instruction   DR length  Use
 others  BYPASS        1          captures 0, 0000 included
 ======  ============  =========  ==============================================
 
-The IDCODEs differ only in the version field (bits [31:28]), 6 in release
-1.5, 5 in release 1.4, 4 in release 1.3, 3 in release 1.2, 2 in release 1.1
-and 1 in release 1.0, so a tester or host can tell the releases apart. The part field (bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1])
-is 0, which is no assigned JEDEC code.
+The IDCODEs differ only in the version field (bits [31:28]), 6 in releases
+1.5 and 1.6, 5 in release 1.4, 4 in release 1.3, 3 in release 1.2, 2 in
+release 1.1 and 1 in release 1.0, so a tester or host can tell the RTL
+releases apart; releases 1.5 and 1.6 differ in layout alone. The part field
+(bits [27:12]) is 0x0564, and the manufacturer field (bits [11:1]) is 0,
+which is no assigned JEDEC code.
 
 A run started by ``MBIST_CTRL`` needs ``core_clk`` and ``port_clk`` running,
 ``rst_n`` high and both test pins low, because the engine takes the macros
