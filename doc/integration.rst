@@ -15,20 +15,19 @@ die with 86 wire-bonded pads, a 120 MHz core clock, eight scan chains and a
 March C- memory BIST behind an IEEE 1149.1 TAP. Frames and registers are given
 in the VMC interface, and the design in the VMC specification.
 
-This datasheet describes release 1.5 (IDCODE 0x60564001), laid out and signed
-off by run W (``runs/release_1_5.rst``). Release 1.6 has the same RTL and
-IDCODE with antenna diodes at the SRAM and pad pins (run Z,
-``runs/release_1_6.rst``); it is not signed off, and only the pin timing of
-Section 5.2 is given from its views. A release 1.5 die and a release 1.6 die
-cannot be told apart by the IDCODE. Release 1.5 has the port clock
-structure of release 1.2, the voter rules of release 1.3 and the malformed
-entries of release 1.4, and it applies each vote's ``STATUS`` and
-``VOTE_STATE`` flags in order with the register accesses. It is a new layout
-with the die, pads, pad order and pin sides of the earlier releases. The pad
-list, the supplies and the bonding data below hold for all six releases. The
-pin timing of Section 5.2 comes from release 1.5's views. Unless stated
-otherwise, other measured figures come from run W. Dies of releases 1.0 to 1.4
-differ in the errata of the VMC specification, Section 6.3.
+This datasheet describes release 1.6 (IDCODE 0x60564001), laid out and signed
+off by run AA (``runs/release_1_6.rst``). Release 1.6 has release 1.5's RTL
+and IDCODE, with an antenna diode beside every SRAM and pad input and every
+gate that an SRAM or pad output drives, so a release 1.5 die and a release 1.6
+die cannot be told apart by the IDCODE. The RTL has the port clock structure
+of release 1.2, the voter rules of release 1.3 and the malformed entries of
+release 1.4, and it applies each vote's ``STATUS`` and ``VOTE_STATE`` flags in
+order with the register accesses. Release 1.6 is a new layout with the die,
+pads, pad order and pin sides of the earlier releases. The pad list, the
+supplies and the bonding data below hold for all seven releases. The pin
+timing of Section 5.2 comes from release 1.6's views. Unless stated
+otherwise, other measured figures come from run AA. Dies of releases 1.0 to
+1.4 differ in the errata of the VMC specification, Section 6.3.
 
 1 Device
 ========
@@ -107,17 +106,17 @@ pads of one net are joined on chip. The core grid is fed from the five VDD and
 five VSS pads (VMC specification, Section 10). The north side carries no VDD
 pad and the west and east sides no VSS pad.
 
-The core power measured on run W is listed below, with release 1.4's (run T)
+The core power measured on run AA is listed below, with release 1.5's (run W)
 beside it. No analysis of the I/O supply current or of simultaneous output
 switching has been made.
 
 ================================================  ===================  ===================  ======================
-Item                                              Release 1.5          Release 1.4          Check
+Item                                              Release 1.6          Release 1.5          Check
 ================================================  ===================  ===================  ======================
-Power during MBIST, the largest draw, typical     31.84 mW             31.77 mW             signoff power
-Standard-cell power, full load                    13.63 mW             13.61 mW             ``scripts/idle_power``
-Standard-cell power, idle                         0.625 mW (4.58%)     0.869 mW (6.38%)     ``scripts/idle_power``
-Static IR drop at the MBIST power                 0.40% / 0.49%        0.39% / 0.47%        signoff ir
+Power during MBIST, the largest draw, typical     31.83 mW             31.84 mW             signoff power
+Standard-cell power, full load                    13.63 mW             13.63 mW             ``scripts/idle_power``
+Standard-cell power, idle                         0.628 mW (4.61%)     0.625 mW (4.58%)     ``scripts/idle_power``
+Static IR drop at the MBIST power                 0.40% / 0.49%        0.40% / 0.49%        signoff ir
 ================================================  ===================  ===================  ======================
 
 The static IR drop is checked by signoff ir against a limit of 1.6% of the
@@ -149,7 +148,7 @@ margin. The kit's DRC deck found no Pad.dR marker, and no marker of a mandatory
 rule, on the pad ring with its seal ring (``make padring-drc``, VMC
 specification, Section 9.1). The pad list script measures the offset in the
 database, repeats this sum and fails below 25 um, and the sentence above the
-pad table gives the values of the database it read. On run W's database
+pad table gives the values of the database it read. On run AA's database
 ``scripts/check_floorplan.tcl`` found the nearest of the 86 openings 25.000 um
 from the seal ring.
 
@@ -181,11 +180,11 @@ The budgets below are measured at the chip pins and hold in every mode (VMC
 specification, Section 3.5). Each output is timed into a 10 pF load, and every
 input is assumed driven by a board buffer of the strength of an
 ``sg13g2_buf_8``. The last column gives the worst margin over the three
-corners of run Z2's timing models, against the budget and the setup or hold
+corners of run AA's timing models, against the budget and the setup or hold
 uncertainty of Section 5.1.
 
 ==================  ============  ========================================  ===============
-Pins                Reference     Budget                                    Run Z margin
+Pins                Reference     Budget                                    Run AA margin
 ==================  ============  ========================================  ===============
 ``pX_req_data``,    ``port_clk``  change 2 to 12 ns after the rising edge   10.42 ns setup,
 ``pX_req_frame``    rise                                                    0.97 ns hold
@@ -202,20 +201,18 @@ Pins                Reference     Budget                                    Run 
 ==================  ============  ========================================  ===============
 
 The timing models are the release 1.6 views in ``views/``, which ``make
-views`` wrote from run Z2's final database (run Z's routed chip with fill
-between the antenna diodes), and
+views`` wrote from run AA's final database, and
 ``scripts/views/pin_timing.py views`` prints the margins above and the figures
 below from them. The models cover the functional mode with the flow's wires
 of each corner, and they leave out the board driver and the 5% on-chip
-variation of the constraints, so sign-off's margins are smaller. Run Z's
+variation of the constraints, so sign-off's margins are smaller. Run AA's
 sign-off, with its own extraction, the board driver and the derate in all five
 modes, met every timing budget and hold everywhere, the response outputs
-included (its DRC failed on 8 NW.b markers, ``runs/release_1_6.rst``, Section 4).
-The models carry only the late delay from a clock to an output and give no
-hold margin for the responses. Against release 1.5 (run W) every margin moved
-by less than 0.15 ns.
+included. The models carry only the late delay from a clock to an output and
+give no hold margin for the responses. Against release 1.5 (run W) every
+margin moved by less than 0.15 ns.
 
-The figures of run Z2's models at each corner are listed below. Setup and hold
+The figures of run AA's models at each corner are listed below. Setup and hold
 are those of the worst pin of a group against its clock at the pin, and a
 delay from a clock to a pin is the range over the group and both output edges
 into 10 pF.
@@ -242,7 +239,7 @@ with the chip's outputs changing no earlier than the rising edge.
 
 A host that changes ``tms`` and ``tdi`` on the falling edge of ``tck``, as
 IEEE 1149.1 hosts do, drives them about 25 ns after the rising edge at 20 MHz
-instead of the 20 ns that the constraints assume. The setup margin of run W
+instead of the 20 ns that the constraints assume. The setup margin of run AA
 covers the difference many times over.
 
 ``err_irq`` is registered on ``core_clk`` and follows a change of ``STATUS``
@@ -426,9 +423,9 @@ specification, Section 12.1. ``test_mode`` high selects scan test, with
 ``pa_req_data[3:0]`` and ``pb_req_data[3:0]`` and the outputs
 ``pa_rsp_data[3:0]`` and ``pb_rsp_data[3:0]``. The tester shifts at 20 MHz on
 ``core_clk``, ``port_clk`` and ``tck`` in one phase, captures with the
-functional clocks, and releases ``rst_n`` with the clocks stopped. In run W the
+functional clocks, and releases ``rst_n`` with the clocks stopped. In run AA the
 longest load is 783 shift cycles, 39.15 us. The other outputs carry functional
-values in test mode, and the tester masks them. On run W's final netlist
+values in test mode, and the tester masks them. On run AA's final netlist
 ``scripts/scan_shift_sim`` passed all eight chains, and
 ``scripts/check_scan.tcl`` found no miss on its database.
 
@@ -473,11 +470,11 @@ Step  Action                                     TDI          Expected capture
 
 The wait of step 7 is the MBIST limit of the specification, 50 us at 120 MHz
 or 1,000 TCK at 20 MHz. The sign-off testbench measured ``pX_rdy`` low for
-5,151 core cycles (``+test=mbist``, run W). The same run on the final netlist
-is part of sign-off's gate-level simulation (sign-off gatesim, run W). If step
+5,151 core cycles (``+test=mbist``, run AA). The same run on the final netlist
+is part of sign-off's gate-level simulation (sign-off gatesim, run AA). If step
 8 reads DONE (bit 0) as 0, the scan is repeated. During the run all three
 ``pX_rdy`` pins are low, and their rise can be watched instead of waiting. The
-same sequence in SVF for a release 1.5 die is shown below. For a release 1.4
+same sequence in SVF for a release 1.5 or 1.6 die is shown below. For a release 1.4
 die the first SDR expects 50564001, for a release 1.3 die 40564001, for a
 release 1.2 die 30564001, for a release 1.1 die 20564001 and for a release 1.0
 die 10564001.

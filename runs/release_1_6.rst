@@ -45,6 +45,13 @@ Z           d2c90f3     a fresh clone, ``make final picture-final FLOW_THREADS=8
                         THREADS=8 ANTENNA_THREADS=4 SIGNOFF_FLAGS=--record``: SIGNOFF FAIL on drc alone
 Z2          db532c2     run Z's clone: the finish stage, GDS, picture and views again on run Z's routed
                         database (5_5_fix unchanged), with the fill between the diodes
+AA          2824d20     a fresh clone with an empty build folder, ``make final picture-final views
+                        FLOW_THREADS=8`` in 79 minutes, then at commit 4334b76 ``make signoff
+                        FLOW_THREADS=8 THREADS=8 ANTENNA_THREADS=4 SIGNOFF_FLAGS=--record`` (Section 5)
+AA release  4334b76     ``signoff run signoff/vmc_chip.toml --release -j 3 --out build/signoff/release``
+                        in run AA's clone on run AA's database, beside its sign-off (Section 6)
+AB          4334b76     a fresh clone with a copy of run AA's build folder: the own scripts of ``make
+                        signoff`` alone, beside run AA's sign-off, for early figures (Section 5)
 ==========  ==========  =================================================================================
 
 Run Y at 6 threads is not release 1.5's layout: its 5_4 ECO slack equals run W's (+0.471 ns), but its routes
@@ -94,8 +101,8 @@ cuts the blockage round them (run Z2: 1,393 fill cells, 411 blockages cut; ``che
 ``scripts/check_floorplan.tcl`` clean). The kit's NWell rule tables alone (``ihp-sg13g2.drc`` with
 ``tables=nwell nbulay``, as sign-off's wells part runs them) were run on run Z2's whole GDS, the SRAM and
 pad layouts included: 9 rules (NW.b, NW.b1, NW.f1, NW.f1.digibnd, NBL.b to NBL.f), no marker, 557 s at 4
-threads. Sign-off's full DRC was not run on run Z2, so release 1.6 is not signed off; the miss stands in
-``signoff/pending``.
+threads. Sign-off's full DRC was not run on run Z2; run AA rebuilt the same database from a clean checkout
+and ran it (Section 5).
 
 The other figures of run Z's sign-off, against run W (release 1.5):
 
@@ -120,12 +127,126 @@ while ``scripts/idle_power`` was compiling, so that script and the checks after 
 a mix; their results are not counted here. ``--record`` wrote runs/signoff.csv in run Z's clone; it was not
 committed, since run Z is not signed off, and the committed file stays run W's.
 
-5 Not run and open
+5 Sign-off of run AA
+====================
+
+Run AA laid out commit 2824d20 in a fresh clone with an empty build folder, in 79 minutes at 8 threads (stage
+times in ``build/flow/runtimes.txt``). Its stages came out byte for byte as run Z's up to the final ECO stage
+(``4_1_cts.odb`` and ``5_5_fix.odb`` of equal digest) and as run Z2's after the finish stage (``6_final.odb``,
+md5 5d95ed31), so run AA is run Z2's layout built from the committed flow alone. Its finish stage put 1,393
+fill cells between the diodes and cut 411 blockages round them. Its layout picture and its LEF, Liberty, SDC
+and pad views are byte for byte the committed ones.
+
+``make signoff FLOW_THREADS=8 THREADS=8 ANTENNA_THREADS=4 SIGNOFF_FLAGS=--record`` at commit 4334b76, which
+differs from 2824d20 in documents and in ``signoff/pending`` (the drc row taken out), ran on that database
+undisturbed, beside the release run of Section 6 and a CI clone::
+
+   SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
+
+Every check passed. The DRC ran the kit's main decks and its six extra ones in 10,596 s, beside the release run
+and a CI clone, with no counted marker: the 1,009 Pad.fR markers where a bond pad meets its I/O cell lie
+inside the kit's black boxes and are noted and not counted, as in every run. LVS passed 21 of 21 in 1,606 s.
+``--record`` renewed runs/signoff.csv with 20 figures. The vmc_chip:drc row was taken out of
+``signoff/pending`` before the run (commit 4334b76), and nothing in the run failed under it.
+
+The figures of run AA's sign-off, against runs W (release 1.5) and Z:
+
+==============================================  ==================  ==================  ==================
+Figure                                          Run W (1.5)         Run Z               Run AA (1.6)
+==============================================  ==================  ==================  ==================
+Setup, slow corner, every mode                  +0.471 ns           +0.487 ns           +0.487 ns
+Hold, fast corner, every mode                   +0.050 ns           +0.051 ns           +0.051 ns
+Port-register skew, worst                       0.598 ns            0.598 ns            0.598 ns
+Power, MBIST workload, typical                  31.84 mW            31.83 mW            31.83 mW
+Static IR drop, worst                           0.49% (5.88 mV)     0.49% (5.88 mV)     0.49% (5.88 mV)
+Standard-cell area                              714,656 um2         721,690 um2         721,690 um2
+Wire length                                     2.454 m             2.457 m             2.457 m
+DRC, kit deck with the extra rules              clean, 3,700 s      8 NW.b, 7,447 s     clean, 10,596 s
+LVS                                             21 of 21            21 of 21            21 of 21
+Strict antenna check                            \-                  no marker           no marker
+==============================================  ==================  ==================  ==================
+
+Run W's strict antenna figure is missing because the script came after it; run Y, release 1.5 rebuilt, is its
+failing counterpart (Section 3).
+
+The strict antenna check ran beside the sign-off command on run AA's GDS: PASS, no antenna marker, 31 rule
+categories, 1,678 s at 4 threads. The kit's NWell rules, NW.b among them, found no marker in the sign-off
+DRC's wells deck.
+
+Run AB ran the own scripts of ``make signoff`` on a copy of run AA's build folder (the same ``6_final.odb``,
+SPEF and views) in a fresh clone at commit 4334b76, at 4 threads, beside run AA's sign-off:
+
+======================================  =============================================================  ======
+Script                                  Result                                                         Time
+======================================  =============================================================  ======
+``make flow-slack``                     FAIL: the copy held no sign-off report to compare with          290 s
+``make voter-room-proof``               PASS, and each of the four faults gives a counterexample        10 s
+``scripts/scan_shift_sim``              PASS, 8 of 8 chains, 783 shift cycles, 0 of 128 bits wrong      88 s
+``scripts/xprop_sim``                   PASS, RTL 8 of 8 and netlist 8 of 8                             31 s
+``scripts/idle_power``                  PASS, idle 0.6284 mW, full load 13.6323 mW (limits 1.40 and     2,008 s
+                                        14.03 mW)
+``make views-check``                    PASS, 53 of 53                                                 171 s
+``scripts/views/pin_timing.py``         the tables of the integration notes, Section 5.2, unchanged    0 s
+``scripts/check_floorplan.tcl``         PASS, every item met; openings 25.000 um from the seal ring    48 s
+``scripts/check_scan.tcl``              PASS, 0 misses; 783 to 784 flops, 2 lockup latches, wire        31 s
+                                        0.902 to 1.016 of the reference order
+``scripts/check_routing_layers.tcl``    PASS                                                           11 s
+``scripts/clock_trees.tcl``             the clock tree table                                           71 s
+======================================  =============================================================  ======
+
+In run AA itself, the own scripts of ``make signoff`` had started after the sign-off command when the run
+record was committed; their results are not in this record.
+
+6 Release run
+=============
+
+``signoff run signoff/vmc_chip.toml --release -j 3 --out build/signoff/release`` ran in run AA's clone at
+commit 4334b76 on run AA's database, started with ``make signoff``'s sign-off command, and took about 2.6
+hours beside it::
+
+   SIGNOFF FAIL vmc_chip (not signed off): 31 passed; failed: record; not applicable: frozen, levels
+
+   fail excepted_endpoints: 10994, recorded as 10974 (within 0.02)
+
+Its faults check planted the nine release faults and saw each caught:
+
+=======================  ====================================================================
+Fault                    What the check printed
+=======================  ====================================================================
+``unchained_flop``       ``FAIL  every flop is on a chain``
+``reordered_chain``      ``FAIL  chain 3: placement order, hop``
+``swapped_pads``         ``FAIL  86 pads, 2 on a wrong side``
+``bond_pad_edge``        ``FAIL  86 bond pads``
+``top_metal_wire``       ``routed nets have wires above Metal5``
+``inverted_chain``       ``scan_shift_sim: FAIL (7 passed, 1 failed)``
+``halo_hole``            ``not fully blocked``
+``unreset_link_state``   ``xprop_sim: rtl FAIL``
+``idle_toggle``          ``idle_power: FAIL``
+=======================  ====================================================================
+
+Its DRC ran without the kit's extra rules, as the tool does at a release of over 10,000 cells, and passed in
+3,489 s (1,009 Pad.fR markers where a bond pad meets its I/O cell, inside the kit's black boxes, noted and
+not counted, as in every run). LVS passed 21 of 21. Its figures equal those of Section 5. Its record check
+held them to runs/signoff.csv as committed then, release 1.5's (run W), because ``--record`` of run AA's
+``make signoff`` had not yet renewed the file: 21 of 22 figures matched, and the count of excepted endpoints
+was 10,994 against run W's 10,974. The release run is therefore a miss; a release run against run AA's
+record has not been made.
+
+7 Not run and open
 ==================
 
-- Sign-off's full DRC on run Z2's GDS; no ``make signoff`` of release 1.6 has passed.
+- The release run failed its record check against release 1.5's figures (Section 6); no release run against
+  run AA's record has been made.
+- The own scripts of run AA's ``make signoff`` had not ended when this record was committed; their figures
+  here come from run AB, on a byte-for-byte copy of run AA's database. Run AB's ``make flow-slack`` lacked
+  sign-off's report and failed on that.
 - ``check_block_diodes`` checks a diode's distance, not the metal that joins it; only the strict check on the
   GDS judges that.
 - The diodes are placed once, after global routing's repair; the router's antenna repair still adds its own.
 - ``duplicates`` pairs the free-span loop of ``nearest_free_site`` (``flow/common.tcl``) with ``free_spans``
   in ``flow/finish.tcl``; they were left apart so as not to change the flow after run Z.
+- The finish stage fills the gaps beside a diode row by row. A diode in the other row of the same NWell band
+  less than about 1.1 um to the side, with no cell between, would leave an NWell gap under 0.62 um that only
+  the DRC finds. A probe of the NWell bands (an OpenROAD script, not committed: cell outlines widened by
+  0.24 um, each R0 row with the MX row above it) found no gap or notch under 0.62 um on run Z2's final
+  database, which run AA's equals, and 6,213 gaps and 8,802 notches on run Z's routed database before fill.

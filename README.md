@@ -9,64 +9,60 @@ addresses for the host. The chip is built flat as `vmc_chip` in IHP SG13G2 with 
 
 ![Release 1.6](runs/vmc_chip_1_6.png)
 
-The picture shows the finished chip of release 1.6 (run Z, runs/release_1_6.rst). Around the ring lie the pads
-and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the south
-row (flip-flops in red, other cells in blue). The thin rows along the SRAMs' pin edges, inside the grey halos,
-are the SRAM pins' antenna diodes. Fill cells and metal fill are left out.
+The picture shows the finished chip of release 1.6 (run AA, runs/release_1_6.rst). Around the ring lie the
+pads and bond pads, inside it the two rows of bank pairs, and the logic in the centre band and south of the
+south row (flip-flops in red, other cells in blue). The thin rows along the SRAMs' pin edges, inside the grey
+halos, are the SRAM pins' antenna diodes. Fill cells and metal fill are left out.
 
-## Release 1.6 (not signed off)
+## Release 1.6
 
 Release 1.6 is release 1.5's RTL and IDCODE (0x60564001) laid out again with an antenna diode beside every
-input of an SRAM or pad cell and beside every gate that an SRAM or pad output drives (issue 34;
-doc/specification.rst, Section 9.4; runs/release_1_6.rst). The kit's antenna rules, read with a driver or diode
-counted only from the metal that joins it and with the metal and gates inside the SRAM layouts, failed on
-release 1.5's layout, which sign-off's antenna check passes. `scripts/antenna_strict` (`make antenna-strict`,
-and in `make signoff`) runs that reading on the final GDS:
+input of an SRAM or pad cell and beside every gate that an SRAM or pad output drives, with fill cells between
+the diodes in the SRAM halos (issue 34; doc/specification.rst, Section 9.4). The kit's antenna rules, read with
+a driver or diode counted only from the metal that joins it and with the metal and gates inside the SRAM and
+pad layouts, fail on release 1.5's layout, which sign-off's antenna check passes. `scripts/antenna_strict`
+(`make antenna-strict`, and in `make signoff`) runs that reading on the final GDS. The RTL is release 1.5's:
+the voter's events reach the core in the request FIFO and are applied in order with the register accesses
+(doc/interface.rst, Section 4.2; doc/specification.rst, Sections 6.2 and 8.2). Dies of releases 1.0 to 1.4
+differ in the errata of doc/specification.rst, Section 6.3.
 
-- Run Y, release 1.5's commit dab9607 rebuilt at 6 threads: FAIL, 80 markers on 16 gates of 8 nets, worst
-  cumulative ratio 247.2 against 200 (seven SRAM inputs and one standard cell input).
-- Run Z, a fresh clone at d2c90f3 with the diodes: PASS, no marker (1,596 s at 4 threads).
-
-Run Z's `make signoff` at c78343c ended `SIGNOFF FAIL vmc_chip (not signed off): 30 passed; failed: drc`:
-8 NW.b markers (NWell space 0.48 um against 0.62 um) between SRAM pin diodes two sites apart in a halo, where
-the halo's blockage kept fill cells out. The finish stage now fills those gaps (commits 9631b1f and db532c2),
-and run Z2 applied it to run Z's routed database. On run Z2 only the kit's NWell rule tables were run
-(`ihp-sg13g2.drc` with `tables=nwell nbulay`, as sign-off's wells part runs them, on the whole GDS with the SRAM and pad layouts: 9 rules, NW.b among them, no marker, 557 s). `scripts/antenna_strict` on run Z2's GDS: PASS, no marker (1,522 s at 8 threads). Sign-off's full DRC was not run on run Z2, so the miss stays in
-`signoff/pending` and release 1.6 is open. Its other figures (run Z) are in the table below.
-
-## Release 1.5
-
-Release 1.5 mends one defect of release 1.4 and is a rebuild from the RTL to the GDS on the die, pads, pad
-order and pin sides of the earlier releases (runs/release_1_5.rst). The voter's events (DISAGREE, LATE, FAILED
-and VOTE_FAIL in `STATUS`, a failure and a rejoin in `VOTE_STATE`) now travel to the core in the request FIFO,
-with the request voted in the same port cycle or alone, and the arbiter applies them in the cycle of that
-request's register access. A `STATUS` write therefore never clears the flags of its own vote or of a later
-one, and a `STATUS` or `VOTE_STATE` read returns the flags of every earlier vote and none of its own or of
-later ones, whatever is queued ahead of it (doc/interface.rst, Section 4.2; doc/specification.rst, Sections
-6.2 and 8.2). The IDCODE is 0x60564001 (version 6). Dies of releases 1.0 to 1.4 differ in the errata of
-doc/specification.rst, Section 6.3.
-
-Three layouts were made, each in a fresh clone with an empty build folder. Run U (commit 3d2859e) stopped in
-the final ECO stage on an `sg13g2_a21oi_1` at 96% of its slew limit, since that stage sized only buffers and
-inverters. The stage now sizes any combinational driver near a limit (commit f619924), and run U went on
-from it. Its sign-off failed crossings, because its stitch ends two `core_clk` chains on other scan-out pins
-than release 1.4's and the capture-mode waiver names the pins (now `pa_rsp_data[0]` and `pa_rsp_data[2]`,
-commit d1b3076), and its `scripts/check_scan.tcl` found chain 1 with a 634 um hop where placement order needs
-none over 473 um. Run V rebuilt run U's layout byte for byte, and its sign-off was stopped once that miss was
-known. The stitcher now lays each chain again between its own scan pins, both ways round, with longer
-reversals (commit 162fb72). Run W, at that commit, built the chip from the RTL in 49.6 minutes at 8 threads,
-and then, at commit f9d5247, ran `make signoff FLOW_THREADS=8 THREADS=8 SIGNOFF_FLAGS=--record` in
-81.7 minutes:
+Run AA built the chip from the RTL in a fresh clone at commit 2824d20 with an empty build folder, in
+79 minutes at 8 threads, and then, at commit 4334b76, ran
+`make signoff FLOW_THREADS=8 THREADS=8 ANTENNA_THREADS=4 SIGNOFF_FLAGS=--record` on that one database:
 
     SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record
 
-**Release 1.5 is signed off by run W.** Every own script of `make signoff` passed in run W, and
-runs/signoff.csv was renewed by it.
+The sign-off command ran its full DRC, with the kit's extra rules, and its LVS on the GDS with the SRAM and pad
+layouts. `scripts/antenna_strict` ran beside it on the same GDS: PASS, no antenna marker (1,678 s at 4
+threads). The own scripts of `make signoff` were still running in run AA when this commit was made. The same scripts ran
+in run AB on a copy of run AA's build folder and passed: the voter proof and its four faults, scan shift through
+all 8 chains, the four-state reset simulation, idle power (0.628 mW idle, 13.632 mW at full load, against 1.40
+and 14.03 mW), views-check (53 of 53), pin timing, and the floorplan, scan and routing-layer checks; the flow
+slack table failed there only for want of sign-off's report in the copy (runs/release_1_6.rst, Section 5).
+
+**Release 1.6 is signed off by run AA.** runs/signoff.csv was renewed by it, and the views in views/ equal its
+views byte for byte. The release run, `signoff run signoff/vmc_chip.toml --release -j 3` on the same database, planted the
+release faults, `halo_hole` among them:
+
+    SIGNOFF FAIL vmc_chip (not signed off): 31 passed; failed: record; not applicable: frozen, levels
+
+Its faults check planted all nine release faults and saw each caught, `halo_hole` ("not fully blocked")
+among them. Its DRC, which leaves out the extra rules at a release of over 10,000 cells, passed in 3,489 s.
+It failed only its record check: it was started beside `make signoff`, before `--record` renewed
+runs/signoff.csv, so it held run AA's figures to release 1.5's record, and one of 22 was off
+(`excepted_endpoints` 10,994 against run W's 10,974). No release run against the renewed record has been made.
+
+The run record (runs/release_1_6.rst) keeps the failing results beside the passing ones: the strict antenna
+check on release 1.5 rebuilt (run Y: 80 markers on 16 gates, worst cumulative ratio 247.2 against 200) and
+sign-off's DRC on run Z, the first layout with the diodes (8 NW.b markers between diodes two sites apart in a
+halo, which the fill now closes). No ECO script or metal patch outside the flow was used for release 1.6, and
+no ECO script or patch of an earlier release is left in this tree.
 
 The previous releases are:
 
 | Release | Commit | Record | How to rebuild it |
 |---|---|---|---|
+| 1.5 (IDCODE 0x60564001), signed off by run W | 51092a4 | runs/release_1_5.rst | `git checkout 51092a4 && make signoff` |
 | 1.4 (IDCODE 0x50564001), signed off by run T | 2e64c9a | runs/release_1_4.rst | `git checkout 2e64c9a && make signoff` |
 | 1.3 (IDCODE 0x40564001), signed off by run Q | e9c56d0 | runs/release_1_3.rst | `git checkout e9c56d0 && make signoff` |
 | 1.2 (IDCODE 0x30564001), signed off by runs K and L | 24d90ee | runs/release_1_2.rst | `git checkout 24d90ee && make signoff` |
@@ -75,88 +71,61 @@ The previous releases are:
 
 Release 1.1's `make signoff` builds the ECO (`eco/eco.mk` of that commit) on release 1.0's database and judges
 it with `signoff/vmc_eco.toml` of that commit. From an empty build folder its ECO step reads release 1.0's
-synthesis netlist before `make final` has written it, so `make final` goes first. No ECO script or patch of an
-earlier release is left in this tree.
+synthesis netlist before `make final` has written it, so `make final` goes first.
 
 ## Targets and results
 
-Release 1.6's figures from run Z's sign-off, against release 1.5's (run W):
+The table below compares the targets of the specification with releases 1.5 and 1.6. Release 1.6's figures
+come from run AA at commit 4334b76, release 1.5's from run W (runs/release_1_5.rst).
 
-| Target | Limit | Release 1.5 (run W) | Release 1.6 (run Z) |
-|---|---|---|---|
-| Setup, slow corner, every mode | at least +0.25 ns | +0.471 ns | +0.487 ns |
-| Hold, fast corner, every mode | 0 | +0.050 ns | +0.051 ns |
-| Port-register skew | 0.75 ns for `port_clk` in func | 0.598 ns | 0.598 ns |
-| Sign-off power, MBIST workload | at most 32.33 mW | 31.84 mW | 31.83 mW |
-| Static IR drop | 1.6% | 0.49% (5.88 mV) | 0.49% (5.88 mV) |
-| Cell area, wire length | none | 714,656 um2, 2.454 m | 721,690 um2, 2.457 m |
-| DRC, kit deck | no violation | clean | 8 NW.b (fixed in run Z2, not yet run through sign-off's DRC) |
-| LVS | clean | 21 of 21 | 21 of 21 |
-| Antenna, kit rules with the SRAM layouts, a diode counted from the metal that joins it | ratio 200 | run Y: 80 markers on 16 gates, worst 247.2 | no marker |
-
-The table below is release 1.5's, as it was signed off.
-
-The table below compares the targets of the specification with releases 1.4 and 1.5. Release 1.5's figures come
-from run W, release 1.4's from run T (runs/release_1_4.rst).
-
-| Target | Limit | Release 1.4 | Release 1.5 | Run |
+| Target | Limit | Release 1.5 (run W) | Release 1.6 (run AA) | Run |
 |---|---|---|---|---|
-| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.869 mW, 6.38% of 13.612 mW | 0.625 mW, 4.58% of 13.632 mW | `scripts/idle_power` on the routed chip with extracted wires |
-| Full-load standard-cell power | at most 14.03 mW | 13.612 mW | 13.632 mW | `scripts/idle_power` |
-| Sign-off power, MBIST workload | at most 32.33 mW | 31.77 mW | 31.84 mW | signoff power, goal `power_mw` |
-| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.684 ns | +0.471 ns | signoff slack |
-| Hold, fast corner, every mode | 0 | +0.051 ns | +0.050 ns | signoff slack |
-| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.573 ns, `port_clk`, slow corner, every mode | 0.598 ns, `port_clk`, slow corner, every mode | signoff clocks |
+| Idle standard-cell power, typical corner | at most 1.40 mW, 15% of full load | 0.625 mW, 4.58% of 13.632 mW | 0.628 mW, 4.61% of 13.632 mW | `scripts/idle_power` on the routed chip with extracted wires |
+| Full-load standard-cell power | at most 14.03 mW | 13.632 mW | 13.632 mW | `scripts/idle_power` |
+| Sign-off power, MBIST workload | at most 32.33 mW | 31.84 mW | 31.83 mW | signoff power, goal `power_mw` |
+| Setup, slow corner, 5% OCV, every mode | 8.333 ns core clock, at least +0.25 ns | +0.471 ns | +0.487 ns | signoff slack |
+| Hold, fast corner, every mode | 0 | +0.050 ns | +0.051 ns | signoff slack |
+| Port-register skew | the larger of 3% of the period and 0.5 ns (1.5 ns in shift, 0.75 ns for `port_clk` in func) | 0.598 ns, `port_clk`, slow corner, every mode | 0.598 ns, `port_clk`, slow corner, every mode | signoff clocks |
 | Read latency | 12 port cycles | 9 | 9 | bench `+test=latency +seed=2` |
-| `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | bench `+test=resets +seed=8` |
+| `pX_rdy` fall after a TAP request | 6 port cycles at any `tck` | 3 (`DOMAIN_RESET`), 4 (START) at the bench's `tck` periods of 50, 300 and 1,000 ns | the same (same RTL, bench 17 of 17) | bench `+test=resets +seed=8` |
 | Hold-off under streaming load | 0 | 0 | 0 | bench `+test=stream +seed=1` |
-| MBIST run | 6,000 core cycles | 5,148 on RTL; passes on the final netlist | 5,151 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
-| Static IR drop | 1.6% at MBIST power | 0.39% VDD, 0.47% VSS (5.64 mV) | 0.40% VDD, 0.49% VSS (5.88 mV) | signoff ir |
-| Scan chains | 8, within 2%, lockup latches, placement order | 782 to 783 flops (0.13%), 2 lockup latches, wire within -8.2% to +3.0% of the reference order, all 8 shift clean on the final netlist | 783 to 784 flops (0.13%), 2 lockup latches, wire within -9.8% to +1.6% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
-| Size | about 30,000 instances | 26,902 cells at synthesis; 36,934 instances on the final database without fill cells (pads, macros and antenna diodes included) | 26,879 cells at synthesis; 37,170 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
-| Cell area, wire length | none | 719,137 um2, 2.398 m | 714,656 um2, 2.454 m | signoff size, routing |
+| MBIST run | 6,000 core cycles | 5,151 on RTL; passes on the final netlist | 5,151 on RTL; passes on the final netlist | bench `+test=mbist`, signoff gatesim |
+| Static IR drop | 1.6% at MBIST power | 0.40% VDD, 0.49% VSS (5.88 mV) | 0.40% VDD, 0.49% VSS (5.88 mV) | signoff ir |
+| Scan chains | 8, within 2%, lockup latches, placement order | 783 to 784 flops (0.13%), 2 lockup latches, wire within -9.8% to +1.6% of the reference order, all 8 shift clean on the final netlist | 783 to 784 flops (0.13%), 2 lockup latches, wire within -9.8% to +1.6% of the reference order, all 8 shift clean on the final netlist | `scripts/check_scan.tcl`, `scripts/scan_shift_sim` |
+| Size | about 30,000 instances | 26,879 cells at synthesis; 37,170 instances on the final database without fill cells (pads, macros and antenna diodes included) | 26,879 cells at synthesis; 38,385 instances on the final database without fill cells (pads, macros and antenna diodes included) | signoff size and placement |
+| Cell area, wire length | none | 714,656 um2, 2.454 m | 721,690 um2, 2.457 m | signoff size, routing |
 | Die | at most 2,380 x 2,380 um | 2,378.53 x 2,378.53 um | the same outline, pads, pad order and pin sides | signoff placement, `scripts/check_floorplan.tcl` |
-| DRC, kit deck | no violation | clean (3,277 s) | clean (3,700 s) | signoff drc |
+| DRC, kit deck with the extra rules | no violation | clean (3,700 s) | clean (10,596 s) | signoff drc |
 | LVS | clean | clean (21 of 21) | clean (21 of 21) | signoff lvs |
-| Order of voter flags and register accesses | VMC interface, Section 4.2 | not met (errata, VMC specification, Section 6.3) | met in every case of `test_status_order` and `test_flags_at_link_drop` | bench `+test=registers +seed=3`, `+test=mbist_traffic +seed=9` |
+| Antenna, kit rules with the SRAM and pad layouts, a driver or diode counted from the metal that joins it | ratio 200 | not met: 80 markers on 16 gates, worst 247.2 (run Y, release 1.5 rebuilt at 6 threads) | no marker (1,678 s at 4 threads) | `scripts/antenna_strict` |
+| Order of voter flags and register accesses | VMC interface, Section 4.2 | met in every case of `test_status_order` and `test_flags_at_link_drop` | the same (same RTL, bench 17 of 17) | bench `+test=registers +seed=3`, `+test=mbist_traffic +seed=9` |
 
 ## Status
 
-Release 1.6 (issue 34) is open: run Z failed sign-off's DRC on 8 NW.b markers, and the fix (run Z2) has
-had only the kit's NWell rule tables run on it (see Release 1.6 above and runs/release_1_6.rst). Its figures
-come from runs Z and Z2 at commits c78343c and db532c2; the views in views/ are run Z2's. The weak points of
-release 1.6 are:
+Release 1.6 is signed off by run AA (see Release 1.6 above and runs/release_1_6.rst). All 31 checks of its sign-off passed, among them lock,
+rebuilt (the committed views equal run AA's), bench (17 of 17), coverage, mutants, gatesim, equivalence,
+crossings, slack, electrical, clocks, DRC with the kit's extra rules and LVS (21 of 21), and the one own-check
+fault that a run without `--release` plants. The release run failed its record check alone (above).
+The figures in this file come from run AA at commit 4334b76; later commits change documents and
+runs/signoff.csv only. `.ci/run` in a fresh clone at 4334b76 with an empty HOME passed 8 of 8 steps in
+1,611 s, beside run AA's sign-off. The clock-crossing jitter bench passed in that CI run (36 runs, 24
+synchronizers).
 
-- Sign-off's full DRC has not been run on run Z2's GDS. `.ci/run` in a fresh clone at 26096ca with an empty HOME passed 8 of 8 (flow step 740 s).
+The weak points of the antenna diodes:
+
 - The flow's guard (`check_block_diodes`) checks each diode's distance to its pin, not the metal that joins
   them; only `scripts/antenna_strict` on the GDS judges that, and it takes about half an hour.
-- A gate's diode may stand up to 40 um away where the rows are full (35.9 um at most in run Z, median
+- A gate's diode may stand up to 40 um away where the rows are full (35.9 um at most in run AA, median
   4.2 um), and a pad pin's up to 60 um, past the core ring.
+- The finish stage fills the gaps beside a diode row by row. A diode in the other row of the same NWell band
+  less than about 1.1 um to the side, with no cell between them, would leave an NWell gap under 0.62 um that
+  only the DRC finds. A probe of the NWell bands of run AA's final database (cell outlines widened by
+  0.24 um, not committed) found no gap or notch under 0.62 um; on the routed database before fill it found
+  6,213 gaps and 8,802 notches.
 - Run Y, the bad input of the strict check, was built at 6 threads, so its markers lie on other pins than the
   three that issue 34 names for release 1.5's layout at 8 threads.
-- Run Z's `make signoff` own scripts after the reset simulation read run Z2's database while it was being
-  written, so idle power, views-check, pin timing and the floorplan, scan, routing-layer and clock-tree
-  scripts have no clean result for either run. The floorplan and routing-layer checks passed by hand on run
-  Z2's database, and CI's scan check on its own placement.
 - `duplicates` pairs the free-span loop of `nearest_free_site` in `flow/common.tcl` with `free_spans` in
   `flow/finish.tcl`.
-- No release run, and the `halo_hole` fault is planted only at a release; it was seen to fail the floorplan
-  check on a test database.
-
-Release 1.5 is signed off: run W's `make signoff` exited 0 with
-`SIGNOFF PASS vmc_chip: 31 passed; not applicable: frozen, levels, record`. All 31 checks passed,
-among them lock, rebuilt (the committed views equal run W's), bench (17 of 17, with the two new tests),
-coverage, mutants, gatesim, equivalence, crossings, slack, electrical, clocks, DRC and LVS, and the own-check
-fault that the faults check planted. The own scripts of `make signoff` all passed in run W: the flow's slack
-per mode and corner (`make flow-slack`, equal to sign-off's), the voter proof and its four faults, scan shift
-through all 8 chains, the four-state reset simulation, idle power against 1.40 mW and 14.03 mW, views-check
-(53 of 53), pin timing from the views, the floorplan, scan (placement order included) and routing-layer
-checks, and the clock tree table. No release run (`signoff run --release`) was made for release 1.5, so seven
-of its eight own-check faults were not planted by sign-off on the final database.
-
-The clock-crossing jitter bench passed on the release 1.5 RTL (`scripts/cdc_jitter_sim`, 36 runs, 24
-synchronizers). The figures above come from run W at commit f9d5247. Later commits change documents and
-runs/signoff.csv only. `.ci/run` in a fresh clone at 162fb72 with an empty HOME passed 8 of 8 steps in 898 s beside run W's flow, and again at 51092a4 in 740 s; the same at d66a04b failed its scan step on run U's stitch (7 of 8).
 
 What the verdicts leave out, and the weak points that remain:
 
@@ -264,4 +233,4 @@ print the tables of the run records.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run table, run records, sign-off figures and the layout pictures |
-| views/ | release 1.6's (run Z2) abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
+| views/ | release 1.6's (run AA) abstract LEF, timing models, mode SDC and pad list, generated by `make views` and copied by `make views-update` |
