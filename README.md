@@ -34,11 +34,11 @@ Run AA built the chip from the RTL in a fresh clone at commit 2824d20 with an em
 
 The sign-off command ran its full DRC, with the kit's extra rules, and its LVS on the GDS with the SRAM and pad
 layouts. `scripts/antenna_strict` ran beside it on the same GDS: PASS, no antenna marker (1,678 s at 4
-threads). The own scripts of `make signoff` were still running in run AA when this commit was made. The same scripts ran
-in run AB on a copy of run AA's build folder and passed: the voter proof and its four faults, scan shift through
-all 8 chains, the four-state reset simulation, idle power (0.628 mW idle, 13.632 mW at full load, against 1.40
-and 14.03 mW), views-check (53 of 53), pin timing, and the floorplan, scan and routing-layer checks; the flow
-slack table failed there only for want of sign-off's report in the copy (runs/release_1_6.rst, Section 5).
+threads). Every own script of `make signoff` passed in run AA: the flow's slack per mode and corner (equal to
+sign-off's), the voter proof and its four faults, scan shift through all 8 chains, the four-state reset
+simulation, idle power (0.628 mW idle, 13.632 mW at full load, against 1.40 and 14.03 mW), views-check (53 of
+53), pin timing from the views, the floorplan, scan (0 misses) and routing-layer checks, and the clock tree
+table. `make signoff` exited 0 after 222 minutes.
 
 **Release 1.6 is signed off by run AA.** runs/signoff.csv was renewed by it, and the views in views/ equal its
 views byte for byte. The release run, `signoff run signoff/vmc_chip.toml --release -j 3` on the same database, planted the
@@ -108,7 +108,7 @@ crossings, slack, electrical, clocks, DRC with the kit's extra rules and LVS (21
 fault that a run without `--release` plants. The release run failed its record check alone (above).
 The figures in this file come from run AA at commit 4334b76; later commits change documents and
 runs/signoff.csv only. `.ci/run` in a fresh clone at 4334b76 with an empty HOME passed 8 of 8 steps in
-1,611 s, beside run AA's sign-off. The clock-crossing jitter bench passed in that CI run (36 runs, 24
+1,611 s, beside run AA's sign-off, and again at 4f23c20 in 1,715 s. The clock-crossing jitter bench passed in that CI run (36 runs, 24
 synchronizers).
 
 The weak points of the antenna diodes:
